@@ -1,0 +1,34 @@
+# Dojran-LEX: lex_engine, RTL to GDS
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+export TMPDIR := /tmp
+CONFIG := signoff/lex_engine.toml
+
+help:
+	@echo "make ci          checks run on every landing (lock, design, bench, flow to placement, early sign-off, floorplan check)"
+	@echo "make bench       the testbench on the RTL, through signoff"
+	@echo "make vectors     regenerate tests/cases from the reference model"
+	@echo "make model       protocol model check (rumur, outside CI)"
+	@echo "make place       synthesis, scan swap, floorplan, grid and placement"
+	@echo "make signoff     the whole flow and sign-off"
+
+# Reference model and its vectors
+model-test:
+	python3 -m model.selftest
+
+vectors:
+	python3 -m model.vectors tests/cases
+
+# Protocol model check
+model:
+	bash model/murphi/run.sh build/model
+
+# Function
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+-include flow/flow.mk
+
+.PHONY: help model-test vectors model bench

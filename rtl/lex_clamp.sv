@@ -1,0 +1,18 @@
+// Output clamps of VDD_SW: one plain AND2 per bit, forcing 0 while open is low
+module lex_clamp #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] d,
+  input  logic open,
+  output logic [WIDTH-1:0] q
+);
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    AND2x2_ASAP7_75t_R u_and (
+      .A(d[i]),
+      .B(open),
+      .Y(q[i])
+    );
+  end
+
+endmodule

@@ -1,0 +1,16 @@
+// Clock gate: the kit's integrated gate, test enable tied to test_mode
+module lex_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_mode),
+    .GCLK(gclk)
+  );
+
+endmodule
