@@ -43,12 +43,12 @@ architecture get the same review.
        frames, the same sequence number was corrupted on every replay and the link stalled.
      - serious
      - The fault table and the fault period count first sendings of sequenced frames only.
-     - ``test=link_errors``
+     - ``test=link``
    * - O5. A sequence gap sent no NAK. After a dropped frame the receiver discarded every later
        frame until the sender's replay timer expired, and the window filled.
      - serious
      - A good frame ahead of the expected number raises a NAK on the same 12-cycle path.
-     - ``test=link_errors``
+     - ``test=link``
    * - L1. The clamps closed onto live data at a random time. Idle frames are not zero, and a
        pclk isolation flop could change the lanes partway through a cycle or a frame and cut an
        error-log write.
@@ -115,7 +115,7 @@ architecture get the same review.
      - serious
      - Both tables count from beat 0 at the RX pins, the PRBS and the compare run beside the
        CRC, and the verdict is registered in cycle 6.
-     - ``test=link_errors`` for the NAK latency, ``test=checker`` for the verdict latency
+     - ``test=link`` for the NAK latency, ``test=checker`` for the verdict latency
    * - B6. Every clamp sat in the south strip, so the script-fetch and log signals made a
        detour of about 260 um.
      - minor
@@ -162,10 +162,10 @@ architecture get the same review.
      - serious
      - Every CRC error sends a NAK, also while dropping (Dojran-LEX interface, section
        Receiving).
-     - ``test=link_errors``
+     - ``test=link``
    * - S6. A forced NAK could refuse the same frame forever. The table named received frame
        numbers, so each replay of that frame was refused again and the link never advanced.
      - serious
      - Entries name positions by the count of frames accepted in order, and each entry fires
        once per run (Dojran-LEX interface, section Forced NAKs).
-     - ``test=link_errors``
+     - ``test=link``

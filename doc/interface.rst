@@ -242,11 +242,12 @@ be the receiver's expected sequence number.
 
 A NAK is carried by exactly one frame. Frames after it carry ACKs again.
 
-The sender takes the ``ack`` and ``nak`` fields of every received frame with a good CRC while
-the link is up, whether or not the receiver keeps the frame. An ACK or NAK whose number is not
+The sender takes the ``ack`` and ``nak`` fields of every received frame other than a start
+frame with a good CRC while the link is up, whether or not the receiver keeps the frame. An ACK or NAK whose number is not
 within the unacknowledged frames (or one behind the oldest) is ignored. On a NAK for ``E`` the
 sender frees every frame before ``E`` and resends from ``E``. A NAK that arrives during a replay
-restarts the replay from its own number.
+restarts the replay from its own number. An ACK that frees the frame at which a replay stands
+moves the replay on to the new oldest unacknowledged frame.
 
 Replay timer
 ~~~~~~~~~~~~
@@ -319,14 +320,21 @@ unacknowledged and expected number all 0, the ring empty, the dropping state off
 every open tag is closed and counted in ``TAGS_LOST``; in module role the completion queue is
 emptied. The transitions are:
 
-* down to training: ``CTRL.run`` is 1 and the domain is on and out of reset.
+* down to training: ``CTRL.run`` is 1, the domain is on and out of reset, and the engine has been
+  down for at least 1024 cycles. Frames that either end sent before it went down must have
+  left the link by then, so the PHY and the partner together must turn a frame round in
+  fewer than 1024 cycles. Without this wait an end that restarts quickly can take a frame that
+  its partner sent before the restart.
 * training to up: a good start frame with ``seen`` 1 arrives, or any good frame other than a
   start frame arrives after a good start frame has been seen. In the second case that frame is
   then handled as the first frame of the up state.
 * up to training: a good start frame with ``seen`` 0 arrives.
-* any state to down: ``CTRL.run`` falls, a reset, or a power-down.
+* any state to down: ``CTRL.run`` falls, a reset, or a power-down. When ``CTRL.run`` falls or
+  a power-down begins, the transmitter first finishes the frames it has already begun (at most
+  three) and then shows link idle. A reset or a forced clamp closure can cut a frame.
 
-A start frame carries ``ack`` 4095 with ``nak`` 0.
+A start frame carries ``ack`` 4095 with ``nak`` 0, and a receiver ignores both fields: a start
+frame acknowledges nothing, even when 4095 lies inside the sender's window.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -337,7 +345,8 @@ after the CRC, on first sendings only, so a replay is never hit again.
 
 * A table entry that is valid and whose ``frame`` equals the frame number either inverts frame
   bit ``bit`` (0 to 511, beat 1 bit ``n`` being frame bit ``256 + n``) or drops the frame,
-  sending an idle frame in its slot instead. Each entry acts once per run.
+  sending an idle frame in its slot instead. The idle frame carries the ACK or NAK that the
+  dropped frame would have carried. Each entry acts once per run.
 * With ``FAULT_PERIOD`` N greater than 0, every frame whose number is ``N - 1`` modulo N is
   corrupted or dropped as ``FAULT_CTRL`` says. A table hit takes precedence.
 
@@ -433,7 +442,9 @@ falls through; each thread has one loop counter, so loops do not nest. Threads w
 ready share the transmit slots round robin. A thread whose request finds no free tag waits.
 
 The run is done (``STATUS.done``) when every enabled thread has reached its ``END`` and no tag is
-open.
+open. ``STATUS.done`` is always 0 in memory-module role. Tags left open when a run was stopped
+are closed without a record when the next run starts; ``TAGS_LOST`` counts only the tags
+closed by a new training within a run.
 
 Error log
 ---------
@@ -476,7 +487,8 @@ windows and of ``LOG_PTR``, which take wait states (see `SRAM windows`_). Reads 
 addresses return 0, and writes to them and to read-only registers are ignored, without
 ``pslverr``. Fields marked *cfg* are configuration: the engine takes a copy of all of them when
 a run starts, and writes to them while ``CTRL.run`` is 1 are refused with ``pslverr`` and change
-nothing.
+nothing. A write to ``CTRL`` while running is refused only when it would change ``role`` or
+``bank``, so software can still clear ``run`` and use ``log_clear``.
 
 .. list-table::
    :header-rows: 1

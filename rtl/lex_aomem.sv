@@ -163,10 +163,10 @@ module lex_aomem (
     endcase
   end
 
+  // No reset, because pclk can still take the data up to two pclk cycles after a link reset
+  // has cleared win_ack, while its synchronizer holds the old acknowledge
   always_ff @(posedge clk_link) begin
-    if (link_srst) begin
-      win_rdata <= '0;
-    end else if (win_issue && (win_target == TARGET_LOG_PTR)) begin
+    if (win_issue && (win_target == TARGET_LOG_PTR)) begin
       win_rdata <= {log_count, 8'd0, log_ptr};
     end else if ((window_state == W_READ) && !win_write) begin
       win_rdata <= win_half ? target_rdata[63:32] : target_rdata[31:0];

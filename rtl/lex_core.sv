@@ -11,9 +11,12 @@ module lex_core
   input  logic [255:0] phy_rx_data,
   input  logic phy_rx_sof,
 
-  // Run control and configuration from lex_csr (pclk, static while run is 1)
+  // Run control and configuration from lex_csr (pclk, static while run is 1). The bank
+  // field is read by the memory port only.
   input  logic run,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Ordered power-down from lex_pwr
   input  logic stop_req,

@@ -145,6 +145,7 @@ module lex_csr
   // Window handshake
   logic launched;
   logic abandoned;
+  logic cut_by_reset;
   logic [5:0] link_timer;
   logic link_timeout;
 
@@ -262,8 +263,8 @@ module lex_csr
         WORD_ID: read_value = ID_VALUE;
         WORD_CTRL: read_value = {29'd0, ctrl_bank, ctrl_role, run};
         WORD_STATUS: begin
-          read_value = {26'd0, snap_busy, link_reset_sync, (activity_timer != 5'd0), domain_on,
-                        done_sync, link_up_sync};
+          read_value = {26'd0, snap_busy, (link_reset_sync || cut_by_reset), (activity_timer != 5'd0),
+                        domain_on, done_sync, link_up_sync};
         end
         WORD_IRQ_STATUS: read_value = {28'd0, irq_status};
         WORD_IRQ_ENABLE: read_value = {28'd0, irq_enable};
@@ -321,11 +322,15 @@ module lex_csr
         end
         A_LINK: begin
           link_timer <= link_timer + 6'd1;
-          if (launched && win_ack_sync) begin
+          if (link_reset_sync) begin
+            respond <= 1'b1;
+            pslverr <= 1'b1;
+            apb_state <= A_IDLE;
+          end else if (launched && win_ack_sync) begin
             respond <= 1'b1;
             prdata <= pwrite ? 32'd0 : win_rdata;
             apb_state <= A_IDLE;
-          end else if (link_reset_sync || link_timeout) begin
+          end else if (link_timeout) begin
             respond <= 1'b1;
             pslverr <= 1'b1;
             apb_state <= A_IDLE;
@@ -350,6 +355,7 @@ module lex_csr
     if (apb_srst) begin
       win_req <= 1'b0;
       abandoned <= 1'b0;
+      cut_by_reset <= 1'b0;
     end else begin
       if ((apb_state == A_LINK) && !launched && !win_req && !win_ack_sync && !link_reset_sync
           && !link_timeout) begin
@@ -358,10 +364,19 @@ module lex_csr
         win_req <= 1'b0;
       end
 
-      if ((apb_state == A_LINK) && !(launched && win_ack_sync) && (link_reset_sync || link_timeout)) begin
+      if ((apb_state == A_LINK) && (link_reset_sync || (link_timeout && !(launched && win_ack_sync)))) begin
         abandoned <= 1'b1;
       end else if (!win_req && !win_ack_sync) begin
         abandoned <= 1'b0;
+      end
+
+      // A request held across a link reset is answered once more after it. STATUS keeps
+      // showing the reset until that handshake is idle, so an access that software starts
+      // when the bit falls is taken.
+      if (link_reset_sync && win_req) begin
+        cut_by_reset <= 1'b1;
+      end else if (!win_req && !win_ack_sync) begin
+        cut_by_reset <= 1'b0;
       end
     end
   end

@@ -158,7 +158,9 @@ module lex_pwr (
       settle_count <= '0;
       drain_count <= '0;
       want_on <= 1'b0;
-      iso_ack <= 1'b0;
+
+      // A domain that is already down stays acknowledged through presetn
+      iso_ack <= link_down_sync;
     end else begin
       power_state <= power_state_next;
 
@@ -175,7 +177,11 @@ module lex_pwr (
       end
 
       want_on <= (power_state_next == P_POWER_UP) || (power_state_next == P_ON);
-      iso_ack <= (power_state_next == P_OFF) || (power_state_next == P_SETTLE);
+
+      // The power-up leaves P_POWER_UP only once the clamps are seen open, so iso_ack
+      // stays high for as long as clk_link has not opened them
+      iso_ack <= (power_state_next == P_OFF) || (power_state_next == P_SETTLE)
+                 || (power_state_next == P_POWER_UP);
     end
   end
 

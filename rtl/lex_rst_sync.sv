@@ -8,29 +8,32 @@ module lex_rst_sync (
   output logic srst
 );
 
-  logic sync_first;
-  logic sync_last;
+  logic hold_first;
+  logic hold_last;
   logic stage_a;
   logic stage_b;
 
+  // The stages hold the reset as a 1 and are set by the pin. A two-state simulator starts
+  // them at 0, so the pin's falling edge still makes a falling edge on arst_n for the
+  // asynchronously set flops behind it, also while the clock is stopped.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
-      sync_first <= 1'b0;
-      sync_last <= 1'b0;
+      hold_first <= 1'b1;
+      hold_last <= 1'b1;
     end else begin
-      sync_first <= 1'b1;
-      sync_last <= sync_first;
+      hold_first <= 1'b0;
+      hold_last <= hold_first;
     end
   end
 
   // No reset here: the reset reaches these flops only through the clocked path
   always_ff @(posedge clk) begin
-    stage_a <= !sync_last;
+    stage_a <= hold_last;
     stage_b <= stage_a;
   end
 
   // Test mode hands the pin straight through
-  assign arst_n = test_mode ? rst_n_in : sync_last;
+  assign arst_n = test_mode ? rst_n_in : !hold_last;
   assign srst = test_mode ? !rst_n_in : stage_b;
 
 endmodule

@@ -148,7 +148,7 @@ module lex_tx
     end else if (decide_kind == KIND_START) begin
       build_header <= {96'd0, 12'hFFF, 12'd0, 3'd0, decide_seen, 1'b0, TYPE_START};
     end else begin
-      build_header <= '0;
+      build_header <= {125'd0, TYPE_IDLE};
     end
     if (decide_kind == KIND_NEW && decide_type inside {TYPE_WR_REQ, TYPE_RD_CPL}) begin
       build_payload <= prbs_payload;
