@@ -53,7 +53,8 @@
       "+test=resets",
       "+test=restart",
       "+test=registers",
-      "+test=scripts"
+      "+test=scripts",
+      "+test=protocol"
     ]
   },
   "spec": "doc/plan.rst",

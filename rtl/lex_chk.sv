@@ -372,14 +372,24 @@ module lex_chk
   // The tag verdict is registered six cycles after beat 0 was at the pins
   logic [4:0] head_history;
 
+  // Checks start once the reset has acted, because flops start at random in simulation
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      reset_seen <= 1'b1;
       head_history <= '0;
     end else begin
       head_history <= {head_history[3:0], head_valid};
-      a_verdict_timing: assert (!accept_seen || head_history[4]);
-      a_alloc_closed: assert (!alloc || !tag_open[alloc_tag]);
-      a_queue_room: assert (!push || queue_count != 9'd256);
+      if (reset_seen) begin
+        a_verdict_timing: assert (!accept_seen || head_history[4]);
+        a_alloc_closed: assert (!alloc || !tag_open[alloc_tag]);
+        a_queue_room: assert (!push || queue_count != 9'd256);
+      end
     end
   end
 `endif

@@ -171,6 +171,7 @@ module lex_core
   logic crc_error;
   logic nak_received;
   logic queue_full;
+  logic tx_drained;
 
   lex_rx u_rx (
     .clk(clk_link),
@@ -180,6 +181,7 @@ module lex_core
     .role(cfg_role),
     .force_nak(cfg_force_nak),
     .queue_full(queue_full),
+    .tx_drained(tx_drained),
     .phy_rx_data(phy_rx_data),
     .phy_rx_sof(phy_rx_sof),
     .training(training),
@@ -388,6 +390,7 @@ module lex_core
     .phy_tx_data(phy_tx_data),
     .phy_tx_sof(phy_tx_sof),
     .tx_idle(tx_idle),
+    .drained(tx_drained),
     .nak_sent(nak_sent)
   );
 

@@ -183,6 +183,7 @@ module lex_engine
     .domain_on(domain_on),
     .forced_event(forced_event),
     .clk_link(clk_link),
+    .link_rst_n(link_rst_n),
     .link_arst_n(link_arst_n),
     .link_srst(link_srst),
     .tx_idle(tx_idle),

@@ -1,13 +1,17 @@
 package lex_pkg;
 
-  // Thread count: planned 8, accepted 4 to 12
-  localparam int THREADS = 8;
+  // Thread count: planned 8, accepted 4 to 12. Four comes nearest the planned
+  // 48,000 cells at the first synthesis (49,998 against 55,532 with eight).
+  localparam int THREADS = 4;
 
   localparam int SCAN_CHAINS = 24;
   localparam int COUNTERS = 12;
   localparam int FAULT_ENTRIES = 8;
   localparam int FORCE_ENTRIES = 8;
   localparam int MAX_THREADS = 12;
+
+  // Cycles that the link stays down, pins at link idle, before it trains again
+  localparam int DOWN_CYCLES = 1024;
 
   // Frame types
   localparam logic [2:0] TYPE_IDLE = 3'd0;

@@ -3,7 +3,8 @@
 // (want_on). The clk_link side holds the engine in reset for 32 clock edges, opens the
 // ordered clamps at link idle, and on the way down stops the engine, waits for tx_idle,
 // closes the clamps and asserts the reset. A low pwr_good or a drain timeout sets the
-// forced clamp flop, which closes the clamps and resets the engine without any clock.
+// forced clamp flop, which closes the clamps and resets the engine without any clock, and
+// link_rst_n does the same for the ordered clamp.
 module lex_pwr (
   input  logic pclk,
   input  logic apb_arst_n,
@@ -15,6 +16,7 @@ module lex_pwr (
   output logic forced_event,
 
   input  logic clk_link,
+  input  logic link_rst_n,
   input  logic link_arst_n,
   input  logic link_srst,
   input  logic tx_idle,
@@ -234,7 +236,7 @@ module lex_pwr (
     .RESET_VALUE(1'b1)
   ) u_forced_link_sync (
     .clk(clk_link),
-    .rst_n(link_arst_n),
+    .rst_n(link_rst_n),
     .d(clamp_forced),
     .q(forced_link)
   );
@@ -332,9 +334,13 @@ module lex_pwr (
     end
   end
 
-  // Ordered clamp, VDD_SW reset and down status: set at once by the link reset
-  always_ff @(posedge clk_link or negedge link_arst_n) begin
-    if (!link_arst_n) begin
+  // Ordered clamp, VDD_SW reset and down status: set at once by the link reset pin, also
+  // with no clock. The set comes from the pin because the synchronizer output can hold its
+  // low level from power-up, and then an edge-triggered model never sets these flops. The
+  // release needs no timing in functional mode, since link_srst holds every D input at 1
+  // for four more edges.
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       closed_ordered <= 1'b1;
       sw_reset_flop <= 1'b1;
       link_down <= 1'b1;

@@ -193,8 +193,17 @@ module lex_replay (
   );
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has acted, because flops start at random in simulation
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       a_ring_port: assert (!(ring_write && read_pending));
       a_window: assert (!send_new || !window_full);
     end

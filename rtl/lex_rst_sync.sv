@@ -13,9 +13,9 @@ module lex_rst_sync (
   logic stage_a;
   logic stage_b;
 
-  // The stages hold the reset as a 1 and are set by the pin. A two-state simulator starts
-  // them at 0, so the pin's falling edge still makes a falling edge on arst_n for the
-  // asynchronously set flops behind it, also while the clock is stopped.
+  // The stages hold the reset as a 1 and are set by the pin. From a random start arst_n
+  // can be low before the pin falls, and then shows no falling edge, so a flop that must
+  // act with the clock stopped takes its set from the pin itself.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       hold_first <= 1'b1;

@@ -12,6 +12,7 @@ module lex_rx
   input  logic role,
   input  force_entry_t [FORCE_ENTRIES-1:0] force_nak,
   input  logic queue_full,
+  input  logic tx_drained,
 
   input  logic [255:0] phy_rx_data,
   input  logic phy_rx_sof,
@@ -235,6 +236,24 @@ module lex_rx
   assign gap = handle && is_sequenced && seq_ahead;
   assign nak_now = (frame_in && up && !crc_good) || (at_expected && refuse) || (gap && !dropping);
 
+  // Down time. Training begins only after the link has been down, with the transmitter at
+  // link idle, for DOWN_CYCLES cycles, so that every frame that either end sent before
+  // the restart has left the link and been ignored.
+  localparam int DOWN_WIDTH = $clog2(DOWN_CYCLES) + 1;
+
+  logic [DOWN_WIDTH-1:0] down_count;
+  logic rested;
+
+  assign rested = down_count == DOWN_WIDTH'(DOWN_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (rst || listening || !tx_drained) begin
+      down_count <= '0;
+    end else if (!rested) begin
+      down_count <= down_count + DOWN_WIDTH'(1);
+    end
+  end
+
   // Link state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -248,7 +267,7 @@ module lex_rx
       if (!running) begin
         training <= 1'b0;
         up <= 1'b0;
-      end else if (!listening || restart_now) begin
+      end else if ((!listening && rested) || restart_now) begin
         training <= 1'b1;
         up <= 1'b0;
         restart <= 1'b1;
@@ -312,9 +331,10 @@ module lex_rx
       ahead <= gap;
       refused_nak <= nak_now;
       nak_request <= nak_now;
-      ack_valid <= handle && !restart_now;
+      // A start frame acknowledges nothing, so its ack and nak fields are never taken
+      ack_valid <= handle && !is_start;
       crc_error <= frame_in && up && !crc_good;
-      nak_received <= handle && hold_nak;
+      nak_received <= handle && !is_start && hold_nak;
     end
   end
 
@@ -322,12 +342,22 @@ module lex_rx
   // The decision is taken three cycles after beat 1 was at the pins
   logic [2:0] first_history;
 
+  // Checks start once the reset has acted, because flops start at random in simulation
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      reset_seen <= 1'b1;
       first_history <= '0;
     end else begin
       first_history <= {first_history[1:0], pin_first};
-      a_decision_timing: assert (!decide_valid || first_history[2]);
+      if (reset_seen) begin
+        a_decision_timing: assert (!decide_valid || first_history[2]);
+      end
     end
   end
 `endif

@@ -334,8 +334,17 @@ module lex_seq
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has acted, because flops start at random in simulation
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       a_take_staged: assert (!take || req_valid);
       a_free_tag: assert (!stage_host || !tag_open[free_tag]);
     end

@@ -51,6 +51,7 @@ module lex_tx
   output logic [255:0] phy_tx_data,
   output logic phy_tx_sof,
   output logic tx_idle,
+  output logic drained,
   output logic nak_sent
 );
 
@@ -304,12 +305,17 @@ module lex_tx
   end
 
   // Link idle at a frame boundary, with nothing more to come
+  logic empty;
+
+  assign empty = decide_kind == KIND_NONE && build_kind == KIND_NONE && !(phase && frame_valid) && !phy_tx_sof;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_idle <= 1'b0;
+      drained <= 1'b0;
     end else begin
-      tx_idle <= quiet && decide_kind == KIND_NONE && build_kind == KIND_NONE
-              && !(phase && frame_valid) && !phy_tx_sof;
+      tx_idle <= quiet && empty;
+      drained <= empty;
     end
   end
 
@@ -319,13 +325,23 @@ module lex_tx
   // waits at most one cycle for a beat 0, three when the link has just come up.
   logic [3:0] nak_age;
 
+  // Checks start once the reset has acted, because flops start at random in simulation
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
     if (rst || nak_request) begin
       nak_age <= '0;
     end else if (nak_age != 4'd15) begin
       nak_age <= nak_age + 4'd1;
     end
-    if (!rst && up && !quiet) begin
+    if (reset_seen && !rst && up && !quiet) begin
       a_nak_latency: assert (!nak_pending || nak_age < 4'd7);
     end
   end

@@ -34,6 +34,16 @@ module lex_partner
     logic [63:0] freed;
   } ack_note_t;
 
+  // A good frame from the engine as it arrived, for the checks of a test
+  typedef struct packed {
+    logic [63:0] cycle;
+    logic [63:0] position;
+    logic first;
+    logic [2:0] ftype;
+    logic nak;
+    logic [11:0] ack;
+  } sighting_t;
+
   // Controls set by the test sequence
   bit host = 0;
   bit active = 0;
@@ -41,6 +51,8 @@ module lex_partner
   bit exempt = 0;
   int latency = 16;
   int timeout = 96;
+  int turnaround = 400;
+  int down_cycles = 1024;
   bit hold_completions = 0;
   bit pause_new = 0;
   int requests_left = 0;
@@ -61,6 +73,26 @@ module lex_partner
   bit arm_bad_wdata = 0;
   int arm_reserved_type = 0;
 
+  // Misbehaviour on the acknowledgements we send
+  bit start_ack_junk = 0;
+  int arm_start_seen = 0;
+  logic [11:0] start_ack [4];
+  bit start_nak [4];
+  longint ack_hold_at = -1;
+  longint ack_switch_cycle = -1;
+  longint ack_switch_to = -1;
+  longint ack_switch_done = -1;
+  longint arm_nak_abs = -1;
+
+  // An idle frame with a CRC error just before a new frame, and a slot shifted by one cycle
+  bit arm_bad_idle = 0;
+  bit bad_idle_next = 0;
+  longint bad_idle_cycle = -1;
+  longint bad_idle_number = -1;
+  bit bad_idle_paired = 0;
+  bit bad_idle_resent = 0;
+  bit arm_slip = 0;
+
   // Engine configuration, for the checks of what it sends
   logic [31:0] engine_fault [8];
   bit engine_fault_spent [8];
@@ -75,7 +107,9 @@ module lex_partner
   // Link state and sender
   longint unsigned cycle = 0;
   link_t state = DOWN;
+  int down_left = 0;
   bit seen = 0;
+  int start_count = 0;
   longint next_abs = 0;
   longint oldest_abs = 0;
   longint replay_abs = 0;
@@ -86,7 +120,9 @@ module lex_partner
   bit skip_pause = 0;
   frame_t ring [256];
   frame_t last_completion;
+  longint last_completion_cycle = 0;
   bit dup_pending = 0;
+  longint dup_gap = -1;
 
   // Receiver
   longint expect_abs = 0;
@@ -97,6 +133,7 @@ module lex_partner
   beat_t beat0;
   bit tx_second = 0;
   frame_t tx_frame;
+  frame_t held_body;
 
   // What the engine sends, seen from here
   longint engine_fn = 0;
@@ -107,6 +144,8 @@ module lex_partner
   ack_note_t freed_notes [$];
   longint freed_old = 0;
   longint freed_new = 0;
+  bit log_engine = 0;
+  sighting_t engine_log [$];
 
   // Memory-module side: completion queue and the engine's tags
   job_t jobs [$];
@@ -141,6 +180,7 @@ module lex_partner
   longint stat_engine_first_requests = 0;
   longint stat_engine_replays = 0;
   longint stat_engine_rewinds = 0;
+  longint stat_engine_skips = 0;
   longint stat_engine_faults = 0;
   longint stat_requests_accepted = 0;
   longint stat_completions_checked = 0;
@@ -149,7 +189,11 @@ module lex_partner
   longint stat_naks_sent = 0;
   longint stat_timeouts = 0;
   longint rewind_cycles [$];
+  longint rewind_positions [$];
   longint request_count = 0;
+  longint thread_requests [12];
+  longint read_requests = 0;
+  longint write_requests = 0;
   longint thread_last [12];
   longint max_thread_gap = 0;
 
@@ -171,6 +215,11 @@ module lex_partner
     for (int t = 0; t < 12; t++) begin
       engine_start[t] = '0;
       thread_last[t] = 0;
+      thread_requests[t] = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      start_ack[i] = 12'd4095;
+      start_nak[i] = 0;
     end
   end
 
@@ -184,19 +233,32 @@ module lex_partner
 
   // Control
 
+  // Every start of training from down follows down_cycles of link idle on our pins
   function automatic void start();
     active = 1;
-    restart_training(0);
+    go_down();
   endfunction
 
   function automatic void stop();
     active = 0;
     state = DOWN;
+    down_left = 0;
   endfunction
 
-  // Restart alone: a new start handshake while the engine stays up
+  // Restart alone: down, then a new start handshake while the engine stays up
   function automatic void restart();
-    restart_training(0);
+    go_down();
+  endfunction
+
+  function automatic bit link_up();
+    return state == UP;
+  endfunction
+
+  function automatic void go_down();
+    state = DOWN;
+    down_left = down_cycles;
+    jobs.delete();
+    outstanding.delete();
   endfunction
 
   // A new run of the engine: fault entries, seeds, tags and scripts start over
@@ -470,11 +532,19 @@ module lex_partner
       engine_sent_valid[position % 256] = 1;
       if (!engine_replaying || position != engine_last + 1) begin
         if (position < freed_old || position > freed_new) begin
-          fail(ME, $sformatf("engine rewound to %0d, outside the acknowledged range %0d to %0d", position,
+          fail(ME, $sformatf("engine %s %0d, outside the acknowledged range %0d to %0d",
+                             engine_replaying && position > engine_last ? "skipped to" : "rewound to", position,
                              freed_old, freed_new));
         end
-        stat_engine_rewinds++;
-        rewind_cycles.push_back(cycle);
+
+        // A replay that jumps ahead was moved on by an ACK; any other break is a rewind
+        if (engine_replaying && position > engine_last) begin
+          stat_engine_skips++;
+        end else begin
+          stat_engine_rewinds++;
+          rewind_cycles.push_back(cycle);
+          rewind_positions.push_back(position);
+        end
       end
       engine_replaying = 1;
       stat_engine_replays++;
@@ -591,6 +661,12 @@ module lex_partner
     tag_gen[header.tag] = header.gen;
 
     request_count++;
+    thread_requests[header.thread]++;
+    if (header.ftype == F_READ_REQ) begin
+      read_requests++;
+    end else begin
+      write_requests++;
+    end
     if (request_count - thread_last[header.thread] > max_thread_gap) begin
       max_thread_gap = request_count - thread_last[header.thread];
     end
@@ -696,9 +772,20 @@ module lex_partner
     end
     take_ack(header);
     if (!is_sequenced(header.ftype)) begin
+      if (log_engine) begin
+        engine_log.push_back({64'(cycle), 64'(-1), 1'b0, header.ftype, header.nak, header.ack});
+      end
       return;
     end
-    track_engine(frame, header, 0);
+    begin
+      longint position = engine_abs(header.seq);
+      longint firsts = stat_engine_first;
+      track_engine(frame, header, 0);
+      if (log_engine) begin
+        engine_log.push_back({64'(cycle), 64'(position), 1'(stat_engine_first != firsts), header.ftype, header.nak,
+                              header.ack});
+      end
+    end
     begin
       logic [11:0] distance = header.seq - expect_abs[11:0];
       if (distance == 0) begin
@@ -788,6 +875,7 @@ module lex_partner
     end
     if (dup_pending) begin
       dup_pending = 0;
+      dup_gap = cycle - last_completion_cycle;
       body = last_completion;
       body[19:8] = seq;
       header = header_of(body);
@@ -835,6 +923,7 @@ module lex_partner
       dup_pending = 1;
     end
     last_completion = body;
+    last_completion_cycle = cycle;
     return 1;
   endfunction
 
@@ -843,17 +932,52 @@ module lex_partner
     frame_t frame;
     bit first = 0;
     bit replay = 0;
+    bit bad_idle = 0;
     header_t header;
+    longint acked;
     longint freed;
 
     if (state == TRAINING) begin
       header = blank_header(F_START);
       header.seen = seen;
       header.ack = 12'd4095;
+
+      // A faulty partner: ack fields that would free frames or rewind, were they taken
+      if (start_ack_junk) begin
+        header.ack = 12'(1 + start_count % 3);
+        header.nak = start_count % 2;
+        start_count++;
+      end
       return make_frame(header);
     end
 
-    if (in_replay && !skip_pause) begin
+    // Start frames with seen 1 while up, with chosen ack fields
+    if (arm_start_seen > 0 && !bad_idle_next) begin
+      arm_start_seen--;
+      header = blank_header(F_START);
+      header.seen = 1;
+      header.ack = start_ack[arm_start_seen];
+      header.nak = start_nak[arm_start_seen];
+      return make_frame(header);
+    end
+
+    if (bad_idle_next) begin
+      // The new frame held back by the bad idle frame goes out in the very next slot
+      bad_idle_next = 0;
+      body = held_body;
+      ring[next_abs % 256] = body;
+      bad_idle_number = next_abs;
+      bad_idle_paired = !in_replay;
+      next_abs++;
+      first = !in_replay;
+      replay = in_replay;
+    end else if (arm_bad_idle && !in_replay && !nak_pending && next_abs - oldest_abs < 255 && new_frame(held_body)) begin
+      arm_bad_idle = 0;
+      bad_idle_next = 1;
+      bad_idle = 1;
+      bad_idle_cycle = cycle;
+      body = frame_body(blank_header(F_IDLE), '0);
+    end else if (in_replay && !skip_pause) begin
       // Skip the second frame of the replay, then pause until the NAK, so that exactly one
       // frame arrives out of order
       if (skip_active && replay_count == 1 && replay_abs + 1 < next_abs) begin
@@ -862,6 +986,9 @@ module lex_partner
         skip_pause = 1;
         header = header_of(ring[replay_abs % 256]);
         expected_records.push_back(error_record(REC_ORDER, header.thread, header.tag, header.gen, header.seq, 0));
+      end
+      if (replay_abs == bad_idle_number) begin
+        bad_idle_resent = 1;
       end
       body = ring[replay_abs % 256];
       replay_abs++;
@@ -886,18 +1013,34 @@ module lex_partner
       body = frame_body(blank_header(F_IDLE), '0);
     end
 
-    // Acknowledgement of what we received
-    freed = nak_pending ? nak_abs : expect_abs;
-    frame = stamp(body, nak_pending, nak_pending ? nak_abs[11:0] : expect_abs[11:0] - 12'd1);
+    // Acknowledgement of what we received, held back if the test says so
+    if (ack_switch_cycle >= 0 && longint'(cycle) >= ack_switch_cycle) begin
+      ack_hold_at = ack_switch_to;
+      ack_switch_cycle = -1;
+      ack_switch_done = cycle;
+    end
+    acked = expect_abs;
+    if (ack_hold_at >= 0 && acked > ack_hold_at) begin
+      acked = ack_hold_at;
+    end
+    if (arm_nak_abs >= 0 && !nak_pending) begin
+      nak_pending = 1;
+      nak_abs = arm_nak_abs;
+      arm_nak_abs = -1;
+    end
+    freed = nak_pending ? nak_abs : acked;
+    frame = stamp(body, nak_pending, nak_pending ? nak_abs[11:0] : acked[11:0] - 12'd1);
     if (nak_pending) begin
       stat_naks_sent++;
     end
 
     // Faults, never on a frame that carries a NAK
-    if (first && !nak_pending) begin
+    if (bad_idle) begin
+      frame[corrupt_bit] = ~frame[corrupt_bit];
+    end else if (first && !nak_pending) begin
       if (arm_drop_new > 0) begin
         arm_drop_new--;
-        frame = stamp(frame_body(blank_header(F_IDLE), '0), 1'b0, expect_abs[11:0] - 12'd1);
+        frame = stamp(frame_body(blank_header(F_IDLE), '0), 1'b0, acked[11:0] - 12'd1);
       end else if (arm_corrupt_new > 0) begin
         arm_corrupt_new--;
         frame[corrupt_bit] = ~frame[corrupt_bit];
@@ -933,7 +1076,7 @@ module lex_partner
     end
 
     // Acknowledgements older than the engine's turnaround are surely taken
-    while (freed_notes.size() > 0 && freed_notes[0].cycle + 400 < cycle) begin
+    while (freed_notes.size() > 0 && freed_notes[0].cycle + turnaround < cycle) begin
       freed_old = freed_notes[0].freed;
       void'(freed_notes.pop_front());
     end
@@ -951,12 +1094,22 @@ module lex_partner
       end
     end
 
+    // Down: link idle for down_cycles, then training
+    if (active && state == DOWN && !tx_second && down_left == 0) begin
+      restart_training(0);
+    end
+
     // Transmit: a frame in every two-cycle slot
     if (tx_second) begin
       tx_second = 0;
       tx_phy <= to_phy(tx_frame[511:256]);
       tx_sof <= 1'b0;
-    end else if (!active || silent || state == DOWN) begin
+    end else if (!active || silent || state == DOWN || (arm_slip && state == UP)) begin
+      // A slip of one cycle of link idle moves our slots against the engine's
+      arm_slip = state == UP ? 0 : arm_slip;
+      if (state == DOWN && down_left > 0) begin
+        down_left--;
+      end
       tx_phy <= '0;
       tx_sof <= 1'b0;
     end else begin

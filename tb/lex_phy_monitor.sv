@@ -14,6 +14,7 @@ module lex_phy_monitor
 
   localparam string ME = "phy monitor";
   localparam int NAK_LIMIT = 12;
+  localparam int DOWN_LIMIT = 1024;
 
   typedef enum logic [1:0] {
     DOWN,
@@ -37,6 +38,11 @@ module lex_phy_monitor
     logic [11:0] number;
   } nak_t;
 
+  typedef struct packed {
+    logic [63:0] cycle;
+    logic [11:0] ack;
+  } ack_t;
+
   // Controls
   bit armed = 0;
   bit exempt = 0;
@@ -52,15 +58,21 @@ module lex_phy_monitor
   bit tx_in_frame = 0;
   beat_t tx_beat0;
   longint tx_beat0_cycle = 0;
+  longint tx_idle_run = 0;
+  longint tx_beat0_idle = 0;
+  longint tx_frames_begun = 0;
   tx_state_t tx_state = TX_IDLE;
   longint tx_up_cycle = -1;
   longint rx_restart_cycle = -1000;
   bit rx_in_frame = 0;
   beat_t rx_beat0;
+  longint rx_beat0_cycle = 0;
 
   // Shadow of our receiver, run NAK_LIMIT + 1 cycles behind the pins
   received_t pending [$];
   nak_t naks [$];
+  ack_t acks [$];
+  logic [11:0] ack_floor = '0;
   link_t state = DOWN;
   bit seen = 0;
   longint expect_abs = 0;
@@ -75,6 +87,11 @@ module lex_phy_monitor
   longint forced_refusals = 0;
   longint queue_refusals = 0;
   longint worst_nak_latency = 0;
+  longint nak_idle_frames = 0;
+  longint shortest_down = -1;
+  longint trainings = 0;
+  longint rx_starts_down = 0;
+  longint rx_sequenced_down = 0;
 
   initial begin
     for (int i = 0; i < 8; i++) begin
@@ -93,6 +110,7 @@ module lex_phy_monitor
     crc_errors_up = 0;
     forced_refusals = 0;
     queue_refusals = 0;
+    nak_idle_frames = 0;
   endfunction
 
   function automatic void new_run();
@@ -107,6 +125,7 @@ module lex_phy_monitor
       void'(pending.pop_front());
     end
     naks.delete();
+    acks.delete();
   endfunction
 
   function automatic void reset_shadow(link_t next_state);
@@ -117,6 +136,7 @@ module lex_phy_monitor
     accepted = 0;
     accepted_requests = 0;
     built = 0;
+    ack_floor = '0;
   endfunction
 
   // Consume the first NAK for number within NAK_LIMIT cycles after the cause
@@ -147,9 +167,27 @@ module lex_phy_monitor
     dropping = 0;
     accepted = 0;
     accepted_requests = 0;
+    ack_floor = '0;
     if (tx_up_cycle >= 0 && tx_up_cycle <= when && !exempt) begin
       fail(ME, $sformatf("TX left training at cycle %0d, before the frame that brings the link up (cycle %0d)",
                          tx_up_cycle, when));
+    end
+  endfunction
+
+  // An ACK never goes back and never names a frame that had not arrived when it was sent
+  function automatic void check_ack(ack_t item);
+    logic [11:0] named = item.ack + 12'd1;
+    if (state != UP || exempt) begin
+      return;
+    end
+    if (12'(expect_abs[11:0] - named) >= 12'd2048) begin
+      fail(ME, $sformatf("TX frame at cycle %0d carries ACK %0d, but only frames up to %0d had been accepted",
+                         item.cycle, item.ack, (expect_abs - 1) % 4096));
+    end else if (12'(named - ack_floor) >= 12'd2048) begin
+      fail(ME, $sformatf("TX frame at cycle %0d carries ACK %0d, behind an earlier ACK %0d", item.cycle, item.ack,
+                         ack_floor - 12'd1));
+    end else begin
+      ack_floor = named;
     end
   endfunction
 
@@ -247,6 +285,16 @@ module lex_phy_monitor
         fail(ME, "start frame with nak 1");
       end
       if (tx_state == TX_IDLE) begin
+        // Down to training: link idle for the whole down time first, whatever the cause
+        trainings++;
+        if (shortest_down < 0 || tx_beat0_idle < shortest_down) begin
+          shortest_down = tx_beat0_idle;
+        end
+        if (tx_beat0_idle < DOWN_LIMIT) begin
+          fail(ME, $sformatf("start frame at cycle %0d after only %0d cycles of link idle on the TX pins", when,
+                             tx_beat0_idle));
+        end
+
         // Our own restart: training began a few cycles before its first start frame
         flush(when - 16);
         reset_shadow(TRAINING);
@@ -275,6 +323,11 @@ module lex_phy_monitor
     if (header.nak) begin
       nak_frames++;
       naks.push_back({64'(when), header.ack});
+      if (header.ftype == F_IDLE) begin
+        nak_idle_frames++;
+      end
+    end else if (crc_good(frame) && !exempt) begin
+      acks.push_back({64'(when), header.ack});
     end
     if (module_role && crc_good(frame) && is_sequenced(header.ftype)) begin
       logic [11:0] distance = header.seq - built[11:0];
@@ -294,6 +347,7 @@ module lex_phy_monitor
     if (!armed) begin
       tx_in_frame = 0;
       rx_in_frame = 0;
+      tx_idle_run = 0;
       tx_state = TX_IDLE;
       reset_shadow(DOWN);
       flush(now + 1);
@@ -301,6 +355,7 @@ module lex_phy_monitor
       // Our transmit pins
       if (tx_in_frame) begin
         tx_in_frame = 0;
+        tx_idle_run = tx_phy == '0 && !tx_sof ? 1 : 0;
         if (tx_sof && !exempt) begin
           fail(ME, "TX sof high on beat 1");
         end
@@ -311,8 +366,12 @@ module lex_phy_monitor
       end else if (tx_sof) begin
         tx_beat0 = from_phy(tx_phy);
         tx_beat0_cycle = now;
+        tx_beat0_idle = tx_idle_run;
+        tx_idle_run = 0;
+        tx_frames_begun++;
         tx_in_frame = 1;
       end else begin
+        tx_idle_run = tx_phy == '0 ? tx_idle_run + 1 : 0;
         if (tx_phy != '0 && !exempt) begin
           fail(ME, "TX data nonzero with sof low outside a frame");
         end
@@ -336,15 +395,28 @@ module lex_phy_monitor
         if (header.ftype == F_START && !header.seen && crc_good(frame)) begin
           rx_restart_cycle = now;
         end
+        if (tx_state == TX_IDLE && crc_good(frame)) begin
+          rx_starts_down += header.ftype == F_START && header.seen;
+          rx_sequenced_down += is_sequenced(header.ftype);
+        end
         pending.push_back({64'(now), frame});
       end else if (rx_sof) begin
         rx_beat0 = from_phy(rx_phy);
+        rx_beat0_cycle = now;
         rx_in_frame = 1;
       end
 
-      // Shadow, once every NAK that a frame may cause is on the pins
+      // Shadow, once every NAK that a frame may cause is on the pins. An ACK sent in a cycle is
+      // checked against the frames whose beat 1 came before it.
       while (pending.size() > 0 && pending[0].cycle + NAK_LIMIT < now) begin
+        while (acks.size() > 0 && acks[0].cycle <= pending[0].cycle) begin
+          check_ack(acks.pop_front());
+        end
         process(pending.pop_front());
+      end
+      while (acks.size() > 0 && acks[0].cycle + NAK_LIMIT < now &&
+             (pending.size() == 0 || pending[0].cycle > acks[0].cycle)) begin
+        check_ack(acks.pop_front());
       end
       while (naks.size() > 0 && (pending.size() == 0 || pending[0].cycle >= naks[0].cycle) &&
              naks[0].cycle + NAK_LIMIT < now) begin

@@ -92,6 +92,18 @@ module lex_tb;
   // Thread count of the design, read from THREAD_EN after reset
   int thread_count = 4;
 
+  // Flight time of the link each way, in clk_link cycles. It may change only while neither end
+  // has sent anything, because the lines keep what was on the pins.
+  localparam int LINE_DEPTH = 512;
+  int flight = 0;
+  int line_head = 0;
+  logic [256:0] line_out [LINE_DEPTH];
+  logic [256:0] line_in [LINE_DEPTH];
+  logic [255:0] partner_rx_data;
+  logic partner_rx_sof;
+  logic [255:0] partner_tx_data;
+  logic partner_tx_sof;
+
   // Run setup
   string test_name = "workload";
   int seed = 1;
@@ -140,11 +152,30 @@ module lex_tb;
 
   lex_partner partner (
     .clk(clk_link),
-    .rx_phy(phy_tx_data),
-    .rx_sof(phy_tx_sof),
-    .tx_phy(phy_rx_data),
-    .tx_sof(phy_rx_sof)
+    .rx_phy(partner_rx_data),
+    .rx_sof(partner_rx_sof),
+    .tx_phy(partner_tx_data),
+    .tx_sof(partner_tx_sof)
   );
+
+  // Link between the pins and the partner
+  initial begin
+    for (int i = 0; i < LINE_DEPTH; i++) begin
+      line_out[i] = '0;
+      line_in[i] = '0;
+    end
+  end
+
+  always @(posedge clk_link) begin
+    line_out[line_head] <= {phy_tx_sof, phy_tx_data};
+    line_in[line_head] <= {partner_tx_sof, partner_tx_data};
+    line_head <= (line_head + 1) % LINE_DEPTH;
+  end
+
+  assign {partner_rx_sof, partner_rx_data} = flight == 0 ? {phy_tx_sof, phy_tx_data} :
+                                             line_out[(line_head + LINE_DEPTH - flight) % LINE_DEPTH];
+  assign {phy_rx_sof, phy_rx_data} = flight == 0 ? {partner_tx_sof, partner_tx_data} :
+                                     line_in[(line_head + LINE_DEPTH - flight) % LINE_DEPTH];
 
   lex_phy_monitor monitor (
     .clk(clk_link),
@@ -318,6 +349,16 @@ module lex_tb;
     repeat (cycles) @(posedge clk_link);
   endtask
 
+  // Time limits on the link side are counted in its cycles
+  function automatic real cycles_ns(real cycles);
+    return cycles * link_period;
+  endfunction
+
+  // Link up after a start of training: the down time, the handshake and the APB polling
+  function automatic real link_up_ns();
+    return cycles_ns(2500 + 4 * flight) + 1000.0;
+  endfunction
+
   task automatic wait_pclk(input int cycles);
     repeat (cycles) @(posedge pclk);
   endtask
@@ -411,16 +452,28 @@ module lex_tb;
   endfunction
 
   task automatic start_run(input string what);
+    // Frames of the last run may still be on their way to the partner
+    if (flight > 0) begin
+      wait_link(flight + 4);
+    end
     models_new_run();
     wr(A_CTRL, {29'd0, cfg_bank, cfg_role, 1'b1});
-    wait_status(S_LINK_UP, 1, 4000.0, what);
+    wait_status(S_LINK_UP, 1, link_up_ns(), what);
     monitor.expect_running = 1;
   endtask
 
+  // The frames begun when run falls are finished whole, then link idle. Besides those three,
+  // frames may begin while the fall crosses into clk_link, for which we allow six cycles.
   task automatic stop_run(input string what);
+    longint begun;
     monitor.expect_running = 0;
     wr(A_CTRL, {29'd0, cfg_bank, cfg_role, 1'b0});
-    wait_tx_idle(2000.0, what);
+    begun = monitor.tx_frames_begun;
+    wait_tx_idle(cycles_ns(200) + 200.0, what);
+    if (monitor.tx_frames_begun - begun > 6) begin
+      fail(ME, $sformatf("%s: %0d frames begun after CTRL.run fell, at most 3 and 3 more in the crossing", what,
+                         monitor.tx_frames_begun - begun));
+    end
   endtask
 
   task automatic minimum_reset_lengths(output real link_ns, output real apb_ns);
@@ -472,20 +525,20 @@ module lex_tb;
     // pready stays low until the synchronized release of presetn
     wait_pclk(6);
     probe_threads();
-    wait_status(S_DOMAIN_ON, 1, 3000.0, "power-up after reset");
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after reset");
     if (iso_ack !== 1'b0) begin
       fail(ME, "iso_ack high with the domain on");
     end
   endtask
 
   // Wait until the engine has sent n more first sendings of requests
-  task automatic wait_requests(input longint count, input real timeout_ns, input string what);
+  task automatic wait_requests(input longint count, input int cycles, input string what);
     longint target = partner.stat_engine_first_requests + count;
-    real deadline = $realtime + timeout_ns;
+    longint deadline = link_cycles + cycles;
     while (partner.stat_engine_first_requests < target) begin
-      if ($realtime > deadline) begin
-        fail(ME, $sformatf("%s: only %0d of %0d requests after %0.0f ns", what,
-                           count - (target - partner.stat_engine_first_requests), count, timeout_ns));
+      if (link_cycles > deadline) begin
+        fail(ME, $sformatf("%s: only %0d of %0d requests after %0d cycles", what,
+                           count - (target - partner.stat_engine_first_requests), count, cycles));
         return;
       end
       @(posedge clk_link);
@@ -590,8 +643,8 @@ module lex_tb;
   endtask
 
   // Wait for STATUS.done and for the link to settle
-  task automatic wait_done(input real timeout_ns, input string what);
-    wait_status(S_DONE, 1, timeout_ns, what);
+  task automatic wait_done(input int cycles, input string what);
+    wait_status(S_DONE, 1, cycles_ns(cycles) + 500.0, what);
     wait_link(200);
     if (partner.jobs.size() != 0) begin
       fail(ME, $sformatf("%s: done with %0d completions still queued at the partner", what, partner.jobs.size()));
@@ -724,6 +777,9 @@ module lex_tb;
     longint window;
     longint faults_start;
     longint accepted_start;
+    longint thread_start [12];
+    longint reads_start;
+    longint writes_start;
     real tx_rate;
     real rx_rate;
     real power_from;
@@ -741,6 +797,11 @@ module lex_tb;
     // Fault-free window, with a counter snapshot at each end
     @(posedge clk_link);
     partner.fairness_start();
+    for (int t = 0; t < 12; t++) begin
+      thread_start[t] = partner.thread_requests[t];
+    end
+    reads_start = partner.read_requests;
+    writes_start = partner.write_requests;
     requests_start = partner.stat_engine_first_requests;
     completions_start = partner.stat_completions_freed;
     cycles_start = link_cycles;
@@ -775,6 +836,19 @@ module lex_tb;
       fail(ME, $sformatf("COMPLETIONS grew by %0d in the window, %0d completions acknowledged at the pins",
                          counts_after[C_COMPLETIONS] - counts_before[C_COMPLETIONS], completions));
     end
+    // The planned workload: every thread of the design, reads and writes mixed
+    for (int t = 0; t < thread_count; t++) begin
+      if (partner.thread_requests[t] - thread_start[t] < requests / (4 * thread_count)) begin
+        fail(ME, $sformatf("thread %0d issued %0d of %0d requests in the window", t,
+                           partner.thread_requests[t] - thread_start[t], requests));
+      end
+    end
+    note(ME, $sformatf("%0d threads, %0d reads and %0d writes accepted in the window", thread_count,
+                       partner.read_requests - reads_start, partner.write_requests - writes_start));
+    if (partner.read_requests - reads_start < requests / 4 || partner.write_requests - writes_start < requests / 4) begin
+      fail(ME, "the window's traffic is not a mix of reads and writes");
+    end
+
     // Every thread always has a request ready here, so none waits long for its turn
     note(ME, $sformatf("at most %0d requests between two of one thread", partner.max_thread_gap));
     if (partner.max_thread_gap > 3 * thread_count) begin
@@ -835,7 +909,7 @@ module lex_tb;
     partner.arm_stray_completion = 1;
     records_expected = 2;
 
-    deadline = $realtime + 60000.0;
+    deadline = $realtime + cycles_ns(60000);
     while (partner.requests_left > 0 || partner.outstanding.size() > 0) begin
       if ($realtime > deadline) begin
         fail(ME, $sformatf("module run: %0d requests unsent, %0d without completion", partner.requests_left,
@@ -861,6 +935,15 @@ module lex_tb;
     expect_count(counts, C_NAKS_SENT, monitor.nak_frames, "NAKS_SENT");
     expect_count(counts, C_TX_REPLAYS, partner.stat_engine_replays, "TX_REPLAYS");
     check_log("module run");
+
+    // STATUS.done is always 0 in module role, though no thread is enabled and no tag is open
+    begin
+      logic [31:0] value;
+      rd(A_STATUS, value);
+      if (value[S_DONE]) begin
+        fail(ME, "STATUS.done set in module role");
+      end
+    end
     stop_run("end of the module run");
   endtask
 
@@ -929,7 +1012,7 @@ module lex_tb;
       end
     end
 
-    wait_done(40000.0, "link run");
+    wait_done(40000, "link run");
     snapshot(counts);
     expect_count(counts, C_TX_FRAMES, total, "TX_FRAMES");
     expect_count(counts, C_COMPLETIONS, total, "COMPLETIONS");
@@ -968,7 +1051,7 @@ module lex_tb;
                            partner.stat_accepted - accepted));
       end
     end
-    wait_done(60000.0, "fault period run");
+    wait_done(60000, "fault period run");
     for (int i = 0; i < 5; i++) begin
       if (!partner.engine_fault_spent[i]) begin
         fail(ME, $sformatf("FAULT[%0d] never acted", i));
@@ -1080,7 +1163,7 @@ module lex_tb;
     monitor.expect_running = 0;
     wait_link($urandom % 50);
     iso_req = 1'b1;
-    deadline = $realtime + 3000.0;
+    deadline = $realtime + 3000.0 + cycles_ns(200);
     while (iso_ack !== 1'b1 && $realtime < deadline) begin
       @(posedge pclk);
     end
@@ -1121,13 +1204,13 @@ module lex_tb;
       fail(ME, "VDD_SW powered up while iso_req was still high");
     end
     iso_req = 1'b0;
-    wait_status(S_DOMAIN_ON, 1, 3000.0, "power-up");
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up");
     if (iso_ack !== 1'b0) begin
       fail(ME, "iso_ack high with the domain on");
     end
-    wait_status(S_LINK_UP, 1, 3000.0, "link after power-up");
+    wait_status(S_LINK_UP, 1, link_up_ns(), "link after power-up");
     monitor.expect_running = 1;
-    wait_requests(500, 5000.0, "traffic after power-up");
+    wait_requests(500, 5000, "traffic after power-up");
     check_log("after power-up");
 
     // Sudden loss of pwr_good in mid-traffic, in a burst of error records: the clamps close
@@ -1169,12 +1252,12 @@ module lex_tb;
     // Back up, new run
     models_new_run();
     pwr_good = 1'b1;
-    wait_status(S_DOMAIN_ON, 1, 3000.0, "power-up after a sudden loss");
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after a sudden loss");
     monitor.exempt = 0;
     partner.exempt = 0;
-    wait_status(S_LINK_UP, 1, 3000.0, "link after a sudden loss");
+    wait_status(S_LINK_UP, 1, link_up_ns(), "link after a sudden loss");
     monitor.expect_running = 1;
-    wait_requests(500, 5000.0, "traffic after a sudden loss");
+    wait_requests(500, 5000, "traffic after a sudden loss");
     stop_run("end of the power run");
     check_log("after a sudden loss");
   endtask
@@ -1208,12 +1291,16 @@ module lex_tb;
     if (status != 1 || waits > 2) begin
       fail(ME, $sformatf("log read with the link side in reset: status %0d after %0d wait states", status, waits));
     end
+    win_rd(A_LOG_PTR, data, status, waits);
+    if (status != 1 || waits > 2) begin
+      fail(ME, $sformatf("LOG_PTR read with the link side in reset: status %0d after %0d wait states", status, waits));
+    end
     link_clock_on = 1;
     wait_link(20);
     #(link_ns);
     link_rst_n = 1'b1;
     partner.start();
-    wait_status(S_DOMAIN_ON, 1, 3000.0, "power-up after a late link clock");
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after a late link clock");
     rd(A_STATUS, value);
     if (!value[S_LINK_CLOCK] || value[S_LINK_RESET]) begin
       fail(ME, $sformatf("STATUS %h with clk_link running", value));
@@ -1237,6 +1324,10 @@ module lex_tb;
     win_rd(A_LOG + 16'd16, data, status, waits);
     if (status != 1 || waits > 2) begin
       fail(ME, $sformatf("read after a timeout: status %0d after %0d wait states", status, waits));
+    end
+    win_rd(A_LOG_PTR, data, status, waits);
+    if (status != 1 || waits > 2) begin
+      fail(ME, $sformatf("LOG_PTR read after a timeout: status %0d after %0d wait states", status, waits));
     end
 
     // Restart clk_link around the timeout: a late answer must never complete a later access
@@ -1301,12 +1392,12 @@ module lex_tb;
     link_clock_on = 1;
     wait_link(100);
     iso_req = 1'b0;
-    wait_status(S_DOMAIN_ON, 1, 3000.0, "power-up after the drain timeout");
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after the drain timeout");
     monitor.exempt = 0;
     partner.exempt = 0;
-    wait_status(S_LINK_UP, 1, 3000.0, "link after the drain timeout");
+    wait_status(S_LINK_UP, 1, link_up_ns(), "link after the drain timeout");
     monitor.expect_running = 1;
-    wait_requests(300, 5000.0, "traffic after the drain timeout");
+    wait_requests(300, 5000, "traffic after the drain timeout");
     stop_run("end of the clock run");
 
     // link_rst_n held: window accesses end with pslverr at once
@@ -1316,6 +1407,10 @@ module lex_tb;
     win_rd(word_addr(0, 10), data, status, waits);
     if (status != 1 || waits > 2) begin
       fail(ME, $sformatf("window read in link reset: status %0d after %0d wait states", status, waits));
+    end
+    win_rd(A_LOG_PTR, data, status, waits);
+    if (status != 1 || waits > 2) begin
+      fail(ME, $sformatf("LOG_PTR read in link reset: status %0d after %0d wait states", status, waits));
     end
     link_rst_n = 1'b1;
     wait_status(S_LINK_RESET, 0, 500.0, "STATUS.link_reset release");
@@ -1359,6 +1454,9 @@ module lex_tb;
     partner.exempt = 1;
     #(0.01 * ($urandom % 100));
     link_rst_n = 1'b0;
+    models_new_run();
+    records_expected = 0;
+    partner.expected_records.delete();
     #(link_ns);
     @(posedge pclk);
     link_rst_n <= 1'b1;
@@ -1366,18 +1464,14 @@ module lex_tb;
     if (status == 0 && data !== 32'h5A5A_0200) begin
       fail(ME, $sformatf("window read right after link_rst_n: %h", data));
     end
-    wait_link(20);
-    models_new_run();
-    records_expected = 0;
-    partner.expected_records.delete();
-    wait_status(S_LINK_UP, 1, 4000.0, "new run after link_rst_n");
+    wait_status(S_LINK_UP, 1, link_up_ns(), "new run after link_rst_n");
     monitor.exempt = 0;
     partner.exempt = 0;
     monitor.expect_running = 1;
     expect_log_ptr(32'h0, "LOG_PTR after link_rst_n");
     expect_reg(A_THREAD_EN, 32'(cfg_threads), "THREAD_EN after link_rst_n");
     expect_reg(A_CTRL, 32'h1, "CTRL after link_rst_n");
-    wait_requests(300, 5000.0, "traffic after link_rst_n");
+    wait_requests(300, 5000, "traffic after link_rst_n");
     partner.arm_dup = 1;
     records_expected = 1;
     wait_link(300);
@@ -1462,9 +1556,11 @@ module lex_tb;
                            new_word));
       end
       bank_words[0][202] = word;
-      script_get(0, 201, word);
-      if (word !== bank_words[0][201]) begin
-        fail(ME, $sformatf("word 201 changed to %h by a write cut by link_rst_n", word));
+
+      // A write that lands on the wrong word writes both halves, so one half of the neighbour shows it
+      win_rd_ok(word_addr(0, 201) + 16'd4, data);
+      if (data !== bank_words[0][201][63:32]) begin
+        fail(ME, $sformatf("word 201 high half changed to %h by a write cut by link_rst_n", data));
       end
     end
 
@@ -1526,7 +1622,7 @@ module lex_tb;
       end
     end
     apb.abort_on_reset = 0;
-    wait_status(S_DOMAIN_ON, 1, 3000.0, "power-up after the presetn sweep");
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after the presetn sweep");
 
     // A transfer begun during presetn completes after the release
     presetn = 1'b0;
@@ -1540,7 +1636,7 @@ module lex_tb;
     if (status != 0 || data !== ID_VALUE || waits < 2) begin
       fail(ME, $sformatf("read begun in presetn: status %0d data %h after %0d wait states", status, data, waits));
     end
-    wait_status(S_DOMAIN_ON, 1, 3000.0, "power-up after presetn");
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after presetn");
 
     // Both resets together at their minimum length, at random moments of traffic
     for (int round = 0; round < 3; round++) begin
@@ -1561,13 +1657,16 @@ module lex_tb;
       if (which[1]) begin
         presetn = 1'b0;
       end
+
+      // The models start over with the reset, before any frame of the new run, whatever the
+      // clock periods. With no flight time no frame of the old run is still on its way.
+      models_new_run();
       #(which[0] ? link_ns : apb_ns);
       link_rst_n = 1'b1;
       presetn = 1'b1;
       wait_pclk(6);
-      models_new_run();
       if (which[1]) begin
-        wait_status(S_DOMAIN_ON, 1, 3000.0, "power-up after a reset");
+        wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after a reset");
         expect_reg(A_CTRL, 32'h0, "CTRL after presetn");
         default_config();
         endless_scripts(0, 0);
@@ -1575,12 +1674,12 @@ module lex_tb;
         write_config();
         start_run("run after a reset");
       end else begin
-        wait_status(S_LINK_UP, 1, 4000.0, "run after link_rst_n");
+        wait_status(S_LINK_UP, 1, link_up_ns(), "run after link_rst_n");
       end
       monitor.exempt = 0;
       partner.exempt = 0;
       monitor.expect_running = 1;
-      wait_requests(200, 5000.0, "traffic after a reset");
+      wait_requests(100, 5000, "traffic after a reset");
       stop_run("end of a reset round");
     end
     records_expected = 0;
@@ -1595,8 +1694,17 @@ module lex_tb;
     real apb_ns;
     int held;
     real deadline;
+    longint cycle_limit;
+    longint starts_after;
+    longint sequenced_after;
+    longint completions_before;
 
+    // A long flight time each way, so that frames sent before a reset of our end are still
+    // arriving after the reset has ended
     minimum_reset_lengths(link_ns, apb_ns);
+    flight = int'(link_ns / link_period) + 100;
+    partner.timeout = 96 + 2 * flight;
+    partner.turnaround = 400 + 2 * flight;
     power_on(0);
     default_config();
     cfg_seed = 31'h3E57_A127;
@@ -1611,7 +1719,7 @@ module lex_tb;
     // Partner holds its completions until the engine has all 256 tags open
     partner.hold_completions = 1;
     held = -1;
-    deadline = $realtime + 5000.0;
+    deadline = $realtime + cycles_ns(5000);
     while (held != partner.jobs.size() && $realtime < deadline) begin
       held = partner.jobs.size();
       wait_link(300);
@@ -1620,29 +1728,36 @@ module lex_tb;
       fail(ME, $sformatf("%0d tags open with every completion held, expected 256", held));
     end
 
-    // Partner restarts alone: our end trains again and closes its open tags
+    // Partner restarts alone, after its own down time: our end trains again and closes its open tags
     partner.restart();
     partner.hold_completions = 0;
     wait_link(200);
-    wait_requests(500, 5000.0, "traffic after the partner restarted");
+    wait_requests(500, 5000, "traffic after the partner restarted");
     snapshot(counts);
     expect_count(counts, C_TAGS_LOST, held, "TAGS_LOST");
     expect_count(counts, C_LINK_UPS, 2, "LINK_UPS");
 
-    // Our end restarts through link_rst_n
+    // Our end restarts through link_rst_n. The models start over once the last frame sent
+    // before the reset has arrived, long before the down time ends.
     monitor.expect_running = 0;
     monitor.exempt = 1;
     partner.exempt = 1;
     link_rst_n = 1'b0;
-    #(link_ns);
-    link_rst_n = 1'b1;
-    wait_link(20);
-    models_new_run();
-    wait_status(S_LINK_UP, 1, 4000.0, "run after link_rst_n");
+    fork
+      begin
+        #(link_ns);
+        link_rst_n = 1'b1;
+      end
+      begin
+        wait_link(flight + 4);
+        models_new_run();
+      end
+    join
+    wait_status(S_LINK_UP, 1, link_up_ns(), "run after link_rst_n");
     monitor.exempt = 0;
     partner.exempt = 0;
     monitor.expect_running = 1;
-    wait_requests(500, 5000.0, "traffic after link_rst_n");
+    wait_requests(500, 5000, "traffic after link_rst_n");
     snapshot(counts);
     expect_count(counts, C_LINK_UPS, 1, "LINK_UPS of the new run");
     expect_count(counts, C_TAGS_LOST, 0, "TAGS_LOST of the new run");
@@ -1650,27 +1765,98 @@ module lex_tb;
     // Our end restarts through a power cycle
     monitor.expect_running = 0;
     iso_req = 1'b1;
-    deadline = $realtime + 3000.0;
+    deadline = $realtime + 3000.0 + cycles_ns(200);
     while (iso_ack !== 1'b1 && $realtime < deadline) begin
       @(posedge pclk);
     end
     if (iso_ack !== 1'b1) begin
       fail(ME, "no iso_ack after iso_req");
     end
+    wait_link(flight + 4);
     models_new_run();
     iso_req = 1'b0;
-    wait_status(S_LINK_UP, 1, 5000.0, "run after a power cycle");
+    wait_status(S_LINK_UP, 1, link_up_ns(), "run after a power cycle");
     monitor.expect_running = 1;
-    wait_requests(500, 5000.0, "traffic after a power cycle");
+    wait_requests(500, 5000, "traffic after a power cycle");
 
-    // Our end restarts through CTRL.run
+    // Our end restarts through CTRL.run, falling and rising again well within the down time
     stop_run("stop by CTRL.run");
     start_run("run again by CTRL.run");
-    wait_requests(500, 5000.0, "traffic after CTRL.run");
+    wait_requests(500, 5000, "traffic after CTRL.run");
     snapshot(counts);
     expect_count(counts, C_LINK_UPS, 1, "LINK_UPS after CTRL.run");
-    stop_run("end of the restart run");
+
+    // The tags left open by the stop close without a record and are not lost tags of this run
+    expect_count(counts, C_TAGS_LOST, 0, "TAGS_LOST after a stop with tags open");
+    expect_count(counts, C_ERRORS, 0, "ERRORS after a stop with tags open");
+    stop_run("end of the host-role restarts");
     check_log("restart run");
+
+    // Restart during the partner's training. Both ends start afresh, we in module role. The
+    // moment the partner comes up and sends its first request, link_rst_n cuts our end, and the
+    // partner's last start frames with seen 1 and that request are still on their way when the
+    // reset ends. None of them may be taken: both ends come up again at 0 with new requests.
+    wait_link(flight + 4);
+    partner.stop();
+    default_config();
+    cfg_role = 1;
+    write_config();
+    models_new_run();
+    partner.requests_left = 1;
+    partner.start();
+    wr(A_CTRL, {29'd0, cfg_bank, cfg_role, 1'b1});
+    cycle_limit = link_cycles + 3000 + 4 * flight;
+    while (!(partner.link_up() && partner.next_abs > 0) && link_cycles < cycle_limit) begin
+      @(posedge clk_link);
+    end
+    if (!(partner.link_up() && partner.next_abs > 0)) begin
+      fail(ME, "restart case: the partner never came up to send its first request");
+    end
+    monitor.exempt = 1;
+    partner.exempt = 1;
+    link_rst_n = 1'b0;
+    partner.pause_new = 1;
+    partner.requests_left = 20;
+    completions_before = partner.stat_completions_checked;
+    #(link_ns);
+    link_rst_n = 1'b1;
+    starts_after = monitor.rx_starts_down;
+    sequenced_after = monitor.rx_sequenced_down;
+
+    // The partner stays up in its old session until our first start frame reaches it
+    cycle_limit = link_cycles + 3000 + 4 * flight;
+    while (partner.link_up() && link_cycles < cycle_limit) begin
+      @(posedge clk_link);
+    end
+    partner.pause_new = 0;
+    monitor.exempt = 0;
+    partner.exempt = 0;
+    starts_after = monitor.rx_starts_down - starts_after;
+    sequenced_after = monitor.rx_sequenced_down - sequenced_after;
+    note(ME, $sformatf("restart case: %0d start frames with seen 1 and %0d sequenced frames arrived in the down time",
+                       starts_after, sequenced_after));
+    if (starts_after == 0 || sequenced_after == 0) begin
+      fail(ME, "restart case: the partner's old start frames and request were not on their way after the reset");
+    end
+    wait_status(S_LINK_UP, 1, link_up_ns(), "module-role run after the restart case");
+    monitor.expect_running = 1;
+    cycle_limit = link_cycles + 4000 + 4 * flight;
+    while ((partner.stat_completions_checked - completions_before < 20 || partner.outstanding.size() > 0) &&
+           link_cycles < cycle_limit) begin
+      @(posedge clk_link);
+    end
+    wait_link(2 * flight + 100);
+    snapshot(counts);
+    if (partner.stat_completions_checked - completions_before != 20) begin
+      fail(ME, $sformatf("restart case: %0d of 20 new requests completed",
+                         partner.stat_completions_checked - completions_before));
+    end
+    expect_count(counts, C_RX_ACCEPTED, 20, "RX_ACCEPTED after the restart case");
+    expect_count(counts, C_COMPLETIONS, 20, "COMPLETIONS after the restart case");
+    expect_count(counts, C_LINK_UPS, 1, "LINK_UPS after the restart case");
+    expect_count(counts, C_ERRORS, 0, "ERRORS after the restart case");
+    stop_run("end of the restart run");
+    check_log("restart case");
   endtask
 
   // Registers: reset values, access behaviour, refusals, windows, log pointer, snapshots, interrupts
@@ -1987,7 +2173,7 @@ module lex_tb;
 
     // Back on; STATUS.link_reset follows link_rst_n
     iso_req = 1'b0;
-    wait_status(S_DOMAIN_ON, 1, 3000.0, "power-up");
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up");
     link_rst_n = 1'b0;
     wait_status(S_LINK_RESET, 1, 200.0, "STATUS.link_reset");
     #(50.0);
@@ -2043,7 +2229,7 @@ module lex_tb;
     if (value[S_DONE]) begin
       fail(ME, $sformatf("%s: STATUS.done right after the link came up", what));
     end
-    wait_done(30000.0, what);
+    wait_done(30000, what);
     void'(partner.scripts_finished());
     for (int t = 0; t < 12; t++) begin
       total += partner.script_issued[t];
@@ -2087,6 +2273,267 @@ module lex_tb;
     check_log("scripts");
   endtask
 
+  // Protocol cases: ACK during a timer replay, a start frame while the window spans the wrap,
+  // a NAK overtaken by an accept, a duplicate completion, and NAKs on dropped frames
+  task automatic wait_partner_cycle(input longint target);
+    while (longint'(partner.cycle) < target) begin
+      @(posedge clk_link);
+    end
+  endtask
+
+  task automatic test_protocol();
+    logic [31:0] counts [12];
+    longint cycle_limit;
+    longint rewinds_start;
+    longint replays_start;
+    int last;
+    longint period;
+    longint target;
+    longint cutoff;
+    longint resumed;
+    longint reached;
+    bit replayed;
+    longint nak_cycle;
+    int repeats;
+    int total;
+    int phase [2];
+    longint latency [2] = '{-1, -1};
+
+    power_on(0);
+
+    // Our start frames' ack fields are junk throughout: frees or rewinds if they were taken
+    partner.start_ack_junk = 1;
+    partner.log_engine = 1;
+
+    // ACK during a timer replay. Sixteen requests, the partner accepts them but acknowledges
+    // none, and the timer replays from 0 every REPLAY_TIMEOUT cycles. An ACK for 11 arrives as a
+    // replay from 0 starts: old frames may leave for 12 cycles after its beat 1, then the replay
+    // goes on from 12.
+    default_config();
+    cfg_seed = 31'h0DD5_EED1;
+    cfg_timeout = 16'd40;
+    bank_words[0][0] = script_word(OP_READ, 15, 1, 40'h3000);
+    bank_words[0][1] = script_word(OP_END, 0, 0, 0);
+    load_bank(0, 0, 1);
+    cfg_threads = 12'h1;
+    write_config();
+    partner.ack_hold_at = 0;
+    partner.engine_log.delete();
+    rewinds_start = partner.stat_engine_rewinds;
+    replays_start = partner.stat_engine_replays;
+    last = partner.rewind_cycles.size();
+    start_run("timer replay run");
+    cycle_limit = link_cycles + 2000;
+    while (partner.rewind_cycles.size() < last + 2 && link_cycles < cycle_limit) begin
+      @(posedge clk_link);
+    end
+    last = partner.rewind_cycles.size() - 1;
+    if (last < 1 || partner.rewind_positions[last] != 0 || partner.rewind_positions[last-1] != 0) begin
+      fail(ME, "timer replay case: no two timer replays from frame 0");
+      return;
+    end
+    period = partner.rewind_cycles[last] - partner.rewind_cycles[last-1];
+    target = partner.rewind_cycles[last] + period;
+    partner.ack_switch_to = 12;
+    partner.ack_switch_cycle = target - 3;
+    wait_partner_cycle(target + 200);
+    cutoff = partner.ack_switch_done + 15;
+    replayed = 0;
+    foreach (partner.rewind_cycles[i]) begin
+      replayed |= partner.rewind_positions[i] == 0 && partner.rewind_cycles[i] >= target - 2 &&
+                  partner.rewind_cycles[i] <= target + 2;
+    end
+    if (!replayed) begin
+      fail(ME, $sformatf("timer replay case: no replay from 0 at cycle %0d, one period of %0d after the last", target,
+                         period));
+    end
+    resumed = -1;
+    reached = -1;
+    foreach (partner.engine_log[i]) begin
+      automatic longint position = partner.engine_log[i].position;
+      automatic longint seen_at = partner.engine_log[i].cycle;
+      if (position < 0 || seen_at < target - 2) begin
+        continue;
+      end
+      if (seen_at > cutoff && position < 12) begin
+        fail(ME, $sformatf("timer replay case: frame %0d sent %0d cycles after ACK 11 reached the RX pins",
+                           position, seen_at - 2 - partner.ack_switch_done));
+      end
+      if (position < 12 && seen_at <= cutoff && position > reached) begin
+        reached = position;
+      end
+      if (position >= 12 && resumed < 0) begin
+        resumed = position;
+      end
+    end
+    note(ME, $sformatf("timer replay case: rewinds every %0d cycles, replay reached %0d before ACK 11, went on at %0d",
+                       period, reached, resumed));
+    if (resumed != 12) begin
+      fail(ME, $sformatf("timer replay case: after ACK 11 the replay went on at %0d, expected 12", resumed));
+    end
+    partner.ack_hold_at = -1;
+    wait_done(4000, "timer replay run");
+    snapshot(counts);
+    expect_count(counts, C_TX_FRAMES, 16, "TX_FRAMES");
+    expect_count(counts, C_COMPLETIONS, 16, "COMPLETIONS");
+    expect_count(counts, C_ERRORS, 0, "ERRORS");
+    expect_count(counts, C_TIMEOUTS, partner.stat_engine_rewinds - rewinds_start, "TIMEOUTS");
+    expect_count(counts, C_TX_REPLAYS, partner.stat_engine_replays - replays_start, "TX_REPLAYS");
+    expect_count(counts, C_LINK_UPS, 1, "LINK_UPS");
+    stop_run("end of the timer replay run");
+
+    // Start frames while the window spans the wrap. The partner accepts everything but holds its
+    // ACK at 4089, so the window runs from 4090 past 4095. Start frames with seen 1 carry the
+    // usual ACK 4095, an ACK near the newest frame and a NAK for 4093: none may free or rewind
+    // anything, so a later NAK for 4090 still replays from 4090.
+    default_config();
+    cfg_seed = 31'h7A5_0FF1;
+    repeats = (4300 + 4 * thread_count - 1) / (4 * thread_count);
+    finite_scripts(0, repeats - 1);
+    total = 4 * thread_count * repeats;
+    write_config();
+    partner.engine_log.delete();
+    start_run("wrap run");
+    cycle_limit = link_cycles + 12000;
+    while (partner.expect_abs < 4000 && link_cycles < cycle_limit) begin
+      @(posedge clk_link);
+    end
+    partner.ack_hold_at = 4090;
+    cycle_limit = link_cycles + 2000;
+    while (partner.engine_fn < 4096 + 12 && link_cycles < cycle_limit) begin
+      @(posedge clk_link);
+    end
+    if (partner.engine_fn < 4096 + 12 || partner.expect_abs < 4090) begin
+      fail(ME, $sformatf("wrap case: the engine reached only frame %0d", partner.engine_fn));
+    end
+    partner.start_ack[2] = 12'd4095;
+    partner.start_nak[2] = 0;
+    partner.start_ack[1] = 12'(partner.engine_fn - 2);
+    partner.start_nak[1] = 0;
+    partner.start_ack[0] = 12'd4093;
+    partner.start_nak[0] = 1;
+    partner.arm_start_seen = 3;
+    wait_link(60);
+    nak_cycle = partner.cycle;
+    partner.arm_nak_abs = 4090;
+    wait_link(60);
+    replayed = 0;
+    foreach (partner.engine_log[i]) begin
+      replayed |= partner.engine_log[i].position == 4090 && !partner.engine_log[i].first &&
+                  partner.engine_log[i].cycle > nak_cycle && partner.engine_log[i].cycle <= nak_cycle + 40;
+    end
+    if (!replayed) begin
+      fail(ME, "wrap case: the NAK for 4090 after start frames with seen 1 did not replay 4090");
+    end
+    partner.ack_hold_at = -1;
+    wait_done(30000, "wrap run");
+    snapshot(counts);
+    expect_count(counts, C_TX_FRAMES, total, "TX_FRAMES of the wrap run");
+    expect_count(counts, C_COMPLETIONS, total, "COMPLETIONS of the wrap run");
+    expect_count(counts, C_ERRORS, 0, "ERRORS of the wrap run");
+    expect_count(counts, C_LINK_UPS, 1, "LINK_UPS of the wrap run");
+    expect_count(counts, C_TAGS_LOST, 0, "TAGS_LOST of the wrap run");
+    stop_run("end of the wrap run");
+
+    // A NAK overtaken by an accept, in both phases of our receive frames against our transmit
+    // slots: an idle frame with a CRC error, then the completion at E in the next slot. The NAK
+    // for E still leaves within 12 cycles, the next frame carries ACK E, and the partner's
+    // replay of E is dropped as a duplicate, with no record.
+    default_config();
+    cfg_seed = 31'h1B2C_3D4F;
+    repeats = (1200 + 4 * thread_count - 1) / (4 * thread_count);
+    finite_scripts(0, repeats - 1);
+    total = 4 * thread_count * repeats;
+    write_config();
+    start_run("overtaken NAK run");
+    wait_link(300);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      partner.engine_log.delete();
+      partner.bad_idle_resent = 0;
+      partner.bad_idle_paired = 0;
+      partner.arm_bad_idle = 1;
+      cycle_limit = link_cycles + 1000;
+      while ((partner.arm_bad_idle || partner.bad_idle_next) && link_cycles < cycle_limit) begin
+        @(posedge clk_link);
+      end
+      wait_link(80);
+      phase[attempt] = int'(((partner.bad_idle_cycle - monitor.tx_beat0_cycle) % 2 + 2) % 2);
+      if (!partner.bad_idle_paired) begin
+        fail(ME, "overtaken NAK case: the completion did not follow the bad idle frame in the next slot");
+      end
+      begin
+        automatic logic [11:0] number = partner.bad_idle_number[11:0];
+        int at = -1;
+        foreach (partner.engine_log[i]) begin
+          if (at < 0 && partner.engine_log[i].nak && partner.engine_log[i].ack == number &&
+              partner.engine_log[i].cycle > partner.bad_idle_cycle) begin
+            at = i;
+          end
+        end
+        if (at >= 0) begin
+          latency[attempt] = partner.engine_log[at].cycle - 2 - (partner.bad_idle_cycle + 1);
+        end
+        if (at < 0) begin
+          fail(ME, $sformatf("overtaken NAK case: no NAK for %0d", number));
+        end else if (at + 1 >= partner.engine_log.size() || partner.engine_log[at+1].nak ||
+                     partner.engine_log[at+1].ack != number) begin
+          fail(ME, $sformatf("overtaken NAK case: the frame after the NAK for %0d does not carry ACK %0d", number,
+                             number));
+        end
+      end
+      if (!partner.bad_idle_resent) begin
+        fail(ME, "overtaken NAK case: the partner never replayed the frame at E");
+      end
+      partner.arm_slip = 1;
+      wait_link(40);
+    end
+    note(ME, $sformatf("overtaken NAK case: NAK %0d and %0d cycles after beat 1 in receive phases %0d and %0d",
+                       latency[0], latency[1], phase[0], phase[1]));
+    if (phase[0] == phase[1]) begin
+      fail(ME, "overtaken NAK case: both attempts in the same receive phase");
+    end
+
+    // Duplicate completion in the next slot: TAG, and COMPLETIONS counts the completion once
+    partner.arm_dup = 1;
+    records_expected = 1;
+    wait_link(200);
+    if (partner.dup_gap != 2) begin
+      fail(ME, $sformatf("duplicate case: the duplicate followed its completion after %0d cycles, not in the next slot",
+                         partner.dup_gap));
+    end
+    wait_done(20000, "overtaken NAK run");
+    snapshot(counts);
+    expect_count(counts, C_TX_FRAMES, total, "TX_FRAMES of the overtaken NAK run");
+    expect_count(counts, C_COMPLETIONS, total, "COMPLETIONS with a duplicate");
+    expect_count(counts, C_ERRORS, 1, "ERRORS with a duplicate");
+    expect_count(counts, C_RX_CRC_ERRORS, 2, "RX_CRC_ERRORS");
+    expect_count(counts, C_NAKS_SENT, monitor.nak_frames, "NAKS_SENT");
+    check_log("overtaken NAK and duplicate");
+    stop_run("end of the overtaken NAK run");
+
+    // Every third new frame dropped while the partner corrupts frames: the idle frame in place
+    // of a dropped one carries its ACK or NAK, which the monitor holds to the receive rules
+    default_config();
+    cfg_seed = 31'h0D50_7A11;
+    endless_scripts(0, 1);
+    cfg_fault_period = 16'd3;
+    cfg_fault_ctrl = 32'h0001_0000;
+    write_config();
+    start_run("drop run");
+    for (int i = 0; i < 60; i++) begin
+      partner.arm_corrupt_new = 1;
+      wait_link(40);
+    end
+    wait_link(200);
+    note(ME, $sformatf("drop run: %0d NAKs, %0d of them on idle frames", monitor.nak_frames, monitor.nak_idle_frames));
+    if (monitor.nak_idle_frames == 0) begin
+      fail(ME, "drop run: no NAK was carried by an idle frame");
+    end
+    stop_run("end of the drop run");
+    check_log("protocol run");
+    partner.log_engine = 0;
+  endtask
+
   // Main sequence
 
   task automatic finish_bench();
@@ -2123,6 +2570,9 @@ module lex_tb;
       "resets": watchdog_ns = 250000.0;
       default: watchdog_ns = 120000.0;
     endcase
+    if (link_period > 1.0) begin
+      watchdog_ns *= link_period;
+    end
     fork
       begin
         #(watchdog_ns);
@@ -2143,6 +2593,7 @@ module lex_tb;
       "restart": test_restart();
       "registers": test_registers();
       "scripts": test_scripts();
+      "protocol": test_protocol();
       default: fail(ME, $sformatf("unknown test %s", test_name));
     endcase
     if (scan_out !== '0) begin
@@ -2154,6 +2605,8 @@ module lex_tb;
     note(ME, $sformatf("engine NAKs %0d, worst NAK latency %0d cycles, CRC errors %0d, forced %0d, queue refusals %0d",
                        monitor.nak_frames, monitor.worst_nak_latency, monitor.crc_errors_up, monitor.forced_refusals,
                        monitor.queue_refusals));
+    note(ME, $sformatf("%0d starts of training from down, the shortest after %0d cycles of link idle", monitor.trainings,
+                       monitor.shortest_down));
     finish_bench();
   end
 
