@@ -27,8 +27,23 @@ model:
 
 # Function
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j 8
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j 8
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early $(LEX_BUILD)/place.odb --out build/signoff/early -j 8
+
+# Landing checks
+ci:
+	python3 -m model.selftest
+	python3 -m docutils --halt=warning doc/plan.rst /dev/null
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	$(MAKE) place flow-check
+	$(MAKE) early
 
 -include flow/flow.mk
 
-.PHONY: help model-test vectors model bench
+.PHONY: help model-test vectors model bench mutants early ci

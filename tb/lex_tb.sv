@@ -451,6 +451,21 @@ module lex_tb;
     monitor.new_run();
   endfunction
 
+  // After link_rst_n falls the engine may finish a beat while the reset passes its synchronizer
+  // and two flip-flops (four edges). The models start over once the pins are idle and the last
+  // frame has flown, all counted in link cycles, so always long before the down time ends.
+  task automatic models_after_link_reset();
+    wait_link(4);
+    for (int i = 0; i < 64 && !monitor.tx_is_idle(); i++) begin
+      @(posedge clk_link);
+    end
+    if (!monitor.tx_is_idle()) begin
+      fail(ME, "TX not at link idle 68 cycles into link_rst_n");
+    end
+    wait_link(flight + 2);
+    models_new_run();
+  endtask
+
   task automatic start_run(input string what);
     // Frames of the last run may still be on their way to the partner
     if (flight > 0) begin
@@ -1454,13 +1469,17 @@ module lex_tb;
     partner.exempt = 1;
     #(0.01 * ($urandom % 100));
     link_rst_n = 1'b0;
-    models_new_run();
+    fork
+      begin
+        #(link_ns);
+        @(posedge pclk);
+        link_rst_n <= 1'b1;
+        win_rd(word_addr(0, 200), data, status, waits);
+      end
+      models_after_link_reset();
+    join
     records_expected = 0;
     partner.expected_records.delete();
-    #(link_ns);
-    @(posedge pclk);
-    link_rst_n <= 1'b1;
-    win_rd(word_addr(0, 200), data, status, waits);
     if (status == 0 && data !== 32'h5A5A_0200) begin
       fail(ME, $sformatf("window read right after link_rst_n: %h", data));
     end
@@ -1658,12 +1677,18 @@ module lex_tb;
         presetn = 1'b0;
       end
 
-      // The models start over with the reset, before any frame of the new run, whatever the
-      // clock periods. With no flight time no frame of the old run is still on its way.
-      models_new_run();
-      #(which[0] ? link_ns : apb_ns);
-      link_rst_n = 1'b1;
-      presetn = 1'b1;
+      // The models start over during the link reset, whatever the clock periods. After presetn
+      // alone run is 0, and the next start_run renews them.
+      fork
+        begin
+          #(which[0] ? link_ns : apb_ns);
+          link_rst_n = 1'b1;
+          presetn = 1'b1;
+        end
+        if (which[0]) begin
+          models_after_link_reset();
+        end
+      join
       wait_pclk(6);
       if (which[1]) begin
         wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after a reset");
@@ -1748,10 +1773,7 @@ module lex_tb;
         #(link_ns);
         link_rst_n = 1'b1;
       end
-      begin
-        wait_link(flight + 4);
-        models_new_run();
-      end
+      models_after_link_reset();
     join
     wait_status(S_LINK_UP, 1, link_up_ns(), "run after link_rst_n");
     monitor.exempt = 0;
