@@ -1,0 +1,67 @@
+# lex_engine implementation flow, included by the top Makefile
+# Every stage keeps a key, a hash of its input files and settings, in its
+# build folder, and runs again only when that hash changes, so that a new
+# date on an unchanged file costs nothing. LEX_BUILD moves the build folder,
+# which lets runs go side by side.
+
+LEX_BUILD ?= build/lex_engine
+LEX_OPENROAD ?= openroad
+LEX_YOSYS ?= yosys
+
+lex_dir := flow/lex_engine
+lex_lib := flow/lib/platform.tcl flow/lib/db.tcl flow/lib/supply.tcl flow/lib/reports.tcl flow/lib/checks.tcl
+lex_settings := $(lex_dir)/setup.tcl flow/lib/platform.tcl
+lex_rtl := $(if $(LEX_RTL),$(LEX_RTL),rtl/lex_pkg.sv $(filter-out rtl/lex_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+lex_sdc := $(sort $(wildcard constraints/*.sdc)) constraints/scan_chains.tcl
+lex_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(LEX_BUILD) $(if $(LEX_RTL),LEX_RTL="$(LEX_RTL)")
+
+# $(call lex_stage,NAME,INPUTS,OUTPUT,COMMAND): runs COMMAND unless OUTPUT
+# exists and the key of INPUTS (contents, not dates) is the one stored
+lex_stage = @mkdir -p $(LEX_BUILD); \
+  key=$$( (cat $(2); echo '$(LEX_RTL)') | sha256sum | cut -d' ' -f1); \
+  if [ -f $(3) ] && [ "$$key" = "$$(cat $(LEX_BUILD)/$(1).key 2>/dev/null)" ]; then \
+    echo "$(1): inputs unchanged, $(3) kept"; \
+  else \
+    rm -f $(LEX_BUILD)/$(1).key; \
+    echo "$(1): running, log in $(LEX_BUILD)/$(1).log"; \
+    start=$$(date +%s); \
+    ( $(4) ) > $(LEX_BUILD)/$(1).log 2>&1 || { grep -v STA-1212 $(LEX_BUILD)/$(1).log | tail -40; echo "$(1): FAILED"; exit 1; }; \
+    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+    echo "runtime_s $$(( $$(date +%s) - start ))" >> $(LEX_BUILD)/$(1).log; \
+    echo $$key > $(LEX_BUILD)/$(1).key; \
+  fi
+
+.PHONY: synth floorplan place flow-check ir-estimate lane-map bump-map
+
+synth:
+	$(call lex_stage,synth,$(lex_rtl) $(lex_dir)/synth.tcl $(lex_settings),$(LEX_BUILD)/synth.v,\
+	  TMPDIR=/tmp $(lex_env) $(LEX_YOSYS) -c $(lex_dir)/synth.tcl)
+
+floorplan: synth
+	$(call lex_stage,floorplan,$(LEX_BUILD)/synth.v $(LEX_BUILD)/scan_exclude.txt $(lex_lib) $(lex_settings) \
+	  $(lex_dir)/floorplan.tcl $(lex_dir)/scan_swap.tcl $(lex_dir)/pdn.tcl $(lex_dir)/lane_map.csv,\
+	  $(LEX_BUILD)/floorplan.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/floorplan.tcl)
+
+place: floorplan
+	$(call lex_stage,place,$(LEX_BUILD)/floorplan.odb $(lex_lib) $(lex_settings) $(lex_sdc) \
+	  $(lex_dir)/place.tcl $(lex_dir)/scan_stitch.tcl $(lex_dir)/scan_trace.tcl,\
+	  $(LEX_BUILD)/place.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/place.tcl)
+
+ir-estimate: place
+	$(call lex_stage,ir_estimate,$(LEX_BUILD)/place.odb $(lex_lib) $(lex_settings) $(lex_sdc) \
+	  $(lex_dir)/ir_estimate.tcl $(lex_dir)/bumps.csv signoff/lex_engine.limits.toml,\
+	  $(LEX_BUILD)/reports/ir_estimate.rpt,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/ir_estimate.tcl)
+	@cat $(LEX_BUILD)/reports/ir_estimate.rpt
+
+# The check runs every time: it is cheap and it judges the database as it is
+flow-check: place
+	@status=0; $(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/check_floorplan.tcl > $(LEX_BUILD)/flow_check.log 2>&1 || status=$$?; \
+	  grep -E "^(check|flow check|  )" $(LEX_BUILD)/flow_check.log || true; \
+	  if [ $$status -ne 0 ]; then grep -E "^Error" $(LEX_BUILD)/flow_check.log || true; exit 1; fi
+
+# Generated tables: the south pin order from the lane rule, the bumps from the floorplan
+lane-map:
+	tclsh $(lex_dir)/lane_map.tcl
+
+bump-map: floorplan
+	$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/bump_map.tcl > $(LEX_BUILD)/bump_map.log 2>&1 || { tail -20 $(LEX_BUILD)/bump_map.log; exit 1; }
