@@ -1,0 +1,69 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Figures are from the run's own
+reports: timing in ``func`` at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and
+ideal clocks with an estimated 250 ps insertion until the clock tree exists. Hold, overflow and
+DRC count are empty until a run reaches the clock tree, global route or the GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 12 10 10 8 9 7 10 12
+
+   * - run
+     - RTL / flow
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - core util.
+   * - 01
+     - 8 threads, first netlist
+     - global place (failed)
+     -
+     -
+     -
+     -
+     -
+     - 55,532 synth
+     -
+   * - 02
+     - 8 threads
+     - detailed place
+     - -43.4
+     - -146.6
+     -
+     -
+     -
+     - 61,258
+     - 53.3%
+   * - 03
+     - 8 threads, tag stage re-timed
+     - detailed place
+     - -6.9
+     - -182.5
+     -
+     -
+     -
+     - 60,516
+     - 53.5%
+   * - 04
+     - 4 threads (commit adfb35e)
+     - detailed place, IR estimate
+     - -5.4
+     - -5.4
+     -
+     -
+     -
+     - 56,203
+     - 53.2%
+
+Records:
+
+* `01-first-placement.rst`: the placer diverged at the first full netlist.
+* `02-placed-timing.rst`: placed timing from 8 to 4 threads, and the paths that set it.
+* `03-ir-estimate.rst`: the static IR estimate at placement, per net and per bump.
+* `04-bench-and-mutants.rst`: the bench on the RTL and the first mutant run.
