@@ -43,7 +43,9 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
 	$(MAKE) place flow-check
 	$(MAKE) early
+	$(MAKE) scan-sim xreset-sim iso-sim slvt-share
 
 -include flow/flow.mk
+include tests/tests.mk
 
 .PHONY: help model-test vectors model bench mutants early ci
