@@ -31,7 +31,7 @@ lex_stage = @mkdir -p $(LEX_BUILD); \
     echo $$key > $(LEX_BUILD)/$(1).key; \
   fi
 
-.PHONY: synth floorplan place flow-check ir-estimate lane-map bump-map
+.PHONY: synth floorplan place flow-check ir-estimate lane-map bump-map cts grt route final clock-report
 
 synth:
 	$(call lex_stage,synth,$(lex_rtl) $(lex_dir)/synth.tcl $(lex_settings),$(LEX_BUILD)/synth.v,\
@@ -46,6 +46,34 @@ place: floorplan
 	$(call lex_stage,place,$(LEX_BUILD)/floorplan.odb $(lex_lib) $(lex_settings) $(lex_sdc) \
 	  $(lex_dir)/place.tcl $(lex_dir)/scan_stitch.tcl $(lex_dir)/scan_trace.tcl,\
 	  $(LEX_BUILD)/place.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/place.tcl)
+
+# Clock tree and repair, routing, then fill and the GDS
+lex_layout_lib := $(lex_lib) flow/lib/tree.tcl $(lex_dir)/setup_layout.tcl
+
+cts: place
+	$(call lex_stage,cts,$(LEX_BUILD)/place.odb $(lex_layout_lib) $(lex_settings) $(lex_sdc) $(lex_dir)/clock.tcl,\
+	  $(LEX_BUILD)/cts.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/clock.tcl)
+
+# Detailed routing starts only from a global route without overflow and
+# with timing near its goal, which global_route.tcl checks
+grt: cts
+	$(call lex_stage,grt,$(LEX_BUILD)/cts.odb $(lex_layout_lib) $(lex_settings) $(lex_sdc) $(lex_dir)/global_route.tcl,\
+	  $(LEX_BUILD)/grt.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/global_route.tcl)
+
+route: grt
+	$(call lex_stage,route,$(LEX_BUILD)/grt.odb $(lex_layout_lib) $(lex_settings) $(lex_dir)/detail_route.tcl,\
+	  $(LEX_BUILD)/route.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/detail_route.tcl)
+
+final: route
+	$(call lex_stage,final,$(LEX_BUILD)/route.odb $(lex_layout_lib) $(lex_settings) $(lex_sdc) $(lex_dir)/final.tcl $(lex_dir)/stream.sh,\
+	  $(LEX_BUILD)/final.gds,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/final.tcl && $(lex_env) $(lex_dir)/stream.sh)
+
+# Skew, insertion delay and clock-pin slew by domain and branch, on the
+# database of LEX_CLOCK_STAGE (final by default); it stops on a failed limit
+clock-report:
+	@status=0; $(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/clock_report.tcl > $(LEX_BUILD)/clock_report.log 2>&1 || status=$$?; \
+	  cat $(LEX_BUILD)/reports/$${LEX_CLOCK_STAGE:-final}_clocks.rpt 2>/dev/null || true; \
+	  grep -E -- "-0010\]|^Error" $(LEX_BUILD)/clock_report.log || true; exit $$status
 
 ir-estimate: place
 	$(call lex_stage,ir_estimate,$(LEX_BUILD)/place.odb $(lex_lib) $(lex_settings) $(lex_sdc) \

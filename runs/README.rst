@@ -60,6 +60,26 @@ DRC count are empty until a run reaches the clock tree, global route or the GDS.
      -
      - 56,203
      - 53.2%
+   * - 05
+     - 4 threads, clock tree and repair
+     - clock tree (SS and FF)
+     - +5.3
+     - 0
+     - +4.2
+     -
+     -
+     - 60,330
+     - 54.8%
+   * - 06
+     - as 05, global route
+     - global route (failed)
+     -
+     -
+     -
+     - 25,907
+     -
+     - 60,330
+     - 54.8%
 
 Records:
 
@@ -67,3 +87,5 @@ Records:
 * `02-placed-timing.rst`: placed timing from 8 to 4 threads, and the paths that set it.
 * `03-ir-estimate.rst`: the static IR estimate at placement, per net and per bump.
 * `04-bench-and-mutants.rst`: the bench on the RTL and the first mutant run.
+* `05-clock-tree.rst`: the clock tree by branch, the clamp enable tree, skew, latency and slew.
+* `06-global-route.rst`: global routing overflows in the always-on column, and why.

@@ -1,0 +1,34 @@
+# lex_engine fill and final views
+source [file dirname [info script]]/../lib/platform.tcl
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/setup_layout.tcl
+source $project_dir/flow/lib/db.tcl
+source $project_dir/flow/lib/supply.tcl
+source $project_dir/flow/lib/reports.tcl
+source $project_dir/flow/lib/tree.tcl
+set_thread_count $layout_threads
+
+read_views
+read_timing_libs $timing_corner $timing_vts
+read_db $build_dir/route.odb
+
+# Fill every free site, then give the fill its domain's supplies
+# The filler needs fill of each threshold flavour that the rows hold.
+set fill_cells {}
+foreach master $fill_masters {
+  foreach vt {R L SL} {
+    lappend fill_cells [regsub {_R$} $master _$vt]
+  }
+}
+filler_placement -prefix $fill_prefix $fill_cells
+check_placement -verbose
+connect_supplies
+check_supplies
+
+read_mode_built $timing_mode
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing final
+report_design_figures final
+save_stage final
+write_def $build_dir/final.def
+save_layout_image final
