@@ -46,9 +46,14 @@ Closed:
 
 Open:
 
-- Clock tree, routing, GDS, and a whole `signoff run` on a routed database; nothing after
-  placement has been run, so setup with extracted parasitics, hold, clock checks, power, IR,
-  DRC and LVS are unmeasured.
+- Routing, GDS, and a whole `signoff run` on a routed database. The clock tree stage runs
+  (`make cts`, runs/05-clock-tree.rst: skew 34 ps behind the VDD_SW gate, worst clock-pin slew
+  46 ps at TT, WNS +5.3 ps and hold +4.2 ps with the flow's estimates; the port registers sit
+  50.2 ps from their mean at FF against signoff's 30 ps on ASAP7). Global route overflows in
+  the always-on column (runs/06-global-route.rst), where the 599 configuration bits and the 384
+  counter bits cross into it; the likely cure is in the RTL (counters read through a mux inside
+  the engine) or a taller south strip, and it is the next work. Setup with extracted
+  parasitics, signoff hold, clock checks, power, IR, DRC and LVS are unmeasured.
 - The four mutant survivors need better tests (listed in `runs/04-bench-and-mutants.rst`).
 - `signoff/pending` does not exist yet because no check that CI runs fails; the checks that a
   whole run adds have not been run.
