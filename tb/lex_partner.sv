@@ -54,6 +54,7 @@ module lex_partner
   int turnaround = 400;
   int down_cycles = 1024;
   bit hold_completions = 0;
+  int hold_tag = -1;
   bit pause_new = 0;
   int requests_left = 0;
   int write_every = 2;
@@ -83,6 +84,7 @@ module lex_partner
   longint ack_switch_to = -1;
   longint ack_switch_done = -1;
   longint arm_nak_abs = -1;
+  longint arm_ack_number = -1;
 
   // An idle frame with a CRC error just before a new frame, and a slot shifted by one cycle
   bit arm_bad_idle = 0;
@@ -149,6 +151,7 @@ module lex_partner
 
   // Memory-module side: completion queue and the engine's tags
   job_t jobs [$];
+  job_t held_jobs [$];
   bit tag_open [256];
   bit tag_answered [256];
   bit tag_gen_known [256];
@@ -258,7 +261,16 @@ module lex_partner
     state = DOWN;
     down_left = down_cycles;
     jobs.delete();
+    held_jobs.delete();
     outstanding.delete();
+  endfunction
+
+  // The completions held back for hold_tag go out next, oldest first
+  function automatic void release_tag();
+    while (held_jobs.size() > 0) begin
+      jobs.push_front(held_jobs.pop_back());
+    end
+    hold_tag = -1;
   endfunction
 
   // A new run of the engine: fault entries, seeds, tags and scripts start over
@@ -302,6 +314,7 @@ module lex_partner
       tag_gen_known[i] = 0;
     end
     jobs.delete();
+    held_jobs.delete();
     outstanding.delete();
 
     // Requests lost in the restart leave gaps in the seeds and scripts of a run that goes on
@@ -882,6 +895,9 @@ module lex_partner
       expected_records.push_back(error_record(REC_TAG, header.thread, header.tag, header.gen, seq, 0));
       return 1;
     end
+    while (hold_tag >= 0 && jobs.size() > 0 && int'(jobs[0].tag) == hold_tag) begin
+      held_jobs.push_back(jobs.pop_front());
+    end
     if (hold_completions || jobs.size() == 0 || jobs[0].ready > cycle) begin
       return 0;
     end
@@ -933,6 +949,7 @@ module lex_partner
     bit first = 0;
     bit replay = 0;
     bit bad_idle = 0;
+    bit stray_ack;
     header_t header;
     longint acked;
     longint freed;
@@ -1034,6 +1051,13 @@ module lex_partner
       stat_naks_sent++;
     end
 
+    // An ACK that names a frame of our choice, which frees nothing in our own records
+    stray_ack = arm_ack_number >= 0 && !nak_pending;
+    if (stray_ack) begin
+      frame = stamp(body, 1'b0, arm_ack_number[11:0]);
+      arm_ack_number = -1;
+    end
+
     // Faults, never on a frame that carries a NAK
     if (bad_idle) begin
       frame[corrupt_bit] = ~frame[corrupt_bit];
@@ -1049,7 +1073,7 @@ module lex_partner
       arm_corrupt_replay--;
       frame[corrupt_bit] = ~frame[corrupt_bit];
     end
-    if (crc_good(frame)) begin
+    if (crc_good(frame) && !stray_ack) begin
       freed_notes.push_back({64'(cycle), 64'(freed)});
       if (freed > freed_new) begin
         freed_new = freed;

@@ -1082,6 +1082,7 @@ module lex_tb;
   task automatic test_checker();
     logic [31:0] value;
     logic [31:0] counts [12];
+    longint cycle_limit;
 
     power_on(0);
     default_config();
@@ -1095,6 +1096,23 @@ module lex_tb;
     if (monitor.forced_refusals != 2) begin
       fail(ME, $sformatf("%0d forced NAKs seen, 2 configured", monitor.forced_refusals));
     end
+
+    // Tag 214 comes into use only with 214 tags open, so all completions are held until 230
+    // are queued. Then the one for tag 214 stays back while the lower tags are used again, with
+    // other generations, and when it comes it must still close the tag with no record.
+    partner.hold_tag = 214;
+    partner.hold_completions = 1;
+    cycle_limit = link_cycles + 3000;
+    while (partner.jobs.size() < 230 && link_cycles < cycle_limit) begin
+      @(posedge clk_link);
+    end
+    partner.hold_completions = 0;
+    wait_requests(400, 5000, "traffic with tag 214 held");
+    if (partner.held_jobs.size() != 1) begin
+      fail(ME, $sformatf("%0d completions held for tag 214, expected 1", partner.held_jobs.size()));
+    end
+    partner.release_tag();
+    wait_link(200);
 
     // Duplicate completion in the next slot: TAG
     partner.arm_dup = 1;
@@ -1277,6 +1295,115 @@ module lex_tb;
     check_log("after a sudden loss");
   endtask
 
+  // A link clock that stops or starts again takes effect at the next edge of the generator, so
+  // a burst of n edges is exactly n rising edges
+  task automatic link_burst(input int edges);
+    link_clock_on = 1;
+    wait_link(edges);
+    link_clock_on = 0;
+  endtask
+
+  // Requests on the asynchronous pins change just after a pclk edge, so that every repeat of a
+  // sequence meets clk_link in the same phase
+  task automatic set_iso_req(input logic value);
+    @(posedge pclk);
+    #1.0;
+    iso_req = value;
+  endtask
+
+  // A snapshot that cannot be answered: busy for 64 pclk cycles, then snap_error, COUNT unchanged
+  task automatic snapshot_refused(input logic [31:0] counts [12], input string what);
+    logic [31:0] value;
+    longint start = pclk_cycles;
+    wr(A_CNT_SNAP, 32'h1);
+    rd(A_STATUS, value);
+    if (!value[S_SNAP_BUSY]) begin
+      fail(ME, $sformatf("%s: STATUS.snap_busy not set", what));
+    end
+    wait_status(S_SNAP_BUSY, 0, 1500.0, what);
+    if (pclk_cycles - start < 64 || pclk_cycles - start > 80) begin
+      fail(ME, $sformatf("%s: snap_busy fell %0d pclk cycles after the write, expected 64", what,
+                         pclk_cycles - start));
+    end
+    rd(A_IRQ_STATUS, value);
+    if (!value[I_SNAP_ERROR]) begin
+      fail(ME, $sformatf("%s: IRQ_STATUS.snap_error not set", what));
+    end
+    wr(A_IRQ_STATUS, 32'h8);
+    for (int c = 0; c < 12; c++) begin
+      rd(A_COUNT + 16'(4 * c), value);
+      if (value !== counts[c]) begin
+        fail(ME, $sformatf("%s: COUNT[%0d] changed from %0d to %0d", what, c, counts[c], value));
+      end
+    end
+  endtask
+
+  // Ordered power-down with clk_link stopped after the given number of edges. Either the
+  // power-down has finished, or the drain timeout closes the clamps and sets IRQ_STATUS.forced.
+  // The domain is powered up again afterwards.
+  task automatic parked_power_down(input int edges, output bit timed_out);
+    logic [31:0] value;
+    longint start;
+    longint took;
+    set_iso_req(1'b1);
+    start = pclk_cycles;
+    wait_link(edges);
+    link_clock_on = 0;
+    while (iso_ack !== 1'b1 && pclk_cycles - start < 400) begin
+      @(posedge pclk);
+    end
+    took = pclk_cycles - start;
+    timed_out = took >= 250;
+    rd(A_IRQ_STATUS, value);
+    if (iso_ack !== 1'b1 || took > 275) begin
+      fail(ME, $sformatf("clk_link stopped %0d edges into a power-down: no iso_ack after %0d pclk cycles", edges,
+                         took));
+    end else if (timed_out && !value[I_FORCED]) begin
+      fail(ME, $sformatf("clk_link stopped %0d edges into a power-down: drain timeout after %0d pclk cycles without IRQ_STATUS.forced",
+                         edges, took));
+    end else if (!timed_out && value[I_FORCED]) begin
+      fail(ME, $sformatf("clk_link stopped %0d edges into a power-down: IRQ_STATUS.forced after an ordered power-down of %0d pclk cycles",
+                         edges, took));
+    end
+    rd(A_STATUS, value);
+    if (value[S_DOMAIN_ON] || phy_tx_data !== '0 || phy_tx_sof !== 1'b0) begin
+      fail(ME, $sformatf("clk_link stopped %0d edges into a power-down: STATUS %h, TX %0s with iso_ack high", edges,
+                         value, phy_tx_data === '0 && phy_tx_sof === 1'b0 ? "idle" : "not idle"));
+    end
+    wr(A_IRQ_STATUS, 32'h4);
+    link_clock_on = 1;
+    wait_link(50);
+    set_iso_req(1'b0);
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after a stopped power-down");
+  endtask
+
+  // Power-up with clk_link stopped after the given number of edges, then iso_req. The ordered
+  // power-down must follow wherever the power-up stood, with no forced closure.
+  task automatic parked_power_up(input int edges, output bit opened);
+    logic [31:0] value;
+    set_iso_req(1'b0);
+    wait_link(edges);
+    link_clock_on = 0;
+    wait_pclk(4);
+    rd(A_STATUS, value);
+    opened = value[S_DOMAIN_ON];
+    iso_req = 1'b1;
+    wait_pclk(10);
+    link_clock_on = 1;
+    wait_pclk(60);
+    rd(A_IRQ_STATUS, value);
+    if (iso_ack !== 1'b1 || value[I_FORCED]) begin
+      fail(ME, $sformatf("iso_req with clk_link stopped %0d edges into a power-up: iso_ack %b, IRQ_STATUS %h", edges,
+                         iso_ack, value));
+    end
+    rd(A_STATUS, value);
+    if (value[S_DOMAIN_ON] || phy_tx_data !== '0 || phy_tx_sof !== 1'b0) begin
+      fail(ME, $sformatf("iso_req with clk_link stopped %0d edges into a power-up: STATUS %h with iso_ack high",
+                         edges, value));
+    end
+    wr(A_IRQ_STATUS, 32'h4);
+  endtask
+
   // Clocks: late start, stopped clock with window accesses, drain timeout
   task automatic test_clocks();
     logic [31:0] value;
@@ -1286,6 +1413,14 @@ module lex_tb;
     longint start_pclk;
     real link_ns;
     real apb_ns;
+    logic [31:0] counts [12];
+    logic [31:0] later [12];
+    longint start_link;
+    int lower;
+    int upper;
+    int middle;
+    int timeouts;
+    bit outcome;
 
     minimum_reset_lengths(link_ns, apb_ns);
 
@@ -1375,6 +1510,65 @@ module lex_tb;
       wait_link(40);
     end
 
+    // After a timeout clk_link runs for a burst of 4 to 12 ns and stops again. Before the
+    // handshake could return to idle the pclk side must see the answer and withdraw its request,
+    // and clk_link must then see that, which takes longer than the burst. So the late answer is
+    // discarded and every window access still ends with pslverr at once.
+    for (int burst_ns = 4; burst_ns <= 12; burst_ns += 2) begin
+      int tries = 0;
+      int edges = int'(burst_ns / link_period) < 1 ? 1 : int'(burst_ns / link_period);
+      link_clock_on = 0;
+      wait_pclk(30);
+      win_rd(word_addr(0, 10), data, status, waits);
+      if (status != 1 || waits < 60 || waits > 70) begin
+        fail(ME, $sformatf("read with clk_link stopped: status %0d after %0d wait states", status, waits));
+      end
+      link_burst(edges);
+      wait_pclk(8);
+      win_rd(word_addr(0, 11), data, status, waits);
+      if (status != 1 || waits > 2) begin
+        fail(ME, $sformatf("read after a burst of %0d link edges: status %0d after %0d wait states, expected pslverr at once",
+                           edges, status, waits));
+      end
+      win_rd(A_LOG_PTR, data, status, waits);
+      if (status != 1 || waits > 2) begin
+        fail(ME, $sformatf("LOG_PTR read after a burst of %0d link edges: status %0d after %0d wait states", edges,
+                           status, waits));
+      end
+      link_clock_on = 1;
+      do begin
+        win_rd(word_addr(0, 11), data, status, waits);
+        tries++;
+      end while (status != 0 && tries < 20);
+      if (status != 0 || data !== 32'hB0B0_0011) begin
+        fail(ME, $sformatf("read once clk_link runs again: status %0d data %h", status, data));
+      end
+    end
+
+    // Counter snapshots with clk_link stopped: a second one after the first timed out, then one
+    // after a burst that lets the late answer in. The run is stopped, so the counters stand still
+    // and COUNT keeps its values however a snapshot ends.
+    snapshot(counts);
+    link_clock_on = 0;
+    wait_pclk(20);
+    snapshot_refused(counts, "snapshot with clk_link stopped");
+    snapshot_refused(counts, "second snapshot with clk_link stopped");
+    link_burst(int'(8.0 / link_period) < 1 ? 1 : int'(8.0 / link_period));
+    wait_pclk(8);
+    snapshot_refused(counts, "snapshot after a burst of link edges");
+    link_clock_on = 1;
+    wait_link(100);
+    snapshot(later);
+    rd(A_IRQ_STATUS, value);
+    if (value[I_SNAP_ERROR]) begin
+      fail(ME, "IRQ_STATUS.snap_error after a snapshot with clk_link running again");
+    end
+    for (int c = 0; c < 12; c++) begin
+      if (later[c] !== counts[c]) begin
+        fail(ME, $sformatf("COUNT[%0d] is %0d after a stopped run, was %0d", c, later[c], counts[c]));
+      end
+    end
+
     // Link clock stopped during a power-down: the drain timeout closes the clamps
     default_config();
     endless_scripts(0, 1);
@@ -1414,6 +1608,75 @@ module lex_tb;
     monitor.expect_running = 1;
     wait_requests(300, 5000, "traffic after the drain timeout");
     stop_run("end of the clock run");
+
+    // An ordered power-down with clk_link stopped in each of its last cycles. We measure the
+    // whole sequence with the clock running, search for the shortest stop that lets it finish,
+    // and stop earlier one edge at a time until six stops in a row have needed the drain timeout.
+    set_iso_req(1'b1);
+    start_link = link_cycles;
+    while (iso_ack !== 1'b1 && link_cycles - start_link < 2000) begin
+      @(posedge clk_link);
+    end
+    upper = int'(link_cycles - start_link);
+    if (iso_ack !== 1'b1) begin
+      fail(ME, "no iso_ack after iso_req with clk_link running");
+    end
+    set_iso_req(1'b0);
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after a power-down");
+    lower = 0;
+    while (upper - lower > 1) begin
+      middle = (lower + upper) / 2;
+      parked_power_down(middle, outcome);
+      if (outcome) begin
+        lower = middle;
+      end else begin
+        upper = middle;
+      end
+    end
+    timeouts = 0;
+    for (int edges = upper - 1; edges >= 0 && timeouts < 6; edges--) begin
+      parked_power_down(edges, outcome);
+      timeouts = outcome ? timeouts + 1 : 0;
+    end
+    note(ME, $sformatf("power-down finishes with clk_link stopped %0d edges after iso_req", upper));
+
+    // iso_req during a power-up with clk_link stopped in each of its last cycles, found the same
+    // way: the power-down follows from wherever the power-up stood
+    set_iso_req(1'b1);
+    start_pclk = pclk_cycles;
+    while (iso_ack !== 1'b1 && pclk_cycles - start_pclk < 300) begin
+      @(posedge pclk);
+    end
+    if (iso_ack !== 1'b1) begin
+      fail(ME, "no iso_ack after iso_req");
+    end
+    set_iso_req(1'b0);
+    start_link = link_cycles;
+    while (iso_ack !== 1'b0 && link_cycles - start_link < 4000) begin
+      @(posedge clk_link);
+    end
+    upper = int'(link_cycles - start_link);
+    if (iso_ack !== 1'b0) begin
+      fail(ME, "iso_ack still high after a power-up with clk_link running");
+    end
+    set_iso_req(1'b1);
+    wait_pclk(60);
+    lower = 0;
+    while (upper - lower > 1) begin
+      middle = (lower + upper) / 2;
+      parked_power_up(middle, outcome);
+      if (outcome) begin
+        upper = middle;
+      end else begin
+        lower = middle;
+      end
+    end
+    for (int edges = upper - 4; edges <= upper; edges++) begin
+      parked_power_up(edges, outcome);
+    end
+    note(ME, $sformatf("clamps open with clk_link stopped %0d edges after iso_req fell", upper));
+    set_iso_req(1'b0);
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after the stopped power-ups");
 
     // link_rst_n held: window accesses end with pslverr at once
     link_rst_n = 1'b0;
@@ -1710,6 +1973,43 @@ module lex_tb;
     records_expected = 0;
     partner.expected_records.delete();
     check_log("end of the reset run");
+
+    // Test mode: the reset pins act without their synchronizers, and the clamps follow
+    // pwr_good alone. A transfer begun during presetn completes in the first cycle after its
+    // release, against four cycles through the synchronizer in functional mode.
+    for (int mode = 1; mode >= 0; mode--) begin
+      longint released;
+      test_mode = 1'(mode);
+      wait_pclk(8);
+      presetn = 1'b0;
+      fork
+        apb.access(0, A_ID, '0, data, status, waits);
+        begin
+          #(apb_ns);
+          @(posedge pclk);
+          #1.0;
+          presetn = 1'b1;
+          released = pclk_cycles;
+        end
+      join
+      if (status != 0 || data !== ID_VALUE || (mode == 1 && pclk_cycles - released > 1) ||
+          (mode == 0 && pclk_cycles - released < 3)) begin
+        fail(ME, $sformatf("read begun in presetn with test_mode %0d: status %0d data %h, %0d pclk cycles after the release",
+                           mode, status, data, pclk_cycles - released));
+      end
+      if (mode == 1) begin
+        pwr_good = 1'b0;
+        wait_pclk(8);
+        if (phy_tx_data !== '0 || phy_tx_sof !== 1'b0) begin
+          fail(ME, "TX not at link idle with pwr_good low in test mode");
+        end
+        pwr_good = 1'b1;
+        wait_pclk(8);
+        test_mode = 1'b0;
+        wr(A_IRQ_STATUS, 32'hF);
+      end
+      wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after presetn");
+    end
   endtask
 
   // Restarts: the partner alone, then our end by link_rst_n, a power cycle and CTRL.run
@@ -2126,6 +2426,36 @@ module lex_tb;
     if (counts[C_UP_CYCLES] < 500 || counts[C_TX_FRAMES] < 100) begin
       fail(ME, $sformatf("UP_CYCLES %0d, TX_FRAMES %0d after a run", counts[C_UP_CYCLES], counts[C_TX_FRAMES]));
     end
+
+    // log_clear while a record arrives in every frame slot, once in each phase of our slots
+    // against the partner's: LOG_PTR counts from the clear, and the words from 0 hold the newest
+    // records, each whole
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      logic [31:0] pointer;
+      int held;
+      int total;
+      partner.expected_records.delete();
+      partner.arm_stray_request = 40;
+      wait_link(40);
+      wr(A_CTRL, 32'h101);
+      wait_link(150);
+      rd_log_ptr(pointer);
+      held = pointer[31:16];
+      total = partner.expected_records.size();
+      if (total != 40 || held == 0 || held >= total || pointer[7:0] != 8'(held)) begin
+        fail(ME, $sformatf("LOG_PTR %h after log_clear amid %0d records", pointer, total));
+      end else begin
+        for (int r = 0; r < held; r++) begin
+          log_get(r, word);
+          if (word !== partner.expected_records[total - held + r]) begin
+            fail(ME, $sformatf("log word %0d is %h after log_clear amid records, expected %h", r, word,
+                               partner.expected_records[total - held + r]));
+          end
+        end
+      end
+      partner.arm_slip = 1;
+      wait_link(20);
+    end
     stop_run("end of the register run");
     snapshot(counts);
 
@@ -2355,6 +2685,24 @@ module lex_tb;
       return;
     end
     period = partner.rewind_cycles[last] - partner.rewind_cycles[last-1];
+
+    // An ACK for frame 16, which has never been sent, lies outside the window of 16 frames and
+    // is ignored: the timer still replays from 0 one period after the last replay
+    partner.arm_ack_number = 16;
+    cycle_limit = link_cycles + 2 * period + 100;
+    while (partner.rewind_cycles.size() < last + 2 && link_cycles < cycle_limit) begin
+      @(posedge clk_link);
+    end
+    if (partner.arm_ack_number >= 0 || partner.rewind_cycles.size() < last + 2) begin
+      fail(ME, "timer replay case: no timer replay after an ACK for a frame never sent");
+      return;
+    end
+    last++;
+    if (partner.rewind_positions[last] != 0 || partner.rewind_cycles[last] - partner.rewind_cycles[last-1] < period - 2 ||
+        partner.rewind_cycles[last] - partner.rewind_cycles[last-1] > period + 2) begin
+      fail(ME, $sformatf("timer replay case: after an ACK for frame 16 the replay came from %0d after %0d cycles",
+                         partner.rewind_positions[last], partner.rewind_cycles[last] - partner.rewind_cycles[last-1]));
+    end
     target = partner.rewind_cycles[last] + period;
     partner.ack_switch_to = 12;
     partner.ack_switch_cycle = target - 3;
