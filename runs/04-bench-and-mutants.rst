@@ -25,3 +25,7 @@ that need better tests::
    survivor 102 (control): rtl/lex_chk.sv:221: u_core.u_chk.g_tag[214].allocate stuck at 1 ...
 
 Coverage has not run yet.
+
+Directed checks were then added to the existing runs for the behaviour each survivor changes
+(commit d9e1b7d). The mutant check on that commit, in a clean clone under ``make ci``, passes
+with no survivor at the default draw (138 s).

@@ -29,8 +29,9 @@ Closed:
 - The full-size RTL: every unit, nine SRAM macros behind wrappers, four threads (the count
   nearest the planned 48,000 cells: 49,998 at the first synthesis).
 - The self-checking bench: eleven runs, all passing on the RTL through `signoff` (design and
-  bench PASS, commit 35bdeb7), also from three random start states and from all ones; mutants
-  PASS with four survivors.
+  bench PASS), also from three random start states and from all ones; mutants PASS with no
+  survivor after directed checks for the first run's four (commit d9e1b7d); coverage passed
+  once outside CI.
 - The flow to detailed placement with the designed floorplan, fence, grid, lane-ordered pins,
   scan swap and stitching (24 chains), meeting the placement gate (WNS -5.4 ps against -50 ps),
   the IR estimate within 2.4% on every net, the floorplan check and the early sign-off (30 of 30
@@ -54,7 +55,6 @@ Open:
   counter bits cross into it; the likely cure is in the RTL (counters read through a mux inside
   the engine) or a taller south strip, and it is the next work. Setup with extracted
   parasitics, signoff hold, clock checks, power, IR, DRC and LVS are unmeasured.
-- The four mutant survivors need better tests (listed in `runs/04-bench-and-mutants.rst`).
 - `signoff/pending` does not exist yet because no check that CI runs fails; the checks that a
   whole run adds have not been run.
 
