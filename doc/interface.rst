@@ -719,7 +719,9 @@ forces it to 0 while the clamps are closed.
      - ``pwr_good`` low closes the clamps at once, asynchronously, asserts the VDD_SW reset and
        sets ``IRQ_STATUS.forced``
    * - ``iso_ack``
-     - high exactly while the clamps are closed and the VDD_SW reset is asserted
+     - rises once the clamps are closed and the VDD_SW reset is asserted, and stays high until
+       the clamps open in the next power-up (so also while the reset is released with the
+       clamps still closed)
 
 ``iso_req`` and ``pwr_good`` are asynchronous. A new power-up waits for ``iso_req`` to fall.
 

@@ -1097,14 +1097,17 @@ module lex_tb;
       fail(ME, $sformatf("%0d forced NAKs seen, 2 configured", monitor.forced_refusals));
     end
 
-    // Tag 214 comes into use only with 214 tags open, so all completions are held until 230
-    // are queued. Then the one for tag 214 stays back while the lower tags are used again, with
-    // other generations, and when it comes it must still close the tag with no record.
+    // All completions are held until every tag is open, so tag 214 is in use whatever the
+    // order of allocation. Then the one for tag 214 stays back while the others are used again,
+    // with other generations, and when it comes it must still close the tag with no record.
     partner.hold_tag = 214;
     partner.hold_completions = 1;
     cycle_limit = link_cycles + 3000;
-    while (partner.jobs.size() < 230 && link_cycles < cycle_limit) begin
+    while (partner.jobs.size() < 256 && link_cycles < cycle_limit) begin
       @(posedge clk_link);
+    end
+    if (partner.jobs.size() != 256) begin
+      fail(ME, $sformatf("%0d tags open with every completion held, expected 256", partner.jobs.size()));
     end
     partner.hold_completions = 0;
     wait_requests(400, 5000, "traffic with tag 214 held");
