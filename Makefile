@@ -36,11 +36,28 @@ mutants:
 early: place
 	signoff run $(CONFIG) --early $(LEX_BUILD)/place.odb --out build/signoff/early -j 8
 
+# The whole sign-off: the flow to GDS from a clean checkout, the command on the final
+# database in every mode, and the project's own checks on the final netlist and database.
+# Every part runs, and the target fails at the end if any part failed; the failures that
+# are known stand in signoff/pending.
+FINAL_CHECKS := TESTS_NETLIST=$(LEX_BUILD)/final.v TESTS_ODB=$(LEX_BUILD)/final.odb
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) --out build/signoff/full -j 8 || status=1; \
+	$(MAKE) scan-sim $(FINAL_CHECKS) || status=1; \
+	$(MAKE) xreset-sim $(FINAL_CHECKS) || status=1; \
+	$(MAKE) iso-sim $(FINAL_CHECKS) || status=1; \
+	$(MAKE) slvt-share $(FINAL_CHECKS) || status=1; \
+	$(MAKE) util-check TESTS_ODB=$(LEX_BUILD)/place.odb || status=1; \
+	$(MAKE) util-check $(FINAL_CHECKS) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	exit $$status
+
 # Landing checks
 ci:
 	python3 -m model.selftest
 	python3 -m docutils --halt=warning doc/plan.rst /dev/null
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
 	$(MAKE) place flow-check
 	$(MAKE) early
 	$(MAKE) scan-sim xreset-sim iso-sim slvt-share
@@ -48,4 +65,4 @@ ci:
 -include flow/flow.mk
 include tests/tests.mk
 
-.PHONY: help model-test vectors model bench mutants early ci
+.PHONY: help model-test vectors model bench mutants early ci signoff

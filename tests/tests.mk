@@ -5,6 +5,7 @@
 #   xreset-sim   the flop behind irq loads its own output, so no reset reaches it
 #   iso-sim      the clamps of phy_tx_data[5] and of log_valid pass their input
 #   slvt-share   half of the RVT and LVT cells become SLVT, in memory only
+#   util-check   every second standard cell is removed, in memory only
 
 LEX_BUILD ?= build/lex_engine
 LEX_OPENROAD ?= openroad
@@ -14,8 +15,12 @@ TESTS_STITCH_LOG ?= $(LEX_BUILD)/place.log
 TESTS_BUILD ?= build/scripts
 TESTS_FAULT ?=
 
-# From the requirements: SLVT at most 32% of cells
+# From the requirements: SLVT at most 32% of cells, utilization 53% at RTL freeze. The
+# utilization check allows one point under the target and, since the clock tree and repair add
+# cells after placement, the flow's growth allowance over it (setup.tcl, utilization_growth).
 SLVT_LIMIT := 32
+UTIL_TARGET := 53
+UTIL_GROWTH := 7
 
 tests_kit = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 tests_cells = $(TESTS_BUILD)/cells/asap7_cells.v
@@ -31,7 +36,7 @@ reset_netlist = $(if $(TESTS_FAULT),$(reset_dir)/lost_reset.v,$(TESTS_NETLIST))
 iso_dir = $(TESTS_BUILD)/isolation
 iso_netlist = $(if $(TESTS_FAULT),$(iso_dir)/open_clamps.v,$(TESTS_NETLIST))
 
-.PHONY: scan-sim xreset-sim iso-sim slvt-share tests-netlist tests-odb
+.PHONY: scan-sim xreset-sim iso-sim slvt-share util-check tests-netlist tests-odb
 
 # The kit has RVT models only. LVT and SLVT cells have the same function, so every model is
 # copied under their suffixes too; the UDPs are guarded against a second definition.
@@ -87,3 +92,11 @@ slvt-share: tests-odb
 	  $(LEX_OPENROAD) -no_init -exit -threads 4 tests/slvt/slvt_share.tcl > $(TESTS_BUILD)/slvt/slvt_share$(tests_tag).log 2>&1 || true
 	@grep -v "^OpenROAD\|^Features\|license\|^\[INFO ORD" $(TESTS_BUILD)/slvt/slvt_share$(tests_tag).log
 	@grep -q "^SLVT SHARE PASS" $(TESTS_BUILD)/slvt/slvt_share$(tests_tag).log
+
+# Utilization of the core from cells, taps and macros
+util-check: tests-odb
+	@mkdir -p $(TESTS_BUILD)/util
+	UTIL_ODB=$(TESTS_ODB) UTIL_TARGET=$(UTIL_TARGET) UTIL_GROWTH=$(UTIL_GROWTH) UTIL_FAULT=$(TESTS_FAULT) \
+	  $(LEX_OPENROAD) -no_init -exit -threads 4 tests/util/utilization.tcl > $(TESTS_BUILD)/util/utilization$(tests_tag).log 2>&1 || true
+	@grep "^utilization\|^UTILIZATION\|^Error" $(TESTS_BUILD)/util/utilization$(tests_tag).log || true
+	@grep -q "^UTILIZATION PASS" $(TESTS_BUILD)/util/utilization$(tests_tag).log

@@ -46,6 +46,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 foreach line [hang_macro_clocks $macro_clocks] {
   utl::report "Clock tree: $line"
 }
+# Leaves that the builder spread over the always-on column are halved
+utl::report "Clock tree: [split_long_leaves {} $clock_leaf_span] leaf buffers added where a leaf spread over $clock_leaf_span um"
 
 # Tree buffers take the domain of their loads
 utl::report "Clock tree: [join_tree_to_fence core_clock] tree cells below u_core_icg joined the fence"

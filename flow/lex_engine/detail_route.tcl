@@ -16,8 +16,8 @@ if {![grt::have_routes]} {
 # by then is judged by its markers below, not by waiting longer
 set route_end_iteration 40
 set markers [report_file route drc]
-detailed_route -output_drc $markers -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-  -droute_end_iter $route_end_iteration -verbose 1
+set_routing_layers -signal ${min_layer}-${max_layer}
+detailed_route -output_drc $markers -droute_end_iter $route_end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
 utl::report "Detailed route: $violations violations"
 

@@ -75,10 +75,15 @@ foreach inst [$block getInsts] {
 }
 set moved [domain_sides]
 
-# Spread the always-on cells along the L in the order that the initial
-# placement gave them: those in the strip by x over its length, the rest by
-# y over the height of the column's logic band beside the memories, each at
-# its share of the cell area. Legalization then only moves them locally.
+# Spread the always-on cells over the L in the order that the initial
+# placement gave them. Those in the strip go by x over its length. The rest
+# fill the column's logic band beside the memories in slabs of rows: by y
+# into the slabs, each slab taking its share of the cell area, and by x
+# across the band within a slab, so that neighbours stay neighbours in both
+# directions. A line down the middle of the band (the first flow) packed
+# the configuration and counter registers and their read multiplexer to full
+# density, and global routing overflowed there (runs/06-global-route.rst).
+# Legalization then only moves them locally.
 set band_x1 [$core xMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
@@ -95,23 +100,46 @@ foreach inst $always_on {
   if {$y < $strip_top - [[$inst getMaster] getHeight]} {
     lappend strip_cells [list $inst $x $area]
   } else {
-    lappend column_cells [list $inst $y $area]
+    lappend column_cells [list $inst $y $area $x]
   }
 }
 set edge [expr {round(1.0 * $dbu)}]
-foreach {cells low high} [list $strip_cells [$core xMin] [$core xMax] $column_cells $strip_top [$core yMax]] {
+proc spread_share {cells low high} {
   set total 0.0
   foreach cell $cells { set total [expr {$total + [lindex $cell 2]}] }
   set done 0.0
-  foreach cell [lsort -integer -index 1 $cells] {
-    lassign $cell inst - area
-    set position [expr {round($low + ($high - $low - $edge) * ($done + $area / 2) / $total)}]
-    if {$cells eq $strip_cells} {
-      $inst setLocation $position [expr {[$core yMin] + round($strip_height / 2 * $dbu)}]
-    } else {
-      $inst setLocation [expr {($column_x0 + $band_x1) / 2}] $position
-    }
+  set placed {}
+  foreach cell $cells {
+    set area [lindex $cell 2]
+    lappend placed [list [lindex $cell 0] [expr {round($low + ($high - $low) * ($done + $area / 2) / $total)}]]
     set done [expr {$done + $area}]
+  }
+  return $placed
+}
+foreach pair [spread_share [lsort -integer -index 1 $strip_cells] [$core xMin] [expr {[$core xMax] - $edge}]] {
+  lassign $pair inst x
+  $inst setLocation $x [expr {[$core yMin] + round($strip_height / 2 * $dbu)}]
+}
+set slab_height [expr {round($column_slab * $dbu)}]
+set slabs [expr {max(1, ([$core yMax] - $strip_top) / $slab_height)}]
+set total 0.0
+foreach cell $column_cells { set total [expr {$total + [lindex $cell 2]}] }
+set done 0.0
+set slab_cells {}
+set slab 0
+set column_cells [lsort -integer -index 1 $column_cells]
+set last [lindex $column_cells end]
+foreach cell $column_cells {
+  lappend slab_cells [list [lindex $cell 0] [lindex $cell 3] [lindex $cell 2]]
+  set done [expr {$done + [lindex $cell 2]}]
+  if {$done >= $total * ($slab + 1) / $slabs || $cell eq $last} {
+    set y [expr {$strip_top + $slab * $slab_height + $slab_height / 2}]
+    foreach pair [spread_share [lsort -integer -index 1 $slab_cells] [expr {$column_x0 + $edge}] [expr {$band_x1 - $edge}]] {
+      lassign $pair inst x
+      $inst setLocation $x $y
+    }
+    set slab_cells {}
+    incr slab
   }
 }
 

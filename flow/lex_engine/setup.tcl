@@ -41,7 +41,12 @@ set utilization_growth 0.07
 set aspect_ratio 1.6
 set core_margin 1.08
 set strip_height 6.48
-set column_logic_min 16.0
+# The column's logic band holds about 1,500 um2 of always-on cells (the
+# registers, their read multiplexer, the clamps and the memory port): 28 um
+# puts them near 45% of the band, where global routing has room
+set column_logic_min 28.0
+# Height of the slabs in which placement spreads the column's cells
+set column_slab 2.16
 set domain_gap 2.16
 set macro_halo 2.0
 set channel_width 12.0

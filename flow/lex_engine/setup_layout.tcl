@@ -12,7 +12,10 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
-set clock_cluster_diameter 40
+# Clusters of 30 um: at 40 the engine's tree spread by 72 ps at SS (run 07)
+set clock_cluster_diameter 30
+# A leaf whose sinks spread further than this is halved after the tree
+set clock_leaf_span 40
 set macro_clock_pins {clk rclk wclk}
 
 # Clamp enable tree

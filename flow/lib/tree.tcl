@@ -288,3 +288,87 @@ proc join_tree_to_fence {net_name} {
   }
   return $joined
 }
+
+# Split clock leaf nets whose sinks spread over more than max_span um: the
+# leaf buffer gets a twin of the same master on the same parent net, and the
+# sinks are halved along the longer side of their spread, each half with its
+# buffer at its centre. The depth of the tree stays the same, so the halves
+# keep their latency, less the wire that no longer runs between them. The
+# tree builder leaves such leaves in the always-on column, whose few
+# clk_link registers stand far apart. Returns the number of new buffers.
+proc split_long_leaves {clock_nets max_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($max_span * $dbu)}]
+  set added 0
+  set work {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+      lappend work $net
+    }
+  }
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lassign [pin_center $iterm] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 4} continue
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    # Only leaves: every sink a register or macro clock pin
+    set leaf 1
+    foreach sink $sinks {
+      set sink_master [[[lindex $sink 0] getInst] getMaster]
+      if {[string match BUF* [$sink_master getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} continue
+    set xs [lmap s $sinks {lindex $s 1}]
+    set ys [lmap s $sinks {lindex $s 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) <= $limit} continue
+    set index [expr {$dy >= $dx ? 2 : 1}]
+    set sinks [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set input [[$buffer findITerm A] getNet]
+    set name clknet_split_$added
+    set new_net [odb::dbNet_create $block $name]
+    if {$new_net eq "NULL"} {
+      error "split_long_leaves: net $name exists already"
+    }
+    $new_net setSigType CLOCK
+    set twin [odb::dbInst_create $block $master ${name}_buf]
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $new_net
+    foreach sink [lrange $sinks $half end] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    foreach {inst group} [list $buffer [lrange $sinks 0 [expr {$half - 1}]] $twin [lrange $sinks $half end]] {
+      set sx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]]] / [llength $group])}]
+      set sy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]]] / [llength $group])}]
+      $inst setLocation $sx $sy
+      $inst setPlacementStatus PLACED
+    }
+    set group_of [$buffer getGroup]
+    if {$group_of ne "NULL"} {
+      $group_of addInst $twin
+    }
+    incr added
+    lappend work $net $new_net
+  }
+  return $added
+}
