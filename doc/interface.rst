@@ -93,7 +93,8 @@ Ports
    * - ``scan_out[23:0]``
      - out
      - clk_link or pclk
-     - scan chain outputs; 0 outside scan shift in the RTL
+     - scan chain outputs; 0 while ``scan_en`` is low (the RTL ties them to 0, and the chains
+       are stitched after synthesis)
 
 In functional use ``scan_en`` and ``test_mode`` are tied low.
 

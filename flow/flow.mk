@@ -31,7 +31,7 @@ lex_stage = @mkdir -p $(LEX_BUILD); \
     echo $$key > $(LEX_BUILD)/$(1).key; \
   fi
 
-.PHONY: synth floorplan place flow-check ir-estimate lane-map bump-map cts grt route final clock-report
+.PHONY: synth floorplan place flow-check ir-estimate lane-map bump-map cts grt route eco final clock-report
 
 synth:
 	$(call lex_stage,synth,$(lex_rtl) $(lex_dir)/synth.tcl $(lex_settings),$(LEX_BUILD)/synth.v,\
@@ -49,6 +49,7 @@ place: floorplan
 
 # Clock tree and repair, routing, then fill and the GDS
 lex_layout_lib := $(lex_lib) flow/lib/tree.tcl $(lex_dir)/setup_layout.tcl
+lex_extract := flow/lib/extract.tcl
 
 cts: place
 	$(call lex_stage,cts,$(LEX_BUILD)/place.odb $(lex_layout_lib) $(lex_settings) $(lex_sdc) $(lex_dir)/clock.tcl,\
@@ -64,8 +65,14 @@ route: grt
 	$(call lex_stage,route,$(LEX_BUILD)/grt.odb $(lex_layout_lib) $(lex_settings) $(lex_dir)/detail_route.tcl,\
 	  $(LEX_BUILD)/route.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/detail_route.tcl)
 
-final: route
-	$(call lex_stage,final,$(LEX_BUILD)/route.odb $(lex_layout_lib) $(lex_settings) $(lex_sdc) $(lex_dir)/final.tcl $(lex_dir)/stream.sh,\
+# An ECO round on the routed database: repair on extracted wires, then
+# routing of the changed nets only
+eco: route
+	$(call lex_stage,eco,$(LEX_BUILD)/route.odb $(lex_layout_lib) $(lex_extract) $(lex_settings) $(lex_sdc) $(lex_dir)/eco.tcl,\
+	  $(LEX_BUILD)/eco.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/eco.tcl)
+
+final: eco
+	$(call lex_stage,final,$(LEX_BUILD)/eco.odb $(lex_layout_lib) $(lex_extract) $(lex_settings) $(lex_sdc) $(lex_dir)/final.tcl $(lex_dir)/stream.sh,\
 	  $(LEX_BUILD)/final.gds,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/final.tcl && $(lex_env) $(lex_dir)/stream.sh)
 
 # Skew, insertion delay and clock-pin slew by domain and branch, on the

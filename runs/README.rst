@@ -3,8 +3,11 @@ Runs
 
 One row for each run of the flow that decided something. Figures are from the run's own
 reports: timing in ``func`` at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and
-ideal clocks with an estimated 250 ps insertion until the clock tree exists. Hold, overflow and
-DRC count are empty until a run reaches the clock tree, global route or the GDS.
+ideal clocks with an estimated 250 ps insertion until the clock tree exists; from run 08 on,
+the WNS, TNS and hold of a run that reached signoff are signoff's own, on the extracted layout
+at every corner and mode. Hold, overflow and DRC count are empty until a run reaches the clock
+tree, global route or the GDS; the DRC count is the router's markers (signoff's deck, which
+judges only the rules that stock blocks keep, passed).
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +84,27 @@ DRC count are empty until a run reaches the clock tree, global route or the GDS.
      - 60,330
      - 54.8%
 
+   * - 07
+     - column spread over a 28 um band, 30 um clock clusters, leaf split
+     - global route
+     - +6.1
+     - 0
+     - +7.0
+     - 0
+     -
+     - 61,151
+     - 55.1%
+   * - 08
+     - as 07 with 40 um clusters, detailed route, GDS, whole signoff run (commit 8d54383)
+     - signoff (FAIL, 21 of 29 checks pass)
+     - -23.0
+     - -67.8
+     - +3.4
+     - 0
+     - 0
+     - 61,151
+     - 55.1%
+
 Records:
 
 * `01-first-placement.rst`: the placer diverged at the first full netlist.
@@ -89,3 +113,7 @@ Records:
 * `04-bench-and-mutants.rst`: the bench on the RTL and the first mutant run.
 * `05-clock-tree.rst`: the clock tree by branch, the clamp enable tree, skew, latency and slew.
 * `06-global-route.rst`: global routing overflows in the always-on column, and why.
+* `07-column-spread.rst`: the always-on cells spread in two dimensions; global route without
+  overflow; the clock tree on the new placement.
+* `08-first-signoff.rst`: the first detailed route, GDS and whole signoff run, and the fixes
+  for each failed check.

@@ -28,6 +28,11 @@ set clock_pin [[$block findBTerm clk_link] getBBox]
 set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 set strip_row_y [expr {[$core yMin] + round(($strip_height / 2) * $dbu)}]
 set core_gate [$block findInst u_core_icg.u_icg]
+# Its output runs about 60 um to the engine's tree; the smallest gate gave
+# a 377 ps slew there at SS (run 08)
+if {![$core_gate swapMaster [[ord::get_db] findMaster $core_gate_master]]} {
+  error "clock tree: u_core_icg cannot take $core_gate_master"
+}
 $core_gate setLocation [expr {$root_x + round(2.0 * $dbu)}] $strip_row_y
 $core_gate setPlacementStatus PLACED
 
@@ -48,6 +53,8 @@ foreach line [hang_macro_clocks $macro_clocks] {
 }
 # Leaves that the builder spread over the always-on column are halved
 utl::report "Clock tree: [split_long_leaves {} $clock_leaf_span] leaf buffers added where a leaf spread over $clock_leaf_span um"
+# Buffers whose loads see a slow edge take the next size
+utl::report "Clock tree: [upsize_slow_clock_buffers $clock_slew_scene $clock_slew_estimate_ps $clock_buffer_sizes] clock buffers upsized for a slew over $clock_slew_estimate_ps ps at $clock_slew_scene"
 
 # Tree buffers take the domain of their loads
 utl::report "Clock tree: [join_tree_to_fence core_clock] tree cells below u_core_icg joined the fence"
@@ -71,7 +78,8 @@ estimate_parasitics -placement
 # its own instead, in groups along the strip and up the column.
 set clamp_iterms {}
 foreach inst [$block getInsts] {
-  if {[string match u_iso.u_clamp_* [$inst getName]]} {
+  # Tie cells that placement gives a clamp's constant input share its name
+  if {[string match u_iso.u_clamp_* [$inst getName]] && [string match AND2* [[$inst getMaster] getName]]} {
     lappend clamp_iterms [$inst findITerm B]
   }
 }

@@ -5,6 +5,7 @@ source [file dirname [info script]]/setup_layout.tcl
 source $project_dir/flow/lib/db.tcl
 source $project_dir/flow/lib/reports.tcl
 source $project_dir/flow/lib/tree.tcl
+source $project_dir/flow/lib/extract.tcl
 set_thread_count $layout_threads
 
 proc setting {name default} {
@@ -14,7 +15,7 @@ set stage [setting LEX_CLOCK_STAGE final]
 
 # Limits
 # Port registers: ASAP7's port skew, 5% of the period or 30 ps from the
-# mean, whichever is wider. Skew within a branch and across a clock: our
+# mean, whichever is wider (signoff's bound was 50 ps in run 08). Skew within a branch and across a clock: our
 # own bounds, 60 ps and a tenth of the period, which catch a tree that has
 # lost its balance. Slew: the clock-pin limit at the typical corner.
 # Each can be set from the environment, to see the report fail.
@@ -33,8 +34,8 @@ dict for {corner kit} $corners {
 }
 read_db $build_dir/$stage.odb
 read_mode_built $timing_mode
-if {$stage in {route final}} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {$stage in {route eco final}} {
+  annotate_extracted $build_dir/clock_report.spef [dict keys $corners]
 } elseif {$stage eq "grt"} {
   estimate_parasitics -global_routing
 } else {

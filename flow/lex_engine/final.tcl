@@ -6,11 +6,12 @@ source $project_dir/flow/lib/db.tcl
 source $project_dir/flow/lib/supply.tcl
 source $project_dir/flow/lib/reports.tcl
 source $project_dir/flow/lib/tree.tcl
+source $project_dir/flow/lib/extract.tcl
 set_thread_count $layout_threads
 
 read_views
 read_timing_libs $timing_corner $timing_vts
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # Fill every free site, then give the fill its domain's supplies
 # The filler needs fill of each threshold flavour that the rows hold.
@@ -25,10 +26,13 @@ check_placement -verbose
 connect_supplies
 check_supplies
 
-read_mode_built $timing_mode
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage_timing final
-report_design_figures final
+# The database and the DEF are written before extraction, which drops the
+# router's patches
 save_stage final
 write_def $build_dir/final.def
 save_layout_image final
+
+read_mode_built $timing_mode
+annotate_extracted $build_dir/final.spef {}
+report_stage_timing final
+report_design_figures final

@@ -33,7 +33,9 @@ report_stage_timing grt_before_repair
 
 # Repair on the routed estimates, then route the changed nets again
 set known [instance_names]
-repair_design -slew_margin 10 -cap_margin 10
+# Slew margin 25%: with 10%, 95 pins passed the 320 ps limit at SS on the
+# extracted layout, all on nets of weak drivers (run 08)
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 utl::report "Repair: [join_fence_group $known] new cells joined the fence"

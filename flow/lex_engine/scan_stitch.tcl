@@ -5,7 +5,8 @@
 # in a serpentine over bands of its area, so that its hops stay short.
 # A VDD_SW chain leaves through a new clamp of its own, an AND2 on the clamp
 # enable like those of lex_iso, so that a powered-down domain never drives
-# scan_out.
+# scan_out. Every chain then ends in an AND2 on scan_en, so that scan_out is
+# 0 outside scan shift.
 
 source $project_dir/constraints/scan_chains.tcl
 set block [ord::get_db_block]
@@ -64,6 +65,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  error "scan stitch: the scan_en port has no net"
+}
 if {$clamp_open eq "NULL"} {
   error "scan stitch: no clamp enable found under u_iso.u_clamp_ao"
 }
@@ -110,19 +115,26 @@ dict for {key chains} $plan {
       }
     }
 
-    # Chain output: straight to the port, or through a clamp from VDD_SW
+    # Chain output: from VDD_SW through a clamp, then through a gate on
+    # scan_en, so that scan_out is 0 outside scan shift (the specification's
+    # scan ports)
     $port_out disconnect
     set out_net [odb::dbNet_create $block scan_out_$chain]
     $port_out connect $out_net
-    if {$domain eq "VDD_SW"} {
-      set driver [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_clamp_$chain]
-      [$driver findITerm B] connect $clamp_open
-    } else {
-      set driver [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
-    }
-    [$driver findITerm A] connect $previous
-    [$driver findITerm Y] connect $out_net
     set pin_box [lindex [[lindex [$port_out getBPins] 0] getBoxes] 0]
+    if {$domain eq "VDD_SW"} {
+      set clamp [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_clamp_$chain]
+      [$clamp findITerm A] connect $previous
+      [$clamp findITerm B] connect $clamp_open
+      set previous [odb::dbNet_create $block scan_clamped_$chain]
+      [$clamp findITerm Y] connect $previous
+      $clamp setLocation [$pin_box xMin] [expr {[$pin_box yMin] - round(3.0 * $dbu)}]
+      $clamp setPlacementStatus PLACED
+    }
+    set driver [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+    [$driver findITerm A] connect $previous
+    [$driver findITerm B] connect $scan_enable
+    [$driver findITerm Y] connect $out_net
     $driver setLocation [$pin_box xMin] [expr {[$pin_box yMin] - round(2.0 * $dbu)}]
     $driver setPlacementStatus PLACED
     utl::report "Scan chain $chain: [llength $members] flops, $domain, $clock"

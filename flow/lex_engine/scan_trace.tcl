@@ -34,7 +34,7 @@ proc clock_root {net} {
 # that repair put on the net
 proc next_on_chain {net} {
   set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
     set next_front {}
     foreach net $front {
       foreach iterm [$net getITerms] {
@@ -75,10 +75,11 @@ proc trace_chain {chain} {
     set net [[$next findITerm QN] getNet]
   }
 
-  # From the last flop to the port through buffers and at most one clamp
+  # From the last flop to the port through buffers, the clamp and the scan_en gate
+  # (repair may add a few buffers on a long exit)
   set out_net [$port_out getNet]
   set front [list [list $net {}]]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
     set next_front {}
     foreach entry $front {
       lassign $entry net path
@@ -89,7 +90,9 @@ proc trace_chain {chain} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || ([string match AND2* $master] && [[$iterm getMTerm] getName] eq "A")} {
+        # The stitch's own exit gates may have had their inputs swapped by repair
+        set exit_gate [string match scan_* [$inst getName]]
+        if {[string match BUF* $master] || ([string match AND2* $master] && ([[$iterm getMTerm] getName] eq "A" || $exit_gate))} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL"} { lappend next_front [list $out [concat $path [list $inst]]] }
         }

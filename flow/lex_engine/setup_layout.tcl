@@ -16,6 +16,14 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 # A leaf whose sinks spread further than this is halved after the tree
 set clock_leaf_span 40
+# The engine's clock gate
+set core_gate_master ICGx4_ASAP7_75t_R
+# Clock buffers whose loads see more than this at the slow corner's
+# placement estimate take the next size; the limit is 60 ps at typical on
+# routed wires, and routing added about a quarter to the estimate (run 08)
+set clock_slew_scene slow
+set clock_slew_estimate_ps 55
+set clock_buffer_sizes {BUFx4 BUFx8 BUFx12f BUFx16f}
 set macro_clock_pins {clk rclk wclk}
 
 # Clamp enable tree
@@ -27,8 +35,14 @@ set clamp_group_size 24
 # typical view only and their pins sit at the end of long channels.
 set hold_margin_ps 10
 set sram_hold_margin_ps 25
-set setup_margin_ps 5
+# Signoff found 23 ps of setup loss between global route and extraction
+# with a 5 ps margin (run 08)
+set setup_margin_ps 20
 
 # Routing
 set route_adjustment 0.25
 set fill_prefix FILLER
+
+# ECO round on the routed database: repair margins on extracted wires
+set eco_slew_margin 20
+set eco_setup_margin_ps 10

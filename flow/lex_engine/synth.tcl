@@ -27,8 +27,12 @@ foreach master $kept_masters {
 select -set blocks $design/c:* %M A:liberty_cell %d
 setattr -mod -set keep_hierarchy 1 @blocks
 
-synth -top $design -flatten -noabc -run :fine
-synth -top $design -flatten -noabc -run fine:check
+# -nofsm: state registers keep the RTL's encoding. Yosys re-encoded the
+# round-robin arbiters' last-served registers one-hot, and signoff's check of
+# the final netlist against the RTL then found no partner for them and 64
+# registers whose next state it could not match (runs/08-first-signoff.rst).
+synth -top $design -flatten -noabc -nofsm -run :fine
+synth -top $design -flatten -noabc -nofsm -run fine:check
 chformal -remove
 delete t:\$print
 opt -purge

@@ -372,3 +372,48 @@ proc split_long_leaves {clock_nets max_span} {
   }
   return $added
 }
+
+# Upsize each clock buffer whose load pins see more than limit_ps of slew at
+# the given scene, one size a round, for up to three rounds. The typical
+# corner's clock-pin slew limit is judged on routed wires, which on this
+# design added about a quarter to the placement estimate (run 08), so the
+# estimate is held well below it. Returns the number of swaps.
+proc upsize_slow_clock_buffers {scene_name limit_ps sizes} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scene [sta::find_scene $scene_name]
+  set swaps 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach net [$block getNets] {
+      if {![string match clknet_* [$net getName]]} continue
+      set driver ""
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set vertex [lindex [$pin vertices] 0]
+        set slew [lindex [$vertex slew_scenes_string rise $scene max 0 3] 0]
+        if {$slew > $worst} { set worst $slew }
+      }
+      if {$driver eq "" || $worst <= $limit_ps} continue
+      set inst [$driver getInst]
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(BUF[^_]+)_(ASAP7_75t_.*)$} $name -> size flavour]} continue
+      set index [lsearch $sizes $size]
+      if {$index < 0 || $index == [llength $sizes] - 1} continue
+      set bigger [$db findMaster [lindex $sizes [expr {$index + 1}]]_$flavour]
+      if {$bigger ne "NULL" && [$inst swapMaster $bigger]} {
+        incr swaps
+        incr changed
+      }
+    }
+    if {!$changed} break
+  }
+  return $swaps
+}

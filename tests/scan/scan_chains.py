@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "lib"))
 import netlist  # noqa: E402
 
 PASS_THROUGH = ("BUF", "INV", "HB1", "HB2", "HB3", "HB4")
-SEARCH_DEPTH = 8
+SEARCH_DEPTH = 16
 
 
 def is_flop(cell):
@@ -35,7 +35,10 @@ def step(design, net):
                     flops.append((instance, inversions))
                     continue
                 through = instance.cell.startswith(PASS_THROUGH) and pin == "A"
-                clamp = instance.cell.startswith("AND2") and pin == "A"
+                # The stitch's exit gates (scan_clamp_N, scan_out_gate_N) may have had their
+                # inputs swapped by timing repair
+                exit_gate = netlist.plain(instance.name).startswith("scan_")
+                clamp = instance.cell.startswith("AND2") and (pin == "A" or exit_gate)
                 output = instance.net("Y")
                 if (through or clamp) and output and output not in seen:
                     seen.add(output)

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import re
 import sys
 
@@ -46,6 +47,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--fence", required=True, help="cells that the database places in the VDD_SW fence")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the flops' power-up state")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -74,6 +76,7 @@ def main():
     # Nets that VDD_SW cells drive: state outputs wait for their clock after power-up
     logic_nets = []
     state_nets = {}
+    flop_nets = []
     for instance in switched:
         state = instance.cell.startswith(STATE_CELLS)
         clock = next((instance.net(pin) for pin in CLOCK_PINS if pin in instance.pins), None)
@@ -85,6 +88,8 @@ def main():
                     continue
                 if state and clock and not instance.cell.startswith(MACRO_CELLS):
                     state_nets.setdefault(clock, []).append(net)
+                    if not instance.cell.startswith("ICG"):
+                        flop_nets.append(net)
                 else:
                     logic_nets.append(net)
     for net in logic_nets + [n for nets in state_nets.values() for n in nets]:
@@ -118,10 +123,10 @@ def main():
             out.write(f"  force dut.{reference(net)} = 1'bx;\n")
         out.write("endtask\n\n")
 
-        # Gate outputs follow their inputs at once; a flop or clock gate keeps an unknown
-        # state until its clock rises, as after a real loss of supply. Each clock's group
-        # is a process of its own that a gated clock's group waits for, because Icarus
-        # loses join_none threads nested in a task.
+        # Gate outputs follow their inputs at once; a flop keeps its power-up value and a
+        # clock gate an unknown state until its clock rises, as after a real loss of supply.
+        # Each clock's group is a process of its own that a gated clock's group waits for,
+        # because Icarus loses join_none threads nested in a task.
         owner = {net: clock for clock, nets in state_nets.items() for net in nets}
         groups = sorted(state_nets)
         out.write("event domain_released;\n")
@@ -136,7 +141,14 @@ def main():
                 out.write(f"  release dut.{reference(net)};\n")
             out.write(f"  -> group_released_{index};\nend\n\n")
 
+        # A flop powers up holding 0 or 1, so each flop output takes a random value until its
+        # clock rises. An unknown there is gate-model pessimism wherever synthesis has built the
+        # flop's own hold path as (q | a) & (!q | b): with a = b = 0 the flop loads 0 whatever q
+        # is, but the gates give an unknown, and keep it while only zeros are loaded.
+        power_up = random.Random(args.seed)
         out.write("task automatic release_domain();\n")
+        for net in flop_nets:
+            out.write(f"  force dut.{reference(net)} = 1'b{power_up.getrandbits(1)};\n")
         for net in logic_nets:
             out.write(f"  release dut.{reference(net)};\n")
         out.write("  -> domain_released;\nendtask\n\n")

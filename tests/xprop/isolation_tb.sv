@@ -328,11 +328,14 @@ module isolation_tb;
       frames[i] = 0;
     end
 
-    // Both resets at their minimum length from an unknown start
+    // Both resets at their minimum length from an unknown start. VDD_SW takes its power-up
+    // state while the resets hold the engine, since at time zero its clocks and reset are
+    // still unknown and its flops would load unknowns at once.
     #20.0;
     link_rst_n = 1'b0;
     presetn = 1'b0;
     #(RESET_NS);
+    release_domain();
     presetn = 1'b1;
     link_rst_n = 1'b1;
     #100.0;
