@@ -13,7 +13,7 @@ lex_lib := flow/lib/platform.tcl flow/lib/db.tcl flow/lib/supply.tcl flow/lib/re
 lex_settings := $(lex_dir)/setup.tcl flow/lib/platform.tcl
 lex_rtl := $(if $(LEX_RTL),$(LEX_RTL),rtl/lex_pkg.sv $(filter-out rtl/lex_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 lex_sdc := $(sort $(wildcard constraints/*.sdc)) constraints/scan_chains.tcl
-lex_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(LEX_BUILD) $(if $(LEX_RTL),LEX_RTL="$(LEX_RTL)")
+lex_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(LEX_BUILD) LEX_ECO=$(LEX_ECO) $(if $(LEX_RTL),LEX_RTL="$(LEX_RTL)")
 
 # $(call lex_stage,NAME,INPUTS,OUTPUT,COMMAND): runs COMMAND unless OUTPUT
 # exists and the key of INPUTS (contents, not dates) is the one stored
@@ -71,8 +71,11 @@ eco: route
 	$(call lex_stage,eco,$(LEX_BUILD)/route.odb $(lex_layout_lib) $(lex_extract) $(lex_settings) $(lex_sdc) $(lex_dir)/eco.tcl,\
 	  $(LEX_BUILD)/eco.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/eco.tcl)
 
-final: eco
-	$(call lex_stage,final,$(LEX_BUILD)/eco.odb $(lex_layout_lib) $(lex_extract) $(lex_settings) $(lex_sdc) $(lex_dir)/final.tcl $(lex_dir)/stream.sh,\
+# The ECO round is taken only with LEX_ECO=1: its first runs did not finish
+# (runs/09-signoff.rst), so the final views come from the routed database
+lex_final_from := $(if $(filter 1,$(LEX_ECO)),eco,route)
+final: $(lex_final_from)
+	$(call lex_stage,final,$(LEX_BUILD)/$(lex_final_from).odb $(lex_layout_lib) $(lex_extract) $(lex_settings) $(lex_sdc) $(lex_dir)/final.tcl $(lex_dir)/stream.sh,\
 	  $(LEX_BUILD)/final.gds,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/final.tcl && $(lex_env) $(lex_dir)/stream.sh)
 
 # Skew, insertion delay and clock-pin slew by domain and branch, on the

@@ -104,6 +104,16 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 61,151
      - 55.1%
+   * - 09
+     - commit 56ccf1a flow: scan_out gate, -nofsm, tie repair, ICGx4, 20 ps setup margin
+     - signoff (FAIL, 25 pass; slack, electrical, ir fail)
+     - -14.4
+     - -14.4
+     - +4.9
+     - 0
+     - 0
+     - 61,201
+     - 55.0%
 
 Records:
 
@@ -117,3 +127,8 @@ Records:
   overflow; the clock tree on the new placement.
 * `08-first-signoff.rst`: the first detailed route, GDS and whole signoff run, and the fixes
   for each failed check.
+* `09-signoff.rst`: the whole signoff run of record, what fails in it, and the ECO round's
+  attempts.
+
+`signoff.csv` holds signoff's main figures of run 09 (written by `signoff run --record`), which
+its `record` check compares later runs against.

@@ -100,7 +100,11 @@ foreach net [$block getNets] {
 connect_supplies
 check_supplies
 set_global_routing_layer_adjustment ${min_layer}-${max_layer} $route_adjustment
-global_route -congestion_iterations 15 -congestion_report_file [report_file eco congestion]
+# The round's cells leave global routing a little short of room where the
+# placed database had enough (GRT-0116 after 15 passes, run 09); the
+# detailed router is left to clear what overflow remains, and its markers
+# are judged below
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [report_file eco congestion]
 
 set markers [report_file eco drc]
 detailed_route -output_drc $markers -droute_end_iter 40 -verbose 1

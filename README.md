@@ -9,7 +9,7 @@ to its tag and compares read data with PRBS-31. It is one flat ASAP7 block with 
 and two supplies: the always-on VDD (APB registers, script and error-log SRAMs, power sequencer)
 and the switched VDD_SW (the engine), which a board switch cuts between test runs.
 
-![Placed lex_engine](doc/images/place.png)
+![Routed lex_engine, run 09](doc/images/route.png)
 
 The specification is `doc/plan.rst` (architecture, pipeline, floorplan, budgets) with
 `doc/interface.rst` (ports, frames, link protocol, registers, power and resets), the protocol model
@@ -17,64 +17,80 @@ check is `doc/model_check.rst`, and the design review table is `doc/design_revie
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and the flow through placement are in
-place; the clock tree, routing, GDS and the whole sign-off run are the next work. The RTL is
-not frozen yet.
+The design is **not signed off**. A whole `signoff run` on the routed database and GDS in all
+three modes (`func`, `domain_off`, `scan_shift`) at SS, TT and FF gives **SIGNOFF FAIL** with 25
+checks passed and three failed: `slack` (setup -14.4 ps on one endpoint), `electrical` (slew on
+59 pins at SS) and `ir` (VDD_SW 3.23% and VSS 2.75% against 2.4%). Every failure stands in
+`signoff/pending` with its figure and cause. Figures are from run 09 (`runs/09-signoff.rst`),
+made by the flow of commit 56ccf1a; `runs/signoff.csv` holds its main figures.
+
+**RTL freeze** is declared at commit 1451fb6, the last change to `rtl/` and `upf/`. Since then CI
+runs signoff's `coverage` check too, and any RTL change needs a reason from a report, a review
+or a failing test, written in its commit and in `runs/`. At freeze, the die is
+221.18 x 138.24 um and the core 219.02 x 136.08 um; `make util-check` measures 53.6% on the
+placed core (cells, taps and macros), against the 53% target, and 55.5% on the final database.
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the design review table with the
-  second review's six cases (`doc/design_review.rst`) and the protocol model check
-  (`doc/model_check.rst`, `make model`; both Murphi models pass, run outside CI).
-- The full-size RTL: every unit, nine SRAM macros behind wrappers, four threads (the count
-  nearest the planned 48,000 cells: 49,998 at the first synthesis).
-- The self-checking bench: eleven runs, all passing on the RTL through `signoff` (design and
-  bench PASS), also from three random start states and from all ones; mutants PASS with no
-  survivor after directed checks for the first run's four (commit d9e1b7d); coverage passed
-  once outside CI.
-- The flow to detailed placement with the designed floorplan, fence, grid, lane-ordered pins,
-  scan swap and stitching (24 chains), meeting the placement gate (WNS -5.4 ps against -50 ps),
-  the IR estimate within 2.4% on every net, the floorplan check and the early sign-off (30 of 30
-  items) in all three modes.
-- The project's own checks on the placed netlist, run by CI: a scan shift through all 24
-  chains, a four-state reset simulation (no control output unknown after both resets together)
-  and a four-state isolation simulation (every VDD_SW net forced unknown through an ordered and a
-  sudden power-down; no unknown at an always-on flop or an output), and the SLVT share. Each
-  fails on a damaged input (`TESTS_FAULT=1`). The reset simulation covers both resets together,
-  not each alone.
-- signoff `crossings` and `structure` pass on the placed database (run with `files.odb`
-  pointed at `place.odb`), with every crossing listed in `signoff/lex_engine.toml`.
+- The specification, the design review table and the protocol model check (`make model`; both
+  Murphi models pass, run outside CI).
+- The full-size RTL (four threads, 50,240 cells at synthesis) and its self-checking bench:
+  eleven runs passing through signoff on the RTL and, in run 09, on the synthesized and the final
+  netlist from three random starts and from all ones (`gatesim`); mutants and coverage pass.
+- The flow from RTL to GDS: synthesis, scan swap and stitching (24 chains, each ending in a gate
+  on `scan_en`), the designed floorplan with the VDD_SW fence and the always-on L, the power
+  grid to M9, placement, the clock tree (root in the south strip, the engine's branch behind its
+  own gate and kept in the fence, SRAM clocks on the register tree), global route without
+  overflow, detailed route with no marker, fill and the GDS.
+- In run 09, signoff passes `lock`, `design`, `bench`, `gatesim`, `coverage`, `mutants`, `size`,
+  `equiv`, `rtl`, `structure`, `crossings`, `placement`, `macros`, `grid`, `routing`, `power`,
+  `drc`, `lvs`, `corners`, `parasitics`, `clocks`, `constrained`, `sdc`, `exceptions` and
+  `goals`; hold is met at every corner and mode (+4.9 ps).
+- The project's own checks, each seen to fail on a damaged input (`TESTS_FAULT=1`): the scan
+  shift through all 24 chains, the four-state reset simulation, the four-state isolation
+  simulation, the SLVT share and the utilization, on the placed netlist in CI and on the final
+  netlist in run 09 (see the table below); and the clock report by domain and branch.
 
 Open:
 
-- Routing, GDS, and a whole `signoff run` on a routed database. The clock tree stage runs
-  (`make cts`, runs/05-clock-tree.rst: skew 34 ps behind the VDD_SW gate, worst clock-pin slew
-  46 ps at TT, WNS +5.3 ps and hold +4.2 ps with the flow's estimates; the port registers sit
-  50.2 ps from their mean at FF against signoff's 30 ps on ASAP7). Global route overflows in
-  the always-on column (runs/06-global-route.rst), where the 599 configuration bits and the 384
-  counter bits cross into it; the likely cure is in the RTL (counters read through a mux inside
-  the engine) or a taller south strip, and it is the next work. Setup with extracted
-  parasitics, signoff hold, clock checks, power, IR, DRC and LVS are unmeasured.
-- `signoff/pending` does not exist yet because no check that CI runs fails; the checks that a
-  whole run adds have not been run.
+- `slack`: setup -14.4 ps at SS, one endpoint in `func` and `domain_off`
+  (`u_core.u_chk.check_gen[3]_reg` to `u_core.u_chk.close_seen_reg`), lost between global
+  route (+21.1 ps) and the extracted layout.
+- `electrical`: 59 pins over the 320 ps slew limit at SS (6 at TT, 4 at FF): long nets of weak
+  drivers across the always-on column, and the buffered `test_mode` net at the engine's clock
+  gate.
+- `ir`: VDD_SW 3.23% and VSS 2.75% at the scoreboard register file `u_core.u_chk.u_sb1`; VDD
+  passes. The grid over the scoreboard SRAMs needs more straps or a bump nearer to them.
+- The ECO round on the routed database (`flow/lex_engine/eco.tcl`, `make final LEX_ECO=1`),
+  which should mend the first two, has not finished a run: routing only the changed nets crashed
+  the detailed router, and a full re-route either lost 36 ps of setup or stopped on congestion
+  (`runs/09-signoff.rst`). `make final` therefore builds from the routed database.
+- Weaknesses of the own checks: the reset simulation covers both resets together, not each
+  alone; the isolation simulation gives VDD_SW flops a random value at power-up (an unknown
+  there was gate-model pessimism on one flop's own hold path), so an engine flop without a
+  reset is left to the reset simulation; clamp switching with skew is not simulated.
 
 ## Targets and results
 
-Figures are from the runs named; `runs/README.rst` has the table of runs.
+Figures are from run 09 (`runs/09-signoff.rst`, signoff on the routed database of the flow of
+commit 56ccf1a) unless another source is named; `runs/README.rst` has the table of runs.
 
 | target | figure | measured | where |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps, all modes | slack at least 0 | func at placement, ideal clocks: WNS -5.4 ps (gate: -50 ps) | run 04 |
-| hold, SS and FF | slack at least 0 | not measured (no clock tree) | |
-| throughput (`bench_tx_rate_pct`, `bench_rx_rate_pct`) | at least 99.9 | 100, 100 | bench, commit 35bdeb7 |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps, all modes | slack at least 0 | -14.4 ps (1 endpoint, `func` and `domain_off`); `scan_shift` met | signoff `slack`, run 09 (pending) |
+| hold, SS, TT and FF, all modes | slack at least 0 | +4.9 ps | signoff `slack`, run 09 |
+| clocks: port registers, clock-pin slew at TT | 5% of the period (50 ps); 60 ps | pass | signoff `clocks`, run 09 |
+| slew, capacitance, fanout | Liberty and SDC limits | 59 pins over 320 ps at SS | signoff `electrical`, run 09 (pending) |
+| throughput (`bench_tx_rate_pct`, `bench_rx_rate_pct`) | at least 99.9 | 100, 100 | signoff `goals`, run 09 |
 | NAK on the pins after a CRC error | within 12 cycles | 7 cycles worst (bench monitor) | bench `link`, `protocol` |
 | tag verdict | within 8 cycles | 6 cycles (RTL assertion) | bench |
-| SLVT share of cells | at most 32% | 0.23% at placement (117 of 51,413) | `make slvt-share`, run 04 |
-| utilization at RTL freeze | 53% | 53.2% at placement (RTL not frozen) | run 04, floorplan check |
-| static IR at 1.25 times workload power (2.4% at workload) | VDD, VDD_SW, VSS | estimate at placement: 1.30%, 1.80%, 1.59% | run 04 (estimate, not signoff ir) |
-| four-state isolation simulation | no X at always-on flops or outputs | pass on the placed netlist (40,726 nets forced) | `make iso-sim`, commit 0e274e0 |
-| cells (limit 96,000) | about 48,000 planned | 49,998 at first synthesis, 56,203 placed | run 04 |
-| die | 1.6:1 | 221.18 x 138.24 um, core 219.02 x 136.08 um | run 04 |
+| static IR at the workload's power | 2.4% each net | VDD pass; VDD_SW 3.23%, VSS 2.75% | signoff `ir`, run 09 (pending) |
+| power in the workload's window | reported | 93.4 mW | signoff `power`, run 09 |
+| SLVT share of cells | at most 32% | see the own checks below | `make slvt-share` |
+| utilization at RTL freeze | 53% | 53.6% placed | `make util-check`, run 09 |
+| DRC, LVS | no class beyond a stock block's; pins on their nets | pass (LVS traces metal to pins: the kit has no LVS deck) | signoff `drc`, `lvs`, run 09 |
+| cells (limit 96,000) | about 48,000 planned | 50,240 at synthesis, 61,201 routed | run 09 |
+| die | 1.6:1 | 221.18 x 138.24 um, core 219.02 x 136.08 um | run 09 |
 
 ## Building and testing
 
@@ -82,29 +98,43 @@ The test command, run by CI on every landing, is
 
     make ci
 
-It runs `signoff run signoff/lex_engine.toml --only lock,design,bench` (the self-checking bench on
-the RTL), the reference model's self-test, the flow through synthesis, scan, floorplan, power grid
-and placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the
-floorplan check against the floorplan and scan targets, and the project's own scan, reset,
-isolation and SLVT checks on the placed netlist. A clean run takes about 18 minutes on this
-machine (clean clone of commit 0e274e0).
+It runs the reference model's self-test, the specification through docutils, `signoff run
+signoff/lex_engine.toml --only lock,design,bench,mutants,coverage` (the self-checking bench on the
+RTL, its mutants and its coverage), the flow through synthesis, scan, floorplan, power grid and
+placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), the floorplan check against the floorplan and scan
+targets, `signoff run --early` on the placed database, and the project's own scan, reset,
+isolation and SLVT checks on the placed netlist.
+
+The whole sign-off is
+
+    make signoff
+
+It rebuilds from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global and
+detailed route, fill, GDS: about two hours on this machine, most of it in detailed routing), runs
+`signoff run signoff/lex_engine.toml` on the result (about 20 minutes), then the project's own
+checks on the final netlist and database and the clock report, and fails if any part fails.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make place` | synthesis, scan swap and stitching, floorplan, grid, placement (`build/lex_engine/place.odb`) |
+| `make cts`, `make grt`, `make route`, `make final` | the clock tree, global route, detailed route, and fill with the final views and the GDS |
+| `make final LEX_ECO=1` | the same through the ECO round on the routed database (`eco.tcl`; no run of it has finished yet) |
+| `make clock-report` | skew, insertion delay and clock-pin slew by domain and branch (`LEX_CLOCK_STAGE` picks the database) |
 | `make ir-estimate` | static IR estimate at placement, per net and per bump |
+| `make bump-map` | regenerates the bump map and signoff's feed points from the floorplan |
 | `make flow-check` | the placed design against the floorplan and scan targets |
-| `make scan-sim`, `make xreset-sim`, `make iso-sim`, `make slvt-share` | the project's own checks on the placed netlist; `TESTS_FAULT=1` runs each on a damaged copy, where it must fail |
+| `make scan-sim`, `make xreset-sim`, `make iso-sim`, `make slvt-share`, `make util-check` | the project's own checks (placed netlist by default, `TESTS_NETLIST` and `TESTS_ODB` for others); `TESTS_FAULT=1` runs each on a damaged copy, where it must fail |
 | `make mutants` | signoff's mutant check alone |
 | `make model` | the Murphi model check of the link protocol and pipeline (outside CI) |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 
 Each flow stage keeps a key, a hash of its inputs, and runs again only when the key changes.
 `build/` is a folder of its own (a link to a cache folder on the development machines); CI and a
-release start from an empty one.
+release start from an empty one. The picture above is the final database of run 09, drawn by
+OpenROAD's `save_image` without the supply nets.
 
 ## Tools
 
