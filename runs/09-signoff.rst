@@ -96,8 +96,9 @@ attempts, none finished:
   database of run 08: it routed clean, but setup went from +10.6 ps after repair to -25.8 ps on
   the new wires (``u_pwr.closed_ordered_reg`` to the TX pins).
 * The same on this database: global route stopped with congestion after 15 passes (GRT-0116).
-  A fourth attempt, which leaves the remaining overflow to the detailed router, was started
-  after this record.
+  A fourth attempt, which leaves the remaining overflow to the detailed router
+  (``-allow_congestion``, as ``eco.tcl`` now stands), was stopped after eight minutes, still in
+  global routing, to leave the machine to the landing checks; it has no result.
 
 So the ECO round is taken only with ``LEX_ECO=1``, and ``make final`` builds the final views
 from the routed database, as for this run.

@@ -28,7 +28,8 @@ made by the flow of commit 56ccf1a; `runs/signoff.csv` holds its main figures.
 runs signoff's `coverage` check too, and any RTL change needs a reason from a report, a review
 or a failing test, written in its commit and in `runs/`. At freeze, the die is
 221.18 x 138.24 um and the core 219.02 x 136.08 um; `make util-check` measures 53.6% on the
-placed core (cells, taps and macros), against the 53% target, and 55.5% on the final database.
+placed core (cells, taps and macros), against the 53% target, and 55.0% on the final database
+(both run 09).
 
 Closed:
 
@@ -49,7 +50,7 @@ Closed:
 - The project's own checks, each seen to fail on a damaged input (`TESTS_FAULT=1`): the scan
   shift through all 24 chains, the four-state reset simulation, the four-state isolation
   simulation, the SLVT share and the utilization, on the placed netlist in CI and on the final
-  netlist in run 09 (see the table below); and the clock report by domain and branch.
+  netlist in run 09 (see the table below).
 
 Open:
 
@@ -65,6 +66,8 @@ Open:
   which should mend the first two, has not finished a run: routing only the changed nets crashed
   the detailed router, and a full re-route either lost 36 ps of setup or stopped on congestion
   (`runs/09-signoff.rst`). `make final` therefore builds from the routed database.
+- The project's clock report: the always-on `clk_link` branch spreads 61.7 ps at SS, over its
+  own 60 ps bound (signoff's `clocks` check passes).
 - Weaknesses of the own checks: the reset simulation covers both resets together, not each
   alone; the isolation simulation gives VDD_SW flops a random value at power-up (an unknown
   there was gate-model pessimism on one flop's own hold path), so an engine flop without a
@@ -86,11 +89,22 @@ commit 56ccf1a) unless another source is named; `runs/README.rst` has the table 
 | tag verdict | within 8 cycles | 6 cycles (RTL assertion) | bench |
 | static IR at the workload's power | 2.4% each net | VDD pass; VDD_SW 3.23%, VSS 2.75% | signoff `ir`, run 09 (pending) |
 | power in the workload's window | reported | 93.4 mW | signoff `power`, run 09 |
-| SLVT share of cells | at most 32% | see the own checks below | `make slvt-share` |
-| utilization at RTL freeze | 53% | 53.6% placed | `make util-check`, run 09 |
+| SLVT share of cells | at most 32% | 0.78% (440 of 56,409 cells, final netlist) | `make slvt-share`, run 09 |
+| utilization at RTL freeze | 53% | 53.56% placed, 54.98% final | `make util-check`, run 09 |
 | DRC, LVS | no class beyond a stock block's; pins on their nets | pass (LVS traces metal to pins: the kit has no LVS deck) | signoff `drc`, `lvs`, run 09 |
 | cells (limit 96,000) | about 48,000 planned | 50,240 at synthesis, 61,201 routed | run 09 |
 | die | 1.6:1 | 221.18 x 138.24 um, core 219.02 x 136.08 um | run 09 |
+
+The project's own checks on the final netlist and database of run 09:
+
+| check | what it judges | result |
+|---|---|---|
+| `make scan-sim` | a shift through all 24 chains, every flop in order, outputs through the clamps and the `scan_en` gate | pass (629 shift cycles at 10 ns) |
+| `make xreset-sim` | four-state: no control output unknown after both resets | pass |
+| `make iso-sim` | four-state: every VDD_SW net unknown through an ordered and a sudden power-down; no unknown at an always-on flop or an output | pass (43,590 VDD_SW cells, 44,188 nets forced) |
+| `make slvt-share` | SLVT at most 32% of cells | pass, 0.78% |
+| `make util-check` | utilization of the core from cells, taps and macros, 52% to 60% | pass, 53.56% placed, 54.98% final |
+| `make clock-report` | skew and insertion by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | fail: always-on `clk_link` flops 61.7 ps at SS (pending); port registers within 29 ps, slew 58.6 ps at TT |
 
 ## Building and testing
 
