@@ -1,8 +1,11 @@
 Run 09: the whole signoff run of record
 =======================================
 
-Database: the flow of commit 56ccf1a (the fixes of run 08) from synthesis to detailed routing,
-then ``final.tcl`` and ``stream.sh`` on the routed database; no ECO round. ``signoff run
+Database: the flow of commit 56ccf1a (the fixes of run 08) from synthesis to detailed routing
+by ``make`` (stage by stage: ``make grt``, then ``make route``), then ``final.tcl`` and
+``stream.sh`` run by hand on a copy of the routed database; no ECO round. This is what ``make
+final`` now does from the routed database; ``make signoff`` itself has not yet run in one piece
+from a clean checkout. ``signoff run
 signoff/lex_engine.toml --record`` on it took 22 minutes on eight jobs, beside other work.
 
 Flow figures, ``func`` at SS in the flow's own view (SS and FF loaded together):

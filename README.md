@@ -128,6 +128,8 @@ It rebuilds from a clean checkout to GDS (synthesis, floorplan, placement, clock
 detailed route, fill, GDS: about two hours on this machine, most of it in detailed routing), runs
 `signoff run signoff/lex_engine.toml` on the result (about 20 minutes), then the project's own
 checks on the final netlist and database and the clock report, and fails if any part fails.
+Run 09 was made by the same scripts stage by stage (`runs/09-signoff.rst`); `make signoff` has
+not yet run in one piece from a clean checkout.
 
 Other targets:
 
