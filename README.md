@@ -118,7 +118,8 @@ RTL, its mutants and its coverage), the flow through synthesis, scan, floorplan,
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the floorplan check against the floorplan and scan
 targets, `signoff run --early` on the placed database, and the project's own scan, reset,
-isolation and SLVT checks on the placed netlist.
+isolation and SLVT checks on the placed netlist. A clean run took about 21 minutes on this
+machine (clean clone of commit 6541264, beside other work).
 
 The whole sign-off is
 
