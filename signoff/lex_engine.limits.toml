@@ -85,3 +85,14 @@ min = 99.9
 [[goal]]
 figure = "bench_rx_rate_pct"
 min = 99.9
+
+# Outline at RTL freeze: cells, taps and macros of the frozen netlist at 53% of the core, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 30900
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62

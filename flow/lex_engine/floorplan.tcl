@@ -42,22 +42,29 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds the cells, the taps and the macros at the target
-# utilization, in a 1.6:1 die. Taps are one cell every 25 um of row plus two
-# end caps, estimated from the core width and refined once.
+# The outline was derived from the frozen netlist: a core that holds the
+# cells, the taps and the macros at the target utilization, in a 1.6:1 die,
+# with taps one cell every 25 um of row plus two end caps. That gave the
+# frozen die below. The derivation now only checks that the frozen core still
+# holds the payload within the allowed fill.
 set tap_master_object [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {double([$tap_master_object getWidth]) * [$tap_master_object getHeight] / $dbu / $dbu}]
 set payload [expr {$area(sw_cells) + $area(ao_cells) + $area(sw_macros) + $area(ao_macros)}]
-set taps 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_area [expr {($payload + $taps * $tap_area) / $utilization}]
-  set margin2 [expr {2.0 * $core_margin}]
-  set die_height [expr {($margin2 * (1.0 + $aspect_ratio) + sqrt(pow($margin2 * (1.0 + $aspect_ratio), 2) - 4.0 * $aspect_ratio * ($margin2 * $margin2 - $core_area))) / (2.0 * $aspect_ratio)}]
-  set die_height [expr {ceil(($die_height - $margin2) / $row_height) * $row_height + $margin2}]
-  set die_width [expr {$aspect_ratio * $die_height}]
-  set core_width [snap [expr {$die_width - $margin2}] $site_width]
-  set core_height [expr {$die_height - $margin2}]
-  set taps [expr {($core_height / $row_height) * ($core_width / 25.0 + 2.0)}]
+lassign $frozen_die die_width die_height
+set margin2 [expr {2.0 * $core_margin}]
+set core_width [snap [expr {$die_width - $margin2}] $site_width]
+set core_height [expr {$die_height - $margin2}]
+set taps [expr {($core_height / $row_height) * ($core_width / 25.0 + 2.0)}]
+set fill [expr {($payload + $taps * $tap_area) / ($core_width * $core_height)}]
+lassign $frozen_fill_bounds fill_min fill_max
+utl::report [format "Floorplan: frozen core %.3f x %.3f um holds %.1f um2 with taps, %.2f%%" \
+  $core_width $core_height [expr {$payload + $taps * $tap_area}] [expr {100.0 * $fill}]]
+if {$fill < $fill_min || $fill > $fill_max} {
+  error [format "floorplan: the frozen core is %.2f%% full, outside %.0f%% to %.0f%%" \
+    [expr {100.0 * $fill}] [expr {100.0 * $fill_min}] [expr {100.0 * $fill_max}]]
+}
+if {abs(fmod($core_height, $row_height)) > 1e-6 && abs(fmod($core_height, $row_height) - $row_height) > 1e-6} {
+  error "floorplan: the frozen core height $core_height um is not a whole number of rows"
 }
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -69,17 +76,16 @@ initialize_floorplan -site $site_name \
 source $tracks_setup
 
 # Fence
-# The VDD_SW region takes its share of the core in proportion to what it
-# holds, against the west and north edges. The always-on area is the rest: a
-# strip along the south edge and a column along the east edge, apart from the
-# fence by a gap in which no row runs.
-set sw_share [expr {($area(sw_cells) + $area(sw_macros)) / $payload}]
+# The VDD_SW region lies against the west and north edges. The always-on
+# area is the rest: a strip along the south edge and a column along the east
+# edge, apart from the fence by a gap in which no row runs. Its width was the
+# larger of the domain's share of the core and what leaves the column room
+# for the memories, their halos and a band of logic beside their pins; the
+# column gave the frozen width. Both are checked against the netlist here.
 set fence_y0 [expr {$core_y0 + $strip_height + $domain_gap}]
 set fence_height [expr {$core_y1 - $fence_y0}]
-set fence_width [snap [expr {$sw_share * $core_width * $core_height / $fence_height}] $site_width]
+set fence_width $frozen_fence_width
 set fence_x1 [expr {$core_x0 + $fence_width}]
-# The column keeps room for the memories, their halos and a band of logic
-# beside their pins, whatever the share gives
 set memory_width_max 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![string match u_core.* [$inst getName]]} {
@@ -87,9 +93,13 @@ foreach inst [$block getInsts] {
   }
 }
 set column_min [expr {$memory_width_max + 2 * $macro_halo + $column_logic_min}]
-if {$core_x1 - $fence_x1 - $domain_gap < $column_min} {
-  set fence_x1 [snap [expr {$core_x1 - $domain_gap - $column_min}] $site_width]
-  set fence_width [expr {$fence_x1 - $core_x0}]
+if {$core_x1 - $fence_x1 - $domain_gap < $column_min - 1e-6} {
+  error [format "floorplan: the frozen fence leaves the column %.3f um, it needs %.3f um" \
+    [expr {$core_x1 - $fence_x1 - $domain_gap}] $column_min]
+}
+set sw_fill [expr {($area(sw_cells) + $area(sw_macros)) / ($fence_width * $fence_height)}]
+if {$sw_fill > [lindex $frozen_fill_bounds 1]} {
+  error [format "floorplan: the frozen fence is %.2f%% full" [expr {100.0 * $sw_fill}]]
 }
 set column_x0 [expr {$fence_x1 + $domain_gap}]
 set column_width [expr {$core_x1 - $column_x0}]

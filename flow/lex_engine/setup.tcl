@@ -40,6 +40,13 @@ set utilization 0.53
 set utilization_growth 0.07
 set aspect_ratio 1.6
 set core_margin 1.08
+# Outline frozen at RTL freeze (commit 1451fb6), so that later netlist changes
+# move neither the die nor the pins and bumps. floorplan.tcl keeps the
+# derivation from the netlist and stops if the frozen core no longer holds
+# the payload within these bounds.
+set frozen_die {221.184 138.240}
+set frozen_fence_width 168.102
+set frozen_fill_bounds {0.52 0.60}
 set strip_height 6.48
 # The column's logic band holds about 1,500 um2 of always-on cells (the
 # registers, their read multiplexer, the clamps and the memory port): 28 um
