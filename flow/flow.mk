@@ -9,7 +9,7 @@ LEX_OPENROAD ?= openroad
 LEX_YOSYS ?= yosys
 
 lex_dir := flow/lex_engine
-lex_lib := flow/lib/platform.tcl flow/lib/db.tcl flow/lib/supply.tcl flow/lib/reports.tcl flow/lib/checks.tcl
+lex_lib := flow/lib/platform.tcl flow/lib/wire_rc.tcl flow/lib/db.tcl flow/lib/supply.tcl flow/lib/reports.tcl flow/lib/checks.tcl
 lex_settings := $(lex_dir)/setup.tcl flow/lib/platform.tcl
 lex_rtl := $(if $(LEX_RTL),$(LEX_RTL),rtl/lex_pkg.sv $(filter-out rtl/lex_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 lex_sdc := $(sort $(wildcard constraints/*.sdc)) constraints/scan_chains.tcl
@@ -31,7 +31,7 @@ lex_stage = @mkdir -p $(LEX_BUILD); \
     echo $$key > $(LEX_BUILD)/$(1).key; \
   fi
 
-.PHONY: synth floorplan place flow-check ir-estimate lane-map bump-map cts grt route eco final clock-report
+.PHONY: synth floorplan place flow-check ir-estimate lane-map bump-map cts grt route eco final clock-report rc-correlation
 
 synth:
 	$(call lex_stage,synth,$(lex_rtl) $(lex_dir)/synth.tcl $(lex_settings),$(LEX_BUILD)/synth.v,\
@@ -84,6 +84,16 @@ clock-report:
 	@status=0; $(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/clock_report.tcl > $(LEX_BUILD)/clock_report.log 2>&1 || status=$$?; \
 	  cat $(LEX_BUILD)/reports/$${LEX_CLOCK_STAGE:-final}_clocks.rpt 2>/dev/null || true; \
 	  grep -E -- "-0010\]|^Error" $(LEX_BUILD)/clock_report.log || true; exit $$status
+
+# Global-route estimate against the extraction, on the routed database as
+# it stands; it fails where the estimate misses the bounds in the script
+LEX_RC_OUT ?= $(LEX_BUILD)/rc_correlation
+rc-correlation:
+	@mkdir -p $(LEX_RC_OUT); status=0; \
+	  $(lex_env) LEX_RC_OUT=$(LEX_RC_OUT) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/rc_correlation.tcl \
+	  > $(LEX_RC_OUT)/session.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ]; then grep -E "^Error|ERROR" $(LEX_RC_OUT)/session.log; exit 1; fi
+	python3 $(lex_dir)/rc_correlation.py $(LEX_RC_OUT)
 
 ir-estimate: place
 	$(call lex_stage,ir_estimate,$(LEX_BUILD)/place.odb $(lex_lib) $(lex_settings) $(lex_sdc) \

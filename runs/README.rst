@@ -129,6 +129,8 @@ Records:
   for each failed check.
 * `09-signoff.rst`: the whole signoff run of record, what fails in it, and the ECO round's
   attempts.
+* `10-estimate-correlation.rst`: the global-route estimate of run 09's routed database against
+  its extraction, the project's wire RC, and the repair margins that it calls for.
 
 `signoff.csv` holds signoff's main figures of run 09 (written by `signoff run --record`), which
 its `record` check compares later runs against.

@@ -52,5 +52,6 @@ if {[info commands suppress_message] ne ""} {
   suppress_message STA 1212
 }
 
-set rc_setup $platform_dir/setRC.tcl
+# Wire RC of the estimates, the platform's refitted to this design's extraction
+set rc_setup [file join [file dirname [file normalize [info script]]] wire_rc.tcl]
 set tracks_setup $platform_dir/openRoad/make_tracks.tcl

@@ -141,6 +141,7 @@ Other targets:
 | `make final LEX_ECO=1` | the same through the ECO round on the routed database (`eco.tcl`; no run of it has finished yet) |
 | `make clock-report` | skew, insertion delay and clock-pin slew by domain and branch (`LEX_CLOCK_STAGE` picks the database) |
 | `make ir-estimate` | static IR estimate at placement, per net and per bump |
+| `make rc-correlation` | the global-route estimate against the extraction of the routed database, net by net, with the worst setup endpoints and slews; fails outside its bounds |
 | `make bump-map` | regenerates the bump map and signoff's feed points from the floorplan |
 | `make flow-check` | the placed design against the floorplan and scan targets |
 | `make scan-sim`, `make xreset-sim`, `make iso-sim`, `make slvt-share`, `make util-check` | the project's own checks (placed netlist by default, `TESTS_NETLIST` and `TESTS_ODB` for others); `TESTS_FAULT=1` runs each on a damaged copy, where it must fail |
