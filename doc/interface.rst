@@ -656,6 +656,11 @@ cycles.
   nothing. Reads of either bank are allowed at any time.
 * An access ends with ``pslverr`` at once while the ``clk_link`` side is in reset
   (``STATUS.link_reset``).
+* An access that ``link_rst_n`` cuts ends with ``pslverr``. A write lands only if the memory
+  port took it before ``link_rst_n`` was asserted, and the port takes it no earlier than three
+  ``clk_link`` cycles after the end of the first access cycle. So a write whose setup phase or
+  first access cycle ``link_rst_n`` cuts changes nothing, although ``STATUS.link_reset`` reaches
+  pclk only two pclk edges after the pin.
 * An access that is not answered within 64 pclk cycles ends with ``pslverr`` (this happens
   when ``clk_link`` is stopped). The transfer is then abandoned: its answer, if it comes, is
   discarded, and every window access ends with ``pslverr`` at once until the handshake has
@@ -765,8 +770,12 @@ assert and release on a clock edge.
 
 No port accepts a transfer while the logic behind it is in reset. During ``presetn`` and until
 its synchronized release ``pready`` is low; an APB transfer begun then completes after the
-release. While the ``clk_link`` side is in reset the receiver ignores its pins and window
-accesses end with ``pslverr``.
+release. A register write takes effect on the pclk edge that completes it, with ``pready``
+high, so a transfer that ``presetn`` cuts changes nothing: no register, log clear, snapshot,
+interrupt clear or run start. The one exception is a window write that has passed its first
+access cycle, whose request may already be with the memory port. It may still land, and
+software must treat its word as unknown. While the ``clk_link`` side is in reset the receiver
+ignores its pins and window accesses end with ``pslverr``.
 
 Test mode
 ---------

@@ -55,6 +55,8 @@ module lex_aomem (
   logic win_req_previous;
   logic win_confirmed;
   logic win_issue;
+  logic win_stale;
+  logic win_write_now;
   window_state_t window_state;
 
   logic [2:0] hold_valid;
@@ -118,6 +120,19 @@ module lex_aomem (
 
   assign win_confirmed = win_req_link && win_req_previous;
   assign win_issue = (window_state == W_IDLE) && win_confirmed && !fetch_valid && !log_commit;
+
+  // A request still high when the link reset ends is answered without a write. The pclk side
+  // sees the reset only after its synchronizer, so such a request can have been raised after
+  // link_rst_n fell, and its transfer has already ended with pslverr.
+  always_ff @(posedge clk_link) begin
+    if (link_srst) begin
+      win_stale <= 1'b1;
+    end else if (!win_req_link) begin
+      win_stale <= 1'b0;
+    end
+  end
+
+  assign win_write_now = win_issue && win_write && !win_stale;
 
   always_ff @(posedge clk_link) begin
     if (link_srst) begin
@@ -257,10 +272,10 @@ module lex_aomem (
 
   // SRAM ports
   assign script0_ce = (fetch_valid && !fetch_bank) || (win_issue && (win_target == TARGET_SCRIPT0));
-  assign script0_we = win_issue && (win_target == TARGET_SCRIPT0) && win_write;
+  assign script0_we = win_write_now && (win_target == TARGET_SCRIPT0);
   assign script0_addr = fetch_valid ? fetch_addr : win_word;
   assign script1_ce = (fetch_valid && fetch_bank) || (win_issue && (win_target == TARGET_SCRIPT1));
-  assign script1_we = win_issue && (win_target == TARGET_SCRIPT1) && win_write;
+  assign script1_we = win_write_now && (win_target == TARGET_SCRIPT1);
   assign script1_addr = fetch_valid ? fetch_addr : win_word;
   assign log_ce = log_commit || (win_issue && (win_target == TARGET_LOG));
   assign log_addr = log_commit ? log_write_addr : win_word;

@@ -1,5 +1,6 @@
 // APB3 registers on pclk. Every transfer is decoded in the cycle it is first seen and
-// answered from registers in the next one, so prdata, pready and pslverr leave flops.
+// answered from registers in the next one, so prdata, pready and pslverr leave flops, and a
+// register write takes effect on the edge that completes it.
 // SRAM window and LOG_PTR reads go to lex_aomem by a four-phase handshake with a 64-cycle
 // timeout. A handshake that timed out keeps its request until the late answer comes and is
 // thrown away, and window accesses end in pslverr until the handshake is idle again.
@@ -158,6 +159,8 @@ module lex_csr
   logic snap_copy;
   logic snap_timeout;
 
+  logic clear_write;
+  logic clear_idle;
   logic clear_pending;
 
   // Synchronizers
@@ -251,8 +254,11 @@ module lex_csr
   assign cfg_refused = run && pwrite && (cfg_word || (in_registers && (word == WORD_CTRL)
                        && ((pwdata[1] != ctrl_role) || (pwdata[2] != ctrl_bank))));
 
-  assign start = psel && !respond && (apb_state == A_IDLE);
-  assign register_write = start && pwrite && in_registers && !cfg_refused;
+  // apb_arst_n falls with presetn, two edges before apb_srst reaches the logic. Gating the
+  // start of a transfer, its write and every request into clk_link with it keeps a transfer
+  // that presetn cuts from taking any effect in between.
+  assign start = psel && !respond && (apb_state == A_IDLE) && apb_arst_n;
+  assign register_write = pready && psel && pwrite && in_registers && !pslverr;
   assign snap_write = register_write && (word == WORD_CNT_SNAP);
 
   // Read mux
@@ -334,7 +340,7 @@ module lex_csr
             respond <= 1'b1;
             pslverr <= 1'b1;
             apb_state <= A_IDLE;
-          end else if (!launched && !win_req && !win_ack_sync) begin
+          end else if (!launched && !win_req && !win_ack_sync && apb_arst_n) begin
             launched <= 1'b1;
           end
         end
@@ -358,7 +364,7 @@ module lex_csr
       cut_by_reset <= 1'b0;
     end else begin
       if ((apb_state == A_LINK) && !launched && !win_req && !win_ack_sync && !link_reset_sync
-          && !link_timeout) begin
+          && !link_timeout && apb_arst_n) begin
         win_req <= 1'b1;
       end else if (win_req && win_ack_sync) begin
         win_req <= 1'b0;
@@ -466,7 +472,12 @@ module lex_csr
     cfg.force_nak = force_nak;
   end
 
-  // Log clear: a pending bit feeds a level handshake
+  // Log clear: the write raises the level handshake on the edge that completes it, so a
+  // presetn right after it cannot lose it. A clear written while the last one is still in
+  // the handshake waits in a pending bit.
+  assign clear_write = register_write && (word == WORD_CTRL) && pwdata[8];
+  assign clear_idle = !log_clear_req && !clear_ack_sync;
+
   always_ff @(posedge pclk) begin
     if (apb_srst) begin
       clear_pending <= 1'b0;
@@ -474,13 +485,13 @@ module lex_csr
     end else begin
       if (log_clear_req && clear_ack_sync) begin
         log_clear_req <= 1'b0;
-      end else if (clear_pending && !log_clear_req && !clear_ack_sync) begin
+      end else if ((clear_write || clear_pending) && clear_idle && apb_arst_n) begin
         log_clear_req <= 1'b1;
       end
 
-      if (register_write && (word == WORD_CTRL) && pwdata[8]) begin
+      if (clear_write && !clear_idle) begin
         clear_pending <= 1'b1;
-      end else if (!log_clear_req && !clear_ack_sync) begin
+      end else if (clear_idle) begin
         clear_pending <= 1'b0;
       end
     end
@@ -506,7 +517,7 @@ module lex_csr
 
       case (snap_state)
         S_IDLE: begin
-          if (snap_write || snap_pending) begin
+          if (snap_write || (snap_pending && apb_arst_n)) begin
             snap_req <= 1'b1;
             snap_pending <= 1'b0;
             snap_state <= S_WAIT;
