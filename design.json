@@ -54,7 +54,8 @@
       "+test=restart",
       "+test=registers",
       "+test=scripts",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,13 +1,15 @@
 Dojran-LEX design review
 ========================
 
-Before any design work the plan was reviewed by reviewers who had no part in it and were given
-only the requirements and the plan. They worked concrete cases through it step by step,
-recomputed its budgets and reported only faults that they could show, each with its failing
-case. The plan was then fixed, and the table keeps the result. Rows O, L and B come from the
-first review and cover ordinary operation, limits and mode changes, and budgets. Row M records the
-memory count, and rows S come from a second review of the fixed plan. Later changes to the
-architecture get the same review.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each
+concrete case was worked through the plan step by step, its budgets were recomputed, and only
+faults that could be shown with a failing case were kept. The plan was then fixed, and the first
+table keeps the result. Rows O, L and B cover ordinary operation, limits and mode changes, and
+budgets. Row M records the memory count, and rows S come from a second review of the fixed plan.
+The second table holds the faults found in the built design after RTL freeze.
+
+Review of the plan
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +171,71 @@ architecture get the same review.
      - Entries name positions by the count of frames accepted in order, and each entry fires
        once per run (Dojran-LEX interface, section Forced NAKs).
      - ``test=link``
+
+Review of the built design
+--------------------------
+
+The frozen RTL, the testbench, the run records and the README were read after RTL freeze. Each
+fault found there is fixed at its cause and covered by a test that fails without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1. A transfer that ``presetn`` cut still acted. The APB decode was qualified only by the
+       synchronous reset, which reaches the logic two pclk edges after the pin, while ``pready``
+       was masked at once. A ``CTRL`` write with ``log_clear`` in its setup phase as ``presetn``
+       fell, abandoned by the requester, cleared ``LOG_PTR``. Writes took effect at the end of the
+       setup phase, so a ``CTRL.run`` write cut in its access phase still started link training
+       and put start frames on the transmit pins. A window access cut the same way raised its
+       request into ``clk_link``.
+     - serious
+     - A register write takes effect on the edge that completes it, with ``pready`` high. The
+       start of a transfer and every request into ``clk_link`` (window, log clear, snapshot) are
+       gated by the APB reset as it is asserted, before the synchronous reset arrives. The
+       receive side needs no change: ``link_rst_n`` closes the clamps and clears the memory
+       port's synchronizers at once, so what the engine does before its own reset arrives is
+       never seen outside it.
+     - ``test=reset_edges``, a write to each register in each pclk cycle around ``presetn`` falling
+   * - R1a. A window write whose setup phase or first access cycle ``link_rst_n`` cut still
+       raised its request, because ``STATUS.link_reset`` reaches pclk two edges after the pin.
+       The memory port, in reset, ignored the request but took it once the link reset ended,
+       so a write that had ended with ``pslverr`` landed afterwards.
+     - serious
+     - The memory port answers a request that is still high when the link reset ends without
+       writing, so a write lands only if the port took it before ``link_rst_n`` was asserted.
+     - ``test=reset_edges``, window writes and reads with ``link_rst_n`` falling 0.3 to 12.3 ns
+       before they are decoded, and requests taken 1 to 3 cycles after it falls
+   * - R1b. A counter snapshot cut by ``link_rst_n`` within about two pclk cycles after the engine
+       acknowledged it copies zeros. The clamps zero the counters and the acknowledge at once,
+       while the synchronized acknowledge still shows, so ``COUNT`` reads 0 and
+       ``IRQ_STATUS.snap_error`` stays clear. A sudden loss of ``pwr_good`` does the same.
+     - minor
+     - None yet. Holding the copy until the synchronized clamp state shows no closure over it
+       needs a second 384-bit register. The counters are lost with the reset in any case.
+     - not covered
+   * - R2. The 8-cycle tag verdict had no real check. The only one was an RTL assertion that
+       passes whenever any header, idle frames included, was at the pins five cycles earlier,
+       and it never looked at the verdict.
+     - serious
+     - With all 256 tags open the partner releases one completion at a time, so the engine's
+       next request can only take the tag that completion closes. The testbench times the
+       completion's beat 0 at the receive pins to that request's beat 0 at the transmit pins and
+       allows 15 cycles: the verdict by cycle 8 and the 7-cycle issue path behind it. The verdict
+       itself is not visible at the ports, so a later verdict with a faster issue path would
+       pass.
+     - tag reuse in every host-role run, measured at 12 to 13 cycles
+   * - R3. Script order was compared in one short run. Long loops, the address wrap and the
+       requests after a restart went unchecked, and after a restart up to 1,024 skipped seeds and
+       steps were accepted.
+     - serious
+     - The partner compares every request with the script in every host-role run. Random
+       scripts loop three to eight times, and the request count worked out from the script words
+       is checked at the end. After a restart only the first request may skip seeds, at most 256
+       less the requests accepted but not yet answered, and each thread's skipped steps must
+       match the skipped seeds.
+     - every host-role run, ``test=scripts``, ``test=restart`` (restart in full traffic)

@@ -70,6 +70,7 @@ module lex_partner
   bit arm_wrong_gen = 0;
   bit arm_wrong_type = 0;
   int arm_stray_request = 0;
+  longint stray_cycle = -1;
   bit arm_stray_completion = 0;
   bit arm_bad_wdata = 0;
   int arm_reserved_type = 0;
@@ -158,8 +159,28 @@ module lex_partner
   logic [3:0] tag_gen [256];
   logic [30:0] seed_expected;
   bit seed_first = 1;
-  bit lenient = 0;
   bit run_fresh = 1;
+
+  // After a restart within a run, the requests that the engine sent and we never accepted are
+  // lost. Each held an open tag, as does every request we accepted and had not answered, so at
+  // most 256 minus those are lost, and exactly as many seeds and script steps are skipped.
+  int queued_at_restart = 0;
+  int skip_budget = -1;
+  int seeds_skipped = 0;
+  int steps_skipped = 0;
+  bit thread_may_skip [12];
+
+  // Tag reuse probe: with every tag open, one completion at a time goes out, and the request
+  // that reuses its tag is timed from the completion's beat 0 to the request's beat 0, both
+  // at the engine's pins
+  int probe_left = 0;
+  int probe_tag = -1;
+  longint probe_sent = 0;
+  int flight = 0;
+  longint reuse_count = 0;
+  longint reuse_sum = 0;
+  longint reuse_worst = -1;
+  longint reuse_best = -1;
 
   // Host side: requests waiting for their completion
   job_t outstanding [$];
@@ -219,6 +240,7 @@ module lex_partner
       engine_start[t] = '0;
       thread_last[t] = 0;
       thread_requests[t] = 0;
+      thread_may_skip[t] = 0;
     end
     for (int i = 0; i < 4; i++) begin
       start_ack[i] = 12'd4095;
@@ -258,6 +280,7 @@ module lex_partner
   endfunction
 
   function automatic void go_down();
+    queued_at_restart = jobs.size() + held_jobs.size();
     state = DOWN;
     down_left = down_cycles;
     jobs.delete();
@@ -279,8 +302,12 @@ module lex_partner
       engine_fault_spent[i] = 0;
     end
     seed_first = 1;
-    lenient = 0;
+    skip_budget = -1;
     run_fresh = 1;
+    probe_tag = -1;
+    for (int t = 0; t < 12; t++) begin
+      thread_may_skip[t] = 0;
+    end
     for (int i = 0; i < 256; i++) begin
       tag_open[i] = 0;
       tag_gen_known[i] = 0;
@@ -289,6 +316,9 @@ module lex_partner
   endfunction
 
   function automatic void restart_training(bit seen_first);
+    if (state != DOWN) begin
+      queued_at_restart = jobs.size() + held_jobs.size();
+    end
     state = TRAINING;
     seen = seen_first;
     next_abs = 0;
@@ -318,8 +348,14 @@ module lex_partner
     outstanding.delete();
 
     // Requests lost in the restart leave gaps in the seeds and scripts of a run that goes on
+    probe_tag = -1;
     if (!run_fresh) begin
-      lenient = 1;
+      skip_budget = 256 - queued_at_restart;
+      seeds_skipped = 0;
+      steps_skipped = 0;
+      for (int t = 0; t < 12; t++) begin
+        thread_may_skip[t] = 1;
+      end
     end
   endfunction
 
@@ -648,16 +684,24 @@ module lex_partner
     end
     if (header.seed != seed_expected) begin
       bit found = 0;
-      if (lenient) begin
+      if (skip_budget > 0) begin
         logic [30:0] probe = seed_expected;
-        for (int k = 0; k < 1024 && !found; k++) begin
+        for (int k = 1; k <= skip_budget && !found; k++) begin
           probe = next_seed(probe);
           found = probe == header.seed;
+          seeds_skipped = k;
         end
       end
       if (!found) begin
-        fail(ME, $sformatf("seq %0d seed %h, expected %h", header.seq, header.seed, seed_expected));
+        fail(ME, $sformatf("seq %0d seed %h, expected %h%s", header.seq, header.seed, seed_expected,
+                           skip_budget >= 0 ? $sformatf(" or one of the next %0d after a restart", skip_budget) : ""));
+        seeds_skipped = 0;
       end
+    end
+
+    // Only the first request after a restart may skip seeds, since seeds follow the sequence
+    if (skip_budget >= 0) begin
+      skip_budget = 0;
     end
     seed_expected = next_seed(header.seed);
 
@@ -667,6 +711,19 @@ module lex_partner
     end
     if (tag_gen_known[header.tag] && header.gen != tag_gen[header.tag] + 4'd1) begin
       fail(ME, $sformatf("tag %0d generation %0d after %0d", header.tag, header.gen, tag_gen[header.tag]));
+    end
+    if (int'(header.tag) == probe_tag) begin
+      // The request's beat 0 left the engine's pins two cycles and the flight time ago
+      longint reuse = longint'(cycle) - 2 - flight - (probe_sent + flight);
+      reuse_count++;
+      reuse_sum += reuse;
+      if (reuse > reuse_worst) begin
+        reuse_worst = reuse;
+      end
+      if (reuse_best < 0 || reuse < reuse_best) begin
+        reuse_best = reuse;
+      end
+      probe_tag = -1;
     end
     tag_open[header.tag] = 1;
     tag_answered[header.tag] = 0;
@@ -685,18 +742,35 @@ module lex_partner
     end
     thread_last[header.thread] = request_count;
 
-    // Script: per thread, in order
+    // Script: per thread, in order. After a restart each thread's first request may skip the
+    // steps of its own lost requests, and all threads together skip as many as the seeds did.
     if (check_script) begin
       bit matched = 0;
-      for (int k = 0; k < (lenient ? 1024 : 1) && !matched; k++) begin
+      int allowed = 0;
+      int skipped = 0;
+      logic [2:0] first_kind;
+      logic [47:0] first_addr;
+      if (thread_may_skip[header.thread]) begin
+        thread_may_skip[header.thread] = 0;
+        allowed = seeds_skipped - steps_skipped;
+      end
+      for (int k = 0; k <= allowed && !matched; k++) begin
         if (!script_next(header.thread, kind, addr)) begin
           break;
         end
+        if (k == 0) begin
+          first_kind = kind;
+          first_addr = addr;
+        end
         matched = kind == header.ftype && addr == header.addr;
+        skipped = k;
       end
       if (!matched) begin
-        fail(ME, $sformatf("thread %0d request type %0d addr %h, script expects type %0d addr %h",
-                           header.thread, header.ftype, header.addr, kind, addr));
+        fail(ME, $sformatf("thread %0d request type %0d addr %h, script expects type %0d addr %h%s",
+                           header.thread, header.ftype, header.addr, first_kind, first_addr,
+                           allowed > 0 ? $sformatf(" or one of the next %0d after a restart", allowed) : ""));
+      end else begin
+        steps_skipped += skipped;
       end
     end
   endfunction
@@ -875,6 +949,7 @@ module lex_partner
     // Memory module
     if (arm_stray_request > 0) begin
       arm_stray_request--;
+      stray_cycle = cycle;
       header = blank_header(F_READ_REQ);
       header.seq = seq;
       header.tag = 8'h5A;
@@ -898,7 +973,13 @@ module lex_partner
     while (hold_tag >= 0 && jobs.size() > 0 && int'(jobs[0].tag) == hold_tag) begin
       held_jobs.push_back(jobs.pop_front());
     end
-    if (hold_completions || jobs.size() == 0 || jobs[0].ready > cycle) begin
+    if (hold_completions && probe_left > 0 && probe_tag < 0 && jobs.size() + held_jobs.size() == 256 &&
+        jobs.size() > 0) begin
+      // Every tag is open, so the engine's next request must take the one this frees
+      probe_left--;
+      probe_tag = jobs[0].tag;
+      probe_sent = cycle;
+    end else if (hold_completions || jobs.size() == 0 || jobs[0].ready > cycle) begin
       return 0;
     end
     header.ftype = jobs[0].ftype;

@@ -8,6 +8,11 @@ module lex_tb;
 
   localparam string ME = "bench";
 
+  // Tag reuse after a completion, in cycles from its beat 0 on the RX pins. The verdict is
+  // registered in cycle 6 and may move to cycle 8, its limit. The issue path behind it has no
+  // figure of its own, and measures 6 to 7 cycles, so reuse is held to 8 + 7.
+  localparam int REUSE_LIMIT = 15;
+
   // Register map
   localparam logic [15:0] A_ID = 16'h0000;
   localparam logic [15:0] A_CTRL = 16'h0004;
@@ -103,6 +108,9 @@ module lex_tb;
   logic partner_rx_sof;
   logic [255:0] partner_tx_data;
   logic partner_tx_sof;
+
+  // Host-role runs started, each of which must time tag reuse
+  int host_runs = 0;
 
   // Run setup
   string test_name = "workload";
@@ -426,6 +434,8 @@ module lex_tb;
 
   function automatic void sync_models();
     partner.host = cfg_role;
+    partner.check_script = !cfg_role;
+    partner.flight = flight;
     partner.engine_seed = cfg_seed;
     partner.engine_threads = cfg_threads & ((12'd1 << thread_count) - 12'd1);
     partner.engine_fault_period = cfg_fault_period;
@@ -475,6 +485,42 @@ module lex_tb;
     wr(A_CTRL, {29'd0, cfg_bank, cfg_role, 1'b1});
     wait_status(S_LINK_UP, 1, link_up_ns(), what);
     monitor.expect_running = 1;
+    host_runs += !cfg_role;
+  endtask
+
+  // Tag reuse with every tag open. The partner holds its completions until the engine has all
+  // 256 tags open, then sends one completion at a time. The engine's next request can only take
+  // the tag that this completion closes, so the time from the completion's beat 0 on the RX
+  // pins to that request's beat 0 on the TX pins is the verdict latency plus the issue path.
+  // Halfway, the partner's slots move by one cycle against ours, for the other receive phase.
+  task automatic tag_reuse_probe(input int releases, input string what);
+    longint cycle_limit = link_cycles + 3000 + 4 * flight;
+    longint measured = partner.reuse_count;
+    bit slipped = 0;
+    partner.hold_completions = 1;
+    while (partner.jobs.size() + partner.held_jobs.size() < 256 && link_cycles < cycle_limit) begin
+      @(posedge clk_link);
+    end
+    if (partner.jobs.size() + partner.held_jobs.size() < 256) begin
+      fail(ME, $sformatf("%s: %0d tags open with every completion held, expected 256", what,
+                         partner.jobs.size() + partner.held_jobs.size()));
+    end
+    partner.probe_left = releases;
+    cycle_limit = link_cycles + releases * (200 + 2 * flight);
+    while ((partner.probe_left > 0 || partner.probe_tag >= 0) && link_cycles < cycle_limit) begin
+      if (!slipped && partner.probe_left <= releases / 2) begin
+        partner.arm_slip = 1;
+        slipped = 1;
+      end
+      @(posedge clk_link);
+    end
+    if (partner.reuse_count - measured != releases) begin
+      fail(ME, $sformatf("%s: %0d of %0d tags closed by a completion were used again", what,
+                         partner.reuse_count - measured, releases));
+    end
+    partner.probe_left = 0;
+    partner.probe_tag = -1;
+    partner.hold_completions = 0;
   endtask
 
   // The frames begun when run falls are finished whole, then link idle. Besides those three,
@@ -807,6 +853,7 @@ module lex_tb;
     write_config();
     partner.latency = 16;
     start_run("workload run");
+    tag_reuse_probe(16, "workload run");
     wait_link(1000);
 
     // Fault-free window, with a counter snapshot at each end
@@ -979,6 +1026,7 @@ module lex_tb;
     total = thread_count * 2 * 150 * 2;
     write_config();
     start_run("link run");
+    tag_reuse_probe(16, "link run");
     wait_link(500);
 
     // A bad CRC, then good frames that are dropped and replayed
@@ -1078,6 +1126,17 @@ module lex_tb;
     stop_run("end of the fault period run");
   endtask
 
+  task automatic wait_armed_fault(input string what);
+    longint cycle_limit = link_cycles + 1000;
+    while ((partner.arm_wrong_data || partner.arm_wrong_gen || partner.arm_wrong_type) && link_cycles < cycle_limit) begin
+      @(posedge clk_link);
+    end
+    if (partner.arm_wrong_data || partner.arm_wrong_gen || partner.arm_wrong_type) begin
+      fail(ME, $sformatf("the partner found no completion for its %s case", what));
+    end
+    wait_link(200);
+  endtask
+
   // Checker: every record code, the log window and its wrap
   task automatic test_checker();
     logic [31:0] value;
@@ -1096,6 +1155,7 @@ module lex_tb;
     if (monitor.forced_refusals != 2) begin
       fail(ME, $sformatf("%0d forced NAKs seen, 2 configured", monitor.forced_refusals));
     end
+    tag_reuse_probe(32, "checker run");
 
     // All completions are held until every tag is open, so tag 214 is in use whatever the
     // order of allocation. Then the one for tag 214 stays back while the others are used again,
@@ -1121,17 +1181,18 @@ module lex_tb;
     partner.arm_dup = 1;
     wait_link(200);
 
-    // Wrong read data: DATA with the OR of the eight differing words
+    // Wrong read data: DATA with the OR of the eight differing words. Each fault waits for a
+    // read completion, and its frame must be acknowledged before the next case replays.
     partner.arm_wrong_data = 1;
-    wait_link(200);
+    wait_armed_fault("wrong data");
 
     // Wrong generation: TAG, the tag stays open until the right completion
     partner.arm_wrong_gen = 1;
-    wait_link(200);
+    wait_armed_fault("wrong generation");
 
     // A write completion for a read request: TAG
     partner.arm_wrong_type = 1;
-    wait_link(200);
+    wait_armed_fault("wrong type");
 
     // A partner replay that skips its second frame: ORDER, and a gap NAK
     partner.arm_skip_replay = 1;
@@ -1189,6 +1250,7 @@ module lex_tb;
     endless_scripts(0, 1);
     write_config();
     start_run("power run");
+    tag_reuse_probe(16, "power run");
     wait_link(500);
     partner.arm_dup = 1;
     records_expected = 1;
@@ -1577,6 +1639,7 @@ module lex_tb;
     endless_scripts(0, 1);
     write_config();
     start_run("clock run");
+    tag_reuse_probe(16, "clock run");
     wait_link(300);
     monitor.expect_running = 0;
     monitor.exempt = 1;
@@ -1723,6 +1786,7 @@ module lex_tb;
     script_put(0, 203, 64'hC0DE_0203_5A5A_0203);
     write_config();
     start_run("reset run");
+    tag_reuse_probe(16, "reset run");
     wait_link(300 + $urandom % 300);
     partner.arm_dup = 1;
     records_expected = 1;
@@ -2042,6 +2106,7 @@ module lex_tb;
     cfg_fault[0] = {1'b1, 1'b0, 1'b0, 9'd300, 20'd40};
     write_config();
     start_run("restart run");
+    tag_reuse_probe(16, "restart run");
     wait_link(500);
 
     // Partner holds its completions until the engine has all 256 tags open
@@ -2064,6 +2129,21 @@ module lex_tb;
     snapshot(counts);
     expect_count(counts, C_TAGS_LOST, held, "TAGS_LOST");
     expect_count(counts, C_LINK_UPS, 2, "LINK_UPS");
+
+    // Partner restarts alone in full traffic. The requests on their way are lost with their
+    // tags, and the engine's next requests skip exactly their seeds and script steps.
+    partner.restart();
+    wait_link(200);
+    wait_requests(500, 5000, "traffic after the partner restarted in full traffic");
+    snapshot(counts);
+    note(ME, $sformatf("restart in full traffic: %0d tags lost, %0d seeds and %0d script steps skipped",
+                       counts[C_TAGS_LOST] - held, partner.seeds_skipped, partner.steps_skipped));
+    if (partner.seeds_skipped == 0 || partner.steps_skipped != partner.seeds_skipped ||
+        partner.seeds_skipped > counts[C_TAGS_LOST] - held) begin
+      fail(ME, $sformatf("restart in full traffic: %0d seeds and %0d script steps skipped, %0d tags lost",
+                         partner.seeds_skipped, partner.steps_skipped, counts[C_TAGS_LOST] - held));
+    end
+    expect_count(counts, C_LINK_UPS, 3, "LINK_UPS");
 
     // Our end restarts through link_rst_n. The models start over once the last frame sent
     // before the reset has arrived, long before the down time ends.
@@ -2371,6 +2451,7 @@ module lex_tb;
     endless_scripts(0, 1);
     write_config();
     start_run("register run");
+    tag_reuse_probe(16, "register run");
     wr_refused(A_THREAD_EN, 32'h1);
     wr_refused(A_SEED, 32'h77);
     wr_refused(A_REPLAY_TIMEOUT, 32'h77);
@@ -2539,30 +2620,48 @@ module lex_tb;
     check_log("after link_rst_n");
   endtask
 
-  // Scripts: random runs with strides, wraps, loops and enables, checked request by request
+  // Scripts: random runs with strides, wraps, loops and enables, checked request by request.
+  // Thread 0 always loops three times or more. The request count of the enabled threads is
+  // worked out here from the words, apart from the partner's interpreter.
+  int script_requests = 0;
+
   task automatic random_scripts(input bit bank, input logic [11:0] enables);
     clear_bank(bank);
+    cfg_threads = enables & 12'((1 << thread_count) - 1);
+    script_requests = 0;
     for (int t = 0; t < thread_count; t++) begin
       int first = (20 * t + 250) % 256;
       int words = 2 + $urandom % 4;
-      int loop_at = $urandom % 2 == 0 ? -1 : words;
+      int loop_at = t == 0 || $urandom % 2 == 0 ? words : -1;
+      int passes = t == 0 || $urandom % 3 != 0 ? 3 + $urandom % 6 : 1 + $urandom % 2;
+      int head = 0;
+      int body = 0;
       for (int k = 0; k < words; k++) begin
         logic [39:0] line = k == 1 ? 40'hFF_FFFF_FFFF - 40'($urandom % 64) : {8'h00, 32'($urandom)};
+        int count = $urandom % 12;
         bank_words[bank][(first + k) % 256] = script_word($urandom % 2 == 0 ? OP_READ : OP_WRITE,
-                                                          $urandom % 12, $urandom % 64, line);
+                                                          count, $urandom % 64, line);
+        if (k == 0) begin
+          head += count + 1;
+        end else begin
+          body += count + 1;
+        end
       end
       if (loop_at >= 0) begin
-        bank_words[bank][(first + loop_at) % 256] = loop_word(1 + $urandom % 2, (first + 1) % 256);
+        bank_words[bank][(first + loop_at) % 256] = loop_word(passes, (first + 1) % 256);
         bank_words[bank][(first + loop_at + 1) % 256] = script_word(OP_END, 0, 0, 0);
+        body *= passes + 1;
       end else begin
         bank_words[bank][(first + words) % 256] = script_word(OP_END, 0, 0, 0);
+      end
+      if (cfg_threads[t]) begin
+        script_requests += head + body;
       end
       cfg_start[t] = 8'(first);
       for (int k = 0; k < 8; k++) begin
         script_put(bank, (first + k) % 256, bank_words[bank][(first + k) % 256]);
       end
     end
-    cfg_threads = enables & 12'((1 << thread_count) - 1);
   endtask
 
   task automatic scripted_run(input bit bank, input logic [11:0] enables, input string what);
@@ -2576,7 +2675,6 @@ module lex_tb;
     cfg_seed = 31'($urandom);
     random_scripts(bank, enables);
     write_config();
-    partner.check_script = 1;
     wr(A_IRQ_STATUS, 32'hF);
     received = partner.stat_requests_accepted;
     start_run(what);
@@ -2590,8 +2688,9 @@ module lex_tb;
       total += partner.script_issued[t];
     end
     received = partner.stat_requests_accepted - received;
-    if (received != total) begin
-      fail(ME, $sformatf("%s: %0d requests received, the scripts issue %0d", what, received, total));
+    if (received != script_requests || total != script_requests) begin
+      fail(ME, $sformatf("%s: %0d requests received and %0d followed by the partner, the scripts issue %0d", what,
+                         received, total, script_requests));
     end
     note(ME, $sformatf("%s: %0d requests from threads %h", what, total, cfg_threads));
     rd(A_IRQ_STATUS, value);
@@ -2610,14 +2709,13 @@ module lex_tb;
     end
     wr(A_IRQ_ENABLE, 32'h0);
     snapshot(counts);
-    expect_count(counts, C_TX_FRAMES, total, "TX_FRAMES");
-    expect_count(counts, C_COMPLETIONS, total, "COMPLETIONS");
-    expect_count(counts, C_RX_ACCEPTED, total, "RX_ACCEPTED");
+    expect_count(counts, C_TX_FRAMES, script_requests, "TX_FRAMES");
+    expect_count(counts, C_COMPLETIONS, script_requests, "COMPLETIONS");
+    expect_count(counts, C_RX_ACCEPTED, script_requests, "RX_ACCEPTED");
     expect_count(counts, C_ERRORS, 0, "ERRORS");
     expect_count(counts, C_NAKS_SENT, 0, "NAKS_SENT");
     expect_count(counts, C_LINK_UPS, 1, "LINK_UPS");
     stop_run(what);
-    partner.check_script = 0;
   endtask
 
   task automatic test_scripts();
@@ -2626,6 +2724,14 @@ module lex_tb;
     scripted_run(0, 12'hFFF, "scripts from bank 0, every thread");
     scripted_run(1, 12'h005 | 12'($urandom), "scripts from bank 1, random threads");
     check_log("scripts");
+
+    // Endless scripts, for the tag reuse that the short random ones may never reach
+    default_config();
+    endless_scripts(0, 1);
+    write_config();
+    start_run("endless scripts");
+    tag_reuse_probe(16, "endless scripts");
+    stop_run("end of the endless scripts");
   endtask
 
   // Protocol cases: ACK during a timer replay, a start frame while the window spans the wrap,
@@ -2767,6 +2873,7 @@ module lex_tb;
     write_config();
     partner.engine_log.delete();
     start_run("wrap run");
+    tag_reuse_probe(16, "wrap run");
     cycle_limit = link_cycles + 12000;
     while (partner.expect_abs < 4000 && link_cycles < cycle_limit) begin
       @(posedge clk_link);
@@ -2907,6 +3014,280 @@ module lex_tb;
     partner.log_engine = 0;
   endtask
 
+  // Reset edges: transfers that meet a reset in their first cycles
+
+  typedef struct {
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] reset_value;
+    string name;
+  } register_target_t;
+
+  // A write whose setup phase is decoded `offset` pclk edges after the first edge that follows
+  // presetn falling. The requester abandons it when it sees presetn low, as one on the same reset
+  // would. Offset 0 is a write whose first cycle is the one in which presetn falls.
+  task automatic write_across_presetn(input logic [15:0] addr, input logic [31:0] data, input int offset,
+                                      output int status);
+    real link_ns;
+    real apb_ns;
+    logic [31:0] unused;
+    int waits;
+    int lead = offset < -2 ? -2 - offset : 0;
+    minimum_reset_lengths(link_ns, apb_ns);
+    apb.abort_on_reset = 1;
+    @(posedge pclk);
+    #0.5;
+    fork
+      begin
+        // The requester drives psel at the next edge and the write is decoded at the one after
+        wait_pclk(offset + 3 + lead);
+        #0.5;
+        apb.access(1, addr, data, unused, status, waits);
+      end
+      begin
+        wait_pclk(4 + lead);
+        #3.0;
+        presetn = 1'b0;
+        #(apb_ns);
+        wait_pclk(1);
+        #1.0;
+        presetn = 1'b1;
+      end
+    join
+    apb.abort_on_reset = 0;
+    wait_pclk(6);
+  endtask
+
+  task automatic test_reset_edges();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] pointer;
+    logic [63:0] word;
+    logic [63:0] before_word;
+    int status;
+    int waits;
+    real link_ns;
+    real apb_ns;
+    register_target_t targets [$];
+
+    // A long flight time, so that the partner's frames can be placed on our RX pins at a
+    // chosen cycle
+    minimum_reset_lengths(link_ns, apb_ns);
+    flight = 24;
+    partner.timeout = 96 + 2 * flight;
+    partner.turnaround = 400 + 2 * flight;
+    power_on(0);
+
+    // link_rst_n falling before a window transfer is decoded: the memory port is in reset
+    // before the request can reach it, so the access ends with pslverr and the word keeps its
+    // value. The fall is swept over a pclk cycle and more before the decoding edge.
+    for (int write = 1; write >= 0; write--) begin
+      for (int early = 0; early <= 12; early++) begin
+        logic [63:0] new_word = {32'hBEEF_0000 | 32'(early), 32'h0404_0000};
+        script_put(0, 40, 64'h4040_0000_0404_0000);
+        @(posedge pclk);
+        #0.5;
+        fork
+          begin
+            if (write) begin
+              win_wr(word_addr(0, 40) + 16'd4, new_word[63:32], status, waits);
+            end else begin
+              win_rd(word_addr(0, 40), data, status, waits);
+            end
+          end
+          begin
+            // Decoded two edges on, at 20 ns less 0.5 from here
+            #(19.5 - early - 0.3);
+            link_rst_n = 1'b0;
+            #(link_ns);
+            link_rst_n = 1'b1;
+          end
+        join
+        wait_status(S_LINK_RESET, 0, 500.0, "link reset release in the window sweep");
+        script_get(0, 40, word);
+        if (status != 1 || word !== bank_words[0][40]) begin
+          fail(ME, $sformatf("window %s decoded %0.1f ns after link_rst_n fell: status %0d, word 40 is %h, expected pslverr and %h",
+                             write ? "write" : "read", early + 0.3, status, word, bank_words[0][40]));
+        end
+      end
+    end
+
+    // Records in the log, for the log clear below
+    default_config();
+    cfg_seed = 31'h0E06_E5ED;
+    endless_scripts(0, 1);
+    write_config();
+    start_run("reset edge run");
+    tag_reuse_probe(16, "reset edge run");
+    partner.arm_stray_request = 3;
+    records_expected = 3;
+    wait_link(400 + 4 * flight);
+    check_log("records before the presetn sweep");
+    stop_run("end of the reset edge run");
+
+    // CTRL.log_clear across presetn falling. A write decoded in reset never clears LOG_PTR, one
+    // cut by the reset in its access phase may, and one completed two cycles before the fall does.
+    for (int offset = 4; offset >= -4; offset--) begin
+      if (offset == -2 || offset == -3) begin
+        continue;
+      end
+      rd_log_ptr(pointer);
+      if (offset == -4 && pointer != 32'h0003_0003) begin
+        break;
+      end
+      write_across_presetn(A_CTRL, 32'h100, offset, status);
+      rd_log_ptr(value);
+      if (offset >= 0 && value != pointer) begin
+        fail(ME, $sformatf("log_clear decoded %0d pclk edges into presetn: LOG_PTR %h, was %h", offset, value,
+                           pointer));
+      end else if (offset == -4 && (status != 0 || value != 0)) begin
+        fail(ME, $sformatf("log_clear completed before presetn fell: status %0d, LOG_PTR %h", status, value));
+      end else if (offset == -1) begin
+        note(ME, $sformatf("log_clear cut in its access phase by presetn: LOG_PTR %h, was %h", value, pointer));
+      end
+    end
+    records_expected = 0;
+    partner.expected_records.delete();
+
+    // A script word written across presetn falling: old if the write was decoded in reset, and
+    // new if it completed before the fall. A window write waits about eight cycles for the memory
+    // port, so the completed case starts twelve cycles early.
+    for (int offset = 4; offset >= -12; offset--) begin
+      logic [63:0] new_word = {32'hCAFE_0000 | 32'(offset + 8), 32'hF00D_0000 | 32'(offset + 8)};
+      before_word = {32'h7070_0000 | 32'(offset + 8), 32'h0707_0000 | 32'(offset + 8)};
+      if (offset < -1 && offset > -12) begin
+        continue;
+      end
+      script_put(1, 41, before_word);
+      win_wr_ok(word_addr(1, 41), new_word[31:0]);
+      write_across_presetn(word_addr(1, 41) + 16'd4, new_word[63:32], offset, status);
+      script_get(1, 41, word);
+      bank_words[1][41] = word;
+      if (offset >= 0 && word !== before_word) begin
+        fail(ME, $sformatf("script write decoded %0d pclk edges into presetn: word %h, was %h", offset, word,
+                           before_word));
+      end else if (offset == -12 && (status != 0 || word !== new_word)) begin
+        fail(ME, $sformatf("script write completed before presetn fell: status %0d, word %h, expected %h", status,
+                           word, new_word));
+      end else if (offset == -1 && word !== before_word && word !== new_word) begin
+        note(ME, $sformatf("script write cut in its access phase by presetn: word %h, was %h, written %h", word,
+                           before_word, new_word));
+      end
+    end
+
+    // Every other register: a write decoded in the first cycles of presetn leaves its reset value
+    targets.push_back('{A_CTRL, 32'h7, 32'h0, "CTRL"});
+    targets.push_back('{A_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS"});
+    targets.push_back('{A_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE"});
+    targets.push_back('{A_THREAD_EN, 32'hFFF, 32'h0, "THREAD_EN"});
+    targets.push_back('{A_SEED, 32'h5555_5555, 32'h0, "SEED"});
+    targets.push_back('{A_REPLAY_TIMEOUT, 32'h55, 32'd1024, "REPLAY_TIMEOUT"});
+    targets.push_back('{A_FAULT_PERIOD, 32'h55, 32'h0, "FAULT_PERIOD"});
+    targets.push_back('{A_FAULT_CTRL, 32'h1_0155, 32'h0, "FAULT_CTRL"});
+    for (int i = 0; i < 8; i++) begin
+      targets.push_back('{A_FAULT + 16'(4 * i), 32'h8000_0055, 32'h0, $sformatf("FAULT[%0d]", i)});
+      targets.push_back('{A_FORCE_NAK + 16'(4 * i), 32'h8000_0055, 32'h0, $sformatf("FORCE_NAK[%0d]", i)});
+    end
+    for (int t = 0; t < 12; t++) begin
+      targets.push_back('{A_THREAD_START + 16'(4 * t), 32'h55, 32'h0, $sformatf("THREAD_START[%0d]", t)});
+    end
+    targets.push_back('{A_CNT_SNAP, 32'h1, 32'h0, "CNT_SNAP"});
+    foreach (targets[i]) begin
+      for (int offset = 0; offset <= 2; offset++) begin
+        write_across_presetn(targets[i].addr, targets[i].data, offset, status);
+        if (targets[i].addr == A_CNT_SNAP) begin
+          wait_pclk(70);
+          rd(A_STATUS, value);
+          if (value[S_SNAP_BUSY]) begin
+            fail(ME, $sformatf("CNT_SNAP decoded %0d pclk edges into presetn: a snapshot is running", offset));
+          end
+          for (int c = 0; c < 12; c++) begin
+            expect_reg(A_COUNT + 16'(4 * c), 32'h0, $sformatf("COUNT[%0d] after CNT_SNAP decoded in presetn", c));
+          end
+        end else begin
+          expect_reg(targets[i].addr, targets[i].reset_value,
+                     $sformatf("%s written %0d pclk edges into presetn", targets[i].name, offset));
+        end
+      end
+    end
+    rd(A_IRQ_STATUS, value);
+    if (value != 0) begin
+      fail(ME, $sformatf("IRQ_STATUS %h after the presetn sweep", value));
+    end
+    wait_status(S_DOMAIN_ON, 1, 3000.0 + cycles_ns(200), "power-up after the presetn sweep");
+
+    // A frame whose beat 1 reaches the RX pins after link_rst_n has fallen is ignored. The
+    // partner sends a request, which our host role logs as TAG, and link_rst_n falls in each of
+    // the three cycles before the edge that takes its beat 1. The log must keep its words and
+    // LOG_PTR must read 0 after the reset. With the reset 40 cycles later the record is in the
+    // log first, which shows that the sweep meets the right frame.
+    default_config();
+    cfg_seed = 31'h0E06_E5EE;
+    endless_scripts(0, 0);
+    write_config();
+    start_run("receive edge run");
+    wr(A_CTRL, 32'h101);
+    for (int offset = -3; offset <= 40; offset = offset == -1 ? 40 : offset + 1) begin
+      logic [63:0] first_record;
+      logic [63:0] second_word;
+      longint sent;
+      partner.expected_records.delete();
+      partner.arm_stray_request = 1;
+      records_expected = 1;
+      wait_link(200 + 2 * flight);
+      check_log("record before a link reset");
+      log_get(0, first_record);
+      log_get(1, second_word);
+
+      // The stray request's beat 0 is on our RX pins in partner cycle sent + flight and its
+      // beat 1 one cycle later, taken at the edge that starts cycle sent + flight + 2. The
+      // partner counts its cycle at each edge, so we look 0.1 ns after the edge.
+      partner.arm_stray_request = 1;
+      sent = partner.stray_cycle;
+      while (partner.stray_cycle == sent) begin
+        @(posedge clk_link);
+        #0.1;
+      end
+      sent = partner.stray_cycle;
+      while (longint'(partner.cycle) < sent + flight + 2 + offset) begin
+        @(posedge clk_link);
+        #0.1;
+      end
+      monitor.expect_running = 0;
+      monitor.exempt = 1;
+      partner.exempt = 1;
+      #0.2;
+      link_rst_n = 1'b0;
+      fork
+        begin
+          #(link_ns);
+          link_rst_n = 1'b1;
+        end
+        models_after_link_reset();
+      join
+      wait_status(S_LINK_RESET, 0, 500.0, "link reset release after a stray request");
+      rd_log_ptr(pointer);
+      log_get(0, word);
+      log_get(1, before_word);
+      if (offset > 0) begin
+        if (pointer != 0 || word !== first_record || before_word !== partner.expected_records[1]) begin
+          fail(ME, $sformatf("request %0d cycles before link_rst_n fell: LOG_PTR %h, word 1 %h, expected 0 and %h",
+                             offset, pointer, before_word, partner.expected_records[1]));
+        end
+      end else if (pointer != 0 || word !== first_record || before_word !== second_word) begin
+        fail(ME, $sformatf("request with beat 1 %0d cycles after link_rst_n fell: LOG_PTR %h, words 0 and 1 %h %h, were %h %h",
+                           -offset, pointer, word, before_word, first_record, second_word));
+      end
+      wait_status(S_LINK_UP, 1, link_up_ns(), "run after a link reset");
+      monitor.exempt = 0;
+      partner.exempt = 0;
+      monitor.expect_running = 1;
+    end
+    records_expected = 0;
+    partner.expected_records.delete();
+    stop_run("end of the receive edge run");
+  endtask
+
   // Main sequence
 
   task automatic finish_bench();
@@ -2967,6 +3348,7 @@ module lex_tb;
       "registers": test_registers();
       "scripts": test_scripts();
       "protocol": test_protocol();
+      "reset_edges": test_reset_edges();
       default: fail(ME, $sformatf("unknown test %s", test_name));
     endcase
     if (scan_out !== '0) begin
@@ -2980,6 +3362,21 @@ module lex_tb;
                        monitor.queue_refusals));
     note(ME, $sformatf("%0d starts of training from down, the shortest after %0d cycles of link idle", monitor.trainings,
                        monitor.shortest_down));
+
+    // Tag reuse is the first effect of a tag verdict at the pins
+    if (host_runs > 0) begin
+      if (partner.reuse_count == 0) begin
+        fail(ME, "no tag reuse timed in a run with host-role traffic");
+      end else begin
+        note(ME, $sformatf("tag reuse with every tag open: worst %0d, best %0d, mean %0.1f cycles over %0d completions, limit %0d",
+                           partner.reuse_worst, partner.reuse_best, real'(partner.reuse_sum) / partner.reuse_count,
+                           partner.reuse_count, REUSE_LIMIT));
+      end
+      if (partner.reuse_worst > REUSE_LIMIT) begin
+        fail(ME, $sformatf("a tag closed by a completion was used again %0d cycles after its beat 0, limit %0d",
+                           partner.reuse_worst, REUSE_LIMIT));
+      end
+    end
     finish_bench();
   end
 

@@ -86,7 +86,7 @@ commit 56ccf1a) unless another source is named; `runs/README.rst` has the table 
 | slew, capacitance, fanout | Liberty and SDC limits | 59 pins over 320 ps at SS | signoff `electrical`, run 09 (pending) |
 | throughput (`bench_tx_rate_pct`, `bench_rx_rate_pct`) | at least 99.9 | 100, 100 | signoff `goals`, run 09 |
 | NAK on the pins after a CRC error | within 12 cycles | 7 cycles worst (bench monitor) | bench `link`, `protocol` |
-| tag verdict | within 8 cycles | 6 cycles (RTL assertion) | bench |
+| tag verdict | within 8 cycles | tag reused 12 to 13 cycles after the completion's beat 0, limit 15 (verdict by cycle 8 and a 7-cycle issue path; the verdict itself is not visible at the ports) | bench, commit of this line |
 | static IR at the workload's power | 2.4% each net | VDD pass; VDD_SW 3.23%, VSS 2.75% | signoff `ir`, run 09 (pending) |
 | power in the workload's window | reported | 93.4 mW | signoff `power`, run 09 |
 | SLVT share of cells | at most 32% | 0.78% (440 of 56,409 cells, final netlist) | `make slvt-share`, run 09 |
