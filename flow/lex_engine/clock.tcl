@@ -94,7 +94,7 @@ utl::report "Clamp enable: [llength $clamp_iterms] clamps, [llength $old_buffers
 
 # Repair, slow corner for setup and both for hold
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_test_pins_free test_mode -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
 utl::report "Repair: [join_fence_group $known] new cells joined the fence"

@@ -75,6 +75,23 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $tracks_setup
 
+# Synthesis buffers
+# ABC buffers high-fanout nets as chains of BUFx2 without knowing where the
+# loads will stand: a tag bit reached its compare through five of them in a
+# row, 420 ps at SS (run 09). They go, and repair_design at placement builds
+# each fanout tree from the placed loads.
+set synth_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|\.)g[0-9]+$} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"
+      && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend synth_buffers [$inst getName]
+  }
+}
+if {[llength $synth_buffers]} {
+  remove_buffers {*}$synth_buffers
+}
+utl::report "Floorplan: [llength $synth_buffers] synthesis buffers removed"
+
 # Fence
 # The VDD_SW region lies against the west and north edges. The always-on
 # area is the rest: a strip along the south edge and a column along the east

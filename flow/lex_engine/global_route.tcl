@@ -33,12 +33,23 @@ report_stage_timing grt_before_repair
 
 # Repair on the routed estimates, then route the changed nets again
 set known [instance_names]
-# Slew margin 25%: with 10%, 95 pins passed the 320 ps limit at SS on the
-# extracted layout, all on nets of weak drivers (run 08)
-repair_design -slew_margin 25 -cap_margin 20
+repair_design_test_pins_free test_mode -slew_margin $slew_margin_pct -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 utl::report "Repair: [join_fence_group $known] new cells joined the fence"
+utl::report "Repair: [move_to_domain_side] cells moved to their side of the domain edge"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# The incremental route detours some repaired nets round the crowded
+# always-on column (a net of four pins within 25 um took 204 um of guide in
+# run 09, run 10), so slew is repaired once more on the final guides
+estimate_parasitics -global_routing
+set cells_before [llength [instance_names]]
+repair_design_test_pins_free test_mode -slew_margin $slew_margin_pct -cap_margin 20
+set added [expr {[llength [instance_names]] - $cells_before}]
+utl::report "Repair: $added cells added on the rerouted nets, [join_fence_group $known] joined the fence"
 utl::report "Repair: [move_to_domain_side] cells moved to their side of the domain edge"
 global_route -start_incremental
 detailed_placement
@@ -59,6 +70,11 @@ save_layout_image grt
 set route_wns_gate_ps 20
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$wns < -$route_wns_gate_ps || $hold < -$route_wns_gate_ps} {
-  error [format "global route: WNS %.1f ps, hold %.1f ps, worse than the gate of -%s ps" $wns $hold $route_wns_gate_ps]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+utl::report [format "Route gate: WNS %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  $wns $hold $slew_misses $cap_misses]
+if {$wns < -$route_wns_gate_ps || $hold < -$route_wns_gate_ps || $slew_misses || $cap_misses} {
+  error [format "global route: WNS %.1f ps, hold %.1f ps (gate -%s ps), %d slew and %d capacitance misses" \
+    $wns $hold $route_wns_gate_ps $slew_misses $cap_misses]
 }

@@ -196,14 +196,12 @@ repair_tie_fanout -separation 0.5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0.5 [lindex $tie_high 0]/[lindex $tie_high 1]
 
 # Port buffers and electrical repair
-# The mode holds the test pins by case analysis, and buffer_ports and
-# repair_design then pass them by: test_mode reached the clock gates at a
-# 418 ps slew. They are freed for the electrical repair only.
+# The mode holds the test pins by case analysis, and buffer_ports then
+# passes them by, so they are freed for it too
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_design_test_pins_free {test_mode scan_en} -slew_margin 10 -cap_margin 10
 
 # New cells take a domain, and every cell moves to its own side of the
 # domain edge before legalization

@@ -35,9 +35,11 @@ set clamp_group_size 24
 # typical view only and their pins sit at the end of long channels.
 set hold_margin_ps 10
 set sram_hold_margin_ps 25
-# Signoff found 23 ps of setup loss between global route and extraction
-# with a 5 ps margin (run 08)
-set setup_margin_ps 20
+# On the refitted wire RC, the global-route estimate of run 09 was up to
+# 26 ps optimistic on its worst 50 endpoints and 33% low on its worst slew
+# (run 10), from bus and broadcast wires that extract above any layer figure
+set setup_margin_ps 30
+set slew_margin_pct 35
 
 # Routing
 set route_adjustment 0.25

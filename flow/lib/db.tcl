@@ -87,3 +87,16 @@ proc check_timing_complete {mode} {
     error "constraints of mode $mode leave the timing incomplete (check_setup above)"
   }
 }
+
+# Electrical repair with the test pins free
+# The modes hold test_mode and scan_en by case analysis, and repair_design
+# passes constant nets by: test_mode reached the clock gates' SE pins at
+# 411 ps at TT on the routed layout (run 09), after the stages behind
+# placement had left it alone. The pins in held are set to 0 again after it.
+proc repair_design_test_pins_free {held args} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design {*}$args
+  foreach port $held {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
