@@ -124,11 +124,13 @@ line [format "%-44s %-8s %6s %8s %8s %8s %8s" group corner pins min_ps mean_ps m
 proc spread {label pins limit {clock clk_link}} {
   global faults
   set times {}
+  set named {}
   foreach pin $pins {
     set clocks [lmap c [get_property $pin clocks] {get_name $c}]
     if {$clock ni $clocks} continue
     dict for {corner value} [clock_arrival $pin] {
       dict lappend times $corner $value
+      dict lappend named $corner [list $value [get_full_name $pin]]
     }
   }
   if {![dict size $times]} {
@@ -142,6 +144,11 @@ proc spread {label pins limit {clock clk_link}} {
     line [format "%-44s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $label $corner [llength $values] $low $mean $high [expr {$high - $low}]]
     if {$limit ne "" && $high - $low > $limit} {
       lappend faults [format "%s at %s: skew %.1f ps over %s ps" $label $corner [expr {$high - $low}] $limit]
+      set ranked [lsort -real -index 0 [dict get $named $corner]]
+      foreach entry [concat [lrange $ranked 0 2] [lrange $ranked end-2 end]] {
+        lassign $entry value pin
+        line [format "  %8.1f ps  %s on %s" $value $pin [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+      }
     }
   }
   return $times

@@ -357,9 +357,24 @@ proc split_long_leaves {clock_nets max_span} {
       $iterm disconnect
       $iterm connect $new_net
     }
+    # A half that stands far from the parent buffer gets its buffer half way
+    # along, so that the parent's wire and its own share the distance: the
+    # column's north registers, 94 um from their parent, came 40 ps after
+    # the other always-on registers with the buffer at their centre (run 09)
+    set parent ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} { set parent [pin_center $iterm] }
+    }
     foreach {inst group} [list $buffer [lrange $sinks 0 [expr {$half - 1}]] $twin [lrange $sinks $half end]] {
       set sx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]]] / [llength $group])}]
       set sy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]]] / [llength $group])}]
+      if {$parent ne ""} {
+        lassign $parent px py
+        if {abs($sx - $px) + abs($sy - $py) > $limit} {
+          set sx [expr {($sx + $px) / 2}]
+          set sy [expr {($sy + $py) / 2}]
+        }
+      }
       $inst setLocation $sx $sy
       $inst setPlacementStatus PLACED
     }
