@@ -12,6 +12,7 @@ help:
 	@echo "make vectors     regenerate tests/cases from the reference model"
 	@echo "make model       protocol model check (rumur, outside CI)"
 	@echo "make place       synthesis, scan swap, floorplan, grid and placement"
+	@echo "make handoff     the hand-off views from the final database (handoff-check reads them back)"
 	@echo "make signoff     the whole flow and sign-off"
 
 # Reference model and its vectors
@@ -36,12 +37,13 @@ mutants:
 early: place
 	signoff run $(CONFIG) --early $(LEX_BUILD)/place.odb --out build/signoff/early -j 8
 
-# The whole sign-off: the flow to GDS from a clean checkout, the command on the final
-# database in every mode, and the project's own checks on the final netlist and database.
+# The whole sign-off: the flow to GDS from a clean checkout, the hand-off views, the command
+# on the final database in every mode, and the project's own checks on the final netlist and
+# database and the read-back of the views.
 # Every part runs, and the target fails at the end if any part failed; the failures that
 # are known stand in signoff/pending.
 FINAL_CHECKS := TESTS_NETLIST=$(LEX_BUILD)/final.v TESTS_ODB=$(LEX_BUILD)/final.odb
-signoff: final
+signoff: final handoff
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j 8 || status=1; \
 	$(MAKE) scan-sim $(FINAL_CHECKS) || status=1; \
@@ -51,6 +53,7 @@ signoff: final
 	$(MAKE) util-check TESTS_ODB=$(LEX_BUILD)/place.odb || status=1; \
 	$(MAKE) util-check $(FINAL_CHECKS) || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	exit $$status
 
 # Landing checks
@@ -63,6 +66,7 @@ ci:
 	$(MAKE) scan-sim xreset-sim iso-sim slvt-share
 
 -include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 
 .PHONY: help model-test vectors model bench mutants early ci signoff

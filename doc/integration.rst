@@ -1,0 +1,448 @@
+Dojran-LEX integration notes
+============================
+
+``lex_engine`` is one flat ASAP7 hard block of 221.184 x 138.24 um with nine SRAM macros, two
+power supplies and a shared ground. It drives one port of the exerciser, and the chip holds two
+copies. The PHY abuts its south edge. APB, power control and test pins come in on the north edge,
+and the supplies come from bumps on a 50 um grid over the block. These notes give what the chip
+team needs to place, supply, sequence, time and test it. Dojran-LEX interface gives the function
+of every port and register, and Dojran-LEX specification gives the design behind them.
+
+Figures marked *run 09* come from the whole sign-off run of record and from the hand-off views
+built and read back from its final database. They will change with the closing run.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - supply
+     - voltage
+     - what it feeds
+   * - ``VDD``
+     - 0.70 V (0.63 V at SS, 0.77 V at FF)
+     - always on: the APB registers, the power sequencer, the script and error-log SRAMs and their
+       memory port, the clamps, the port buffers and the clock root
+   * - ``VDD_SW``
+     - as ``VDD``
+     - the link engine and its six SRAMs, in a fenced region with its own grid. A board switch
+       cuts it between test runs.
+   * - ``VSS``
+     - 0 V
+     - both domains, joined in metal inside the block
+
+There is no power switch inside the block. The board switch drives the ``VDD_SW`` bumps and reports
+its state on ``pwr_good``. Both supplies have the same voltage, so no level shifters are needed.
+
+Each bump is a pad of 20 um over the block's M9 straps, at the centres below (um from the lower
+left corner of the die). The chip's bumps or redistribution layer must land there, because the
+grid was analysed with the supply fed at those pads. The LEF's supply pins are the pieces of M9
+strap of each bump's net under its pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - row (y)
+     - x = 10
+     - x = 60, 110, 160
+     - x = 210
+     - note
+   * - 110
+     - ``VDD_SW`` (A3)
+     - ``VSS``, ``VDD_SW``, ``VSS`` (B3, C3, D3)
+     - ``VDD`` (E3)
+     - A3 lies over the replay ring
+   * - 60
+     - ``VSS`` (A2)
+     - ``VDD_SW``, ``VSS``, ``VDD_SW`` (B2, C2, D2)
+     - ``VSS`` (E2)
+     - B2 lies over the replay ring
+   * - 10
+     - ``VDD`` (A1)
+     - ``VSS``, ``VDD_SW``, ``VSS`` (B1, C1, D1)
+     - ``VDD`` (E1)
+     - A1 feeds the west end of the always-on strip
+
+That makes three ``VDD``, five ``VDD_SW`` and seven ``VSS`` bumps. The E column lies over the
+always-on column, and the other columns over the fence.
+
+The block drew 93.4 mW in the workload's window with faults, 71.9 mW of it in the SRAMs
+(*run 09*). The SRAM share is an estimate. It is the power of the kit's typical SRAM views, 30.9
+mW, plus the figures that the specification gives for IR analysis (6 mW for each 256x128, 4 mW
+for each 128x64 register file and 3 mW for each 256x64), which sign-off adds to each instance. At
+that power the static drop on ``VDD`` is within its limit, but
+``VDD_SW`` drops 3.23% and ``VSS`` 2.75% against 2.4%, both at the scoreboard register file
+``u_core.u_chk.u_sb1`` (*run 09*). A drop in the chip's own grid adds to these.
+
+Power-down and power-up
+-----------------------
+
+The chip asks for an ordered power-down with ``iso_req`` and may cut ``VDD_SW`` only once
+``iso_ack`` is high. Both ``pwr_good`` and ``iso_req`` are asynchronous and pass two-flop
+synchronizers into ``pclk``. ``pclk`` must run through every step, and ``clk_link`` must run for
+an ordered power-down and for power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - step
+     - the chip
+     - the block
+   * - ordered power-down
+     - raises ``iso_req`` and waits for ``iso_ack``
+     - stops issuing, finishes the frames already begun (at most three), drives link idle, stops
+       the memory port taking engine requests, closes the clamps one cycle later at a frame
+       boundary, asserts the ``VDD_SW`` reset and raises ``iso_ack``
+   * - drain timeout
+     - nothing
+     - if the ordered power-down has not finished 256 ``pclk`` cycles (2.56 us) after
+       ``iso_req`` rose, for example with ``clk_link`` stopped, closes the clamps at once and sets
+       ``IRQ_STATUS.forced``
+   * - switch off
+     - opens the board switch once ``iso_ack`` is high, and drops ``pwr_good``
+     - holds the clamps closed and the engine in reset
+   * - power-up
+     - closes the switch, raises ``pwr_good`` once ``VDD_SW`` is good, lowers ``iso_req``
+     - after 16 ``pclk`` cycles with ``pwr_good`` high and ``iso_req`` low, holds the ``VDD_SW``
+       reset for 32 ``clk_link`` edges, releases it with the clamps still closed, opens the clamps
+       while the transmitter shows link idle and drops ``iso_ack``
+   * - sudden loss
+     - ``pwr_good`` falls without ``iso_req``
+     - closes the clamps at once, asynchronously, asserts the ``VDD_SW`` reset and sets
+       ``IRQ_STATUS.forced``
+
+``iso_ack`` therefore rises at most 256 ``pclk`` cycles after ``iso_req``, plus the synchronizers,
+and stays high until the clamps open in the next power-up. A new power-up waits for ``iso_req``
+to fall. The exact rules are in Dojran-LEX interface, section Power.
+
+While the domain is off
+-----------------------
+
+Every signal that leaves ``VDD_SW`` passes an always-on AND2 clamp that forces it to 0, so the PHY
+sees link idle: ``phy_tx_sof`` low and ``phy_tx_data`` all 0. In an ordered power-down and at
+power-up the clamps switch only at a frame boundary while the transmitter already drives link
+idle, so the PHY never sees a partial frame. A sudden loss or a drain timeout can cut the frame in
+flight, and the partner then receives a beat 1 of zeros that fails its CRC. The receive pins are
+ignored while the domain is off. When the domain comes back, the engine waits at least 1024
+cycles in the down state before it starts link training, so the PHY and the partner must turn a
+frame round in fewer than 1024 cycles.
+
+The APB registers, the scripts and the error log stay powered. An APB access to an SRAM window
+needs ``clk_link``, and ends with ``pslverr`` after 64 ``pclk`` cycles if it is stopped.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``link_rst_n``
+     - 50 ns and 16 ``clk_link`` rising edges
+     - resets the ``clk_link`` logic: the link goes down, open tags and queued completions are
+       lost, ``LOG_PTR`` returns to 0 and the clamps close. The registers, the SRAM contents and
+       the ``pclk`` power state are kept. With the domain on and ``CTRL.run`` still 1, a new run
+       starts when it ends.
+   * - ``presetn``
+     - 5 ``pclk`` cycles (50 ns)
+     - resets the ``pclk`` logic: the registers return to their reset values and the power
+       sequencer to its safe state, isolated with ``VDD_SW`` in reset. It therefore power-cycles
+       the engine, which comes back up if ``pwr_good`` is high and ``iso_req`` low.
+
+Both are active low, asserted asynchronously and released through synchronizers, so the chip
+may release them at any time. No port accepts a transfer while the logic behind it is in reset.
+The engine's own ``VDD_SW`` reset comes from the power sequencer and needs nothing from the chip.
+
+Clocks, modes and port budgets
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - clock
+     - period
+     - source
+   * - ``clk_link``
+     - 1.0 ns, 10 ns in scan shift
+     - the PHY, on the south edge between lanes 3 and 4. It may stop while ``VDD_SW`` is off.
+   * - ``pclk``
+     - 10 ns
+     - the chip's APB clock, asynchronous to ``clk_link``
+
+The block is signed off in three modes: ``func``, ``domain_off`` (the clamps held closed, only
+the always-on logic timed) and ``scan_shift`` (both clocks at 10 ns, ``scan_en`` and
+``test_mode`` at 1). Setup uncertainty is 30 ps and hold uncertainty 8 ps. Port budgets count from
+the mean clock arrival at the block's registers, and each written constraint file names the
+register nearest that mean as the reference pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 20 21 21
+
+   * - ports
+     - clock
+     - budget outside the block
+     - worst setup slack, SS
+     - worst hold slack, FF
+   * - ``phy_rx_data``, ``phy_rx_sof``
+     - ``clk_link``
+     - 350 ps input delay
+     - 379.9 ps
+     - 8.0 ps
+   * - ``phy_tx_data``, ``phy_tx_sof``
+     - ``clk_link``
+     - 350 ps output delay
+     - 67.8 ps
+     - 63.2 ps
+   * - APB inputs
+     - ``pclk``
+     - 4.5 ns input delay
+     - 4,462.8 ps
+     - 14.4 ps
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``, ``iso_ack``
+     - ``pclk``
+     - 4.5 ns output delay
+     - 5,189.2 ps
+     - 76.6 ps
+   * - ``link_rst_n``, ``presetn``, ``pwr_good``, ``iso_req``
+     - none
+     - asynchronous, each bounded to 1 ns inside the block
+     -
+     -
+
+The mean arrival at the registers is 361 ps after the ``clk_link`` pin at SS, 262 ps at TT and
+209 ps at FF, and 179, 129 and 102 ps after the ``pclk`` pin (*run 09*). A PHY that times its
+350 ps from the clock at the pin must count this insertion delay in. The Liberty views carry it
+as clock tree path arcs on the clock pins.
+
+The slacks are the ``func`` constraints of the hand-off read on the hand-off netlist and
+parasitics (*run 09*). The minimum input and output delays are 0 from the same reference, so each
+side must hold its data until that clock edge, and the hold slacks above are the block's margin on
+it. The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load the PHY ports with
+5 fF and the others with 10 fF.
+
+Scan
+----
+
+There are 24 chains, each stitched by location within one domain and one clock. ``test_mode``
+high bypasses the reset synchronizers, enables every clock gate and holds the clamps open while
+``pwr_good`` is high. ``scan_en`` high selects shift. Both clocks shift at 100 MHz with a 4 ns
+budget on ``scan_in`` and ``scan_out``. A chain inverts its data, because ``SDFHx1`` has only an
+inverted output, and every ``scan_out`` is gated by ``scan_en``, so it reads 0 outside shift. In
+functional use both test pins are tied low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - chains
+     - domain
+     - clock
+     - flops
+   * - 0
+     - ``VDD``
+     - ``clk_link``
+     - 353
+   * - 1 to 21
+     - ``VDD_SW``
+     - ``clk_link``
+     - 302 to 311 each
+   * - 22, 23
+     - ``VDD``
+     - ``pclk``
+     - 589 and 588
+
+The ``VDD_SW`` chains leave through clamps, so scan needs ``pwr_good`` high. The longest chain
+holds 589 flops, and the shift simulation through every chain passes on the final netlist
+(*run 09*).
+
+Pin order
+---------
+
+Every signal pin is on M5, 0.024 um wide and 0.48 um deep from the die edge. The south edge
+carries the PHY in its lane order. Lane ``L`` carries bytes ``L``, ``L + 8``, ``L + 16`` and
+``L + 24`` of a beat, which are ``phy_tx_data[32L + 31:32L]`` and ``phy_rx_data[32L + 31:32L]``.
+From west to east the edge holds lane 0 to lane 7, each lane's 32 TX pins beside its 32 RX pins,
+with ``phy_tx_sof``, ``clk_link`` and ``phy_rx_sof`` between lanes 3 and 4. For example
+``phy_tx_data[0]`` (lane 0, beat bit 0) is the westmost pin at x = 1.308 um, and ``clk_link`` is at
+x = 110.604 um. The 515 south pins run from x = 1.3 um to x = 219.9 um, about 0.43 um apart. The
+north edge carries the other 142 pins over the always-on column, from x = 161.6 um to x = 219.9 um.
+
+The pin order view lists every port with its edge, layer and centre in that order, with the lane
+and beat bit of each PHY pin. It is generated from the placed pins, and its generator stops if the
+south edge departs from the lane map in Dojran-LEX specification, section Pins.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database, its parasitics and its GDS, into
+``build/handoff/``. The text views that integration takes from the repository are kept in
+``handoff/``, each with a line that says it is generated, and the sign-off configuration checks
+that they equal the ones just built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - ``lex_engine.gds``
+     - the final layout with the kit's standard cells. The kit ships the SRAM macros as
+       abstracts only, so the nine macros are empty cells that the chip's GDS must fill.
+   * - netlist
+     - ``lex_engine.v``, ``lex_engine_pg.v``
+     - the final database's Verilog, plain (without fill, decap and tap cells, which have no
+       Liberty view) and with every cell's ``VDD`` and ``VSS`` pins on ``VDD``, ``VDD_SW`` and
+       ``VSS``
+   * - UPF
+     - ``lex_engine.upf``
+     - supply ports, the switched domain ``PD_SW`` (``u_core``) and its isolation as built
+   * - LEF
+     - ``handoff/lex_engine.lef``
+     - the block's size, every signal pin on its layer and edge, the supply pins under the bumps,
+       and obstructions over M1 to M9. The M5 obstruction stops at the pin bands along the south
+       and north edges.
+   * - Liberty
+     - ``handoff/lex_engine_SS.lib``, ``_TT``, ``_FF``
+     - setup and hold of every input and clock to output of every output, from the extracted
+       timing at each corner, with ``pg_pin`` groups for ``VDD``, ``VDD_SW`` and ``VSS``. Every port
+       is on ``VDD`` and ``VSS``, as the UPF puts it in the always-on domain. The unread inputs
+       (``paddr[1:0]``, ``penable``) and the static ``test_mode`` have no arcs.
+   * - SPEF
+     - ``lex_engine_SS.spef.gz``, ``_TT``, ``_FF``
+     - the extracted parasitics. The kit has one extraction rule set, so the three are the same file.
+   * - SDC
+     - ``lex_engine_func.sdc``, ``_domain_off``, ``_scan_shift``
+     - each mode's constraints as signed off, written flat at SS with the worst slacks in the header
+   * - bump map
+     - ``handoff/lex_engine_bumps.csv``
+     - net, centre and pad size of every bump, and the strap pieces that each pad feeds
+   * - pin order
+     - ``handoff/lex_engine_pins.csv``
+     - every port with its edge, layer and centre, in the lane order
+
+The Liberty views need care in two places. They carry no on-chip variation, so the chip applies
+its own derates to the block's arcs. They also give each output one clock-to-output arc, the
+latest, and the earliest arrival comes up to 108 ps sooner (*run 09*, SS), so hold at the chip
+must not be taken from them. The block is signed off against a hold requirement of 0 ps at its outputs.
+The clock pins carry the insertion delay of the block's tree as clock tree path arcs, which count
+only with propagated clocks.
+
+To rebuild the views after a new final database:
+
+.. code-block:: text
+
+   make final             # database, parasitics and GDS in build/lex_engine
+   make handoff           # every view into build/handoff (HANDOFF_OUT moves it)
+   make handoff-check     # the read-back below
+   make handoff-update    # copies the text views into handoff/ for a commit
+
+``LEX_BUILD`` names another build folder, as for the flow.
+
+Read-back
+---------
+
+``make handoff-check`` reads every view in the tool that will take it, and fails at the end if
+any part failed. ``HANDOFF_FAULT=1`` runs it on a damaged copy, where every part must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - part
+     - how
+     - result (*run 09*)
+   * - timing, flat
+     - OpenSTA in OpenROAD on the plain netlist and SPEF at each corner, every loaded net
+       annotated, each port at zero delay from its clock at the port
+     - pass
+   * - timing, model
+     - LEF and Liberty loaded as a macro in OpenROAD beside ``tests/cases/handoff_wrapper.v``, the
+       same constraints, against the flat figures for 63 ports of every interface
+     - pass: setup and hold of inputs within 0.01 ps, clock to output within 2.9 ps, against a
+       tolerance of 5 ps
+   * - abstract
+     - the LEF beside the final database in OpenROAD: size, each signal pin's shape, supply shapes
+       on their straps under their bumps, obstructions clear of the pins; the pin order and bump
+       map against the database and the lane map
+     - pass
+   * - supplies
+     - the power-aware netlist linked in OpenROAD against the kit's and the macros' LEF: every
+       instance on the database's supplies, ``u_core`` on ``VDD_SW`` and the always-on units on
+       ``VDD``, every ``VDD_SW`` signal into an always-on cell at a clamp on ``clamp_open``
+     - pass: 106,070 instances on ``VDD_SW``, 34,059 on ``VDD``, 739 signals clamped
+   * - netlist
+     - Yosys links the plain netlist against the kit's Liberty and the macros
+     - pass: 56,418 cells, nine macros
+   * - SDC
+     - each mode's file read on the hand-off netlist and SPEF, against the slacks and
+       ``check_setup`` findings recorded when it was written
+     - pass. ``func``: -14.41 ps setup, 26.40 ps hold. In ``scan_shift`` OpenSTA passes no
+       clock through a clock gate whose test enable is held at 1 and reports 10,874 unclocked
+       endpoints, which sign-off times.
+   * - GDS
+     - KLayout: one top cell inside the die, the netlist's instances, only the SRAM macros empty
+     - pass: 140,129 instances
+   * - UPF
+     - OpenROAD's ``read_upf``, the only UPF reader installed
+     - fail: it stops at ``upf_version`` and lacks 8 of the file's 11 commands (the supply ports,
+       nets and sets and the power states)
+
+Estimates
+---------
+
+The kit's SRAM macros have a typical view only (0.7 V, 25 C), used at every corner with a 10%
+derate in place of 5%. Timing through an SRAM, in the flat sign-off and in any hand-off arc that
+passes one, is therefore an estimate, and so are the SRAM power figures above and the IR drop that
+rests on them.
+
+What was signed off
+-------------------
+
+The block is not signed off. The run of record is run 09, on the routed database of the flow at
+commit 56ccf1a, and ``make signoff`` has not yet run in one piece.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - item
+     - result
+     - run
+   * - function, logic, crossings, placement, routing, DRC, LVS, power, clocks, constraints
+     - pass (25 checks)
+     - run 09
+   * - hold at SS, TT and FF, all modes
+     - pass, +4.9 ps
+     - run 09
+   * - setup at SS
+     - fail, -14.4 ps on one endpoint in ``func`` and ``domain_off``
+     - run 09
+   * - slew, capacitance, fanout
+     - fail, 59 pins over 320 ps at SS
+     - run 09
+   * - static IR
+     - fail, ``VDD_SW`` 3.23% and ``VSS`` 2.75% against 2.4%
+     - run 09
+   * - scan shift, four-state reset and isolation simulations, SLVT share, utilization
+     - pass
+     - run 09
+   * - committed views equal to the built ones (sign-off ``rebuilt``)
+     - pass
+     - run 09 views
+   * - read-back of the views
+     - pass but the UPF
+     - run 09 views
+   * - a chip-level placement and route of the abstract, DRC with SRAM layouts
+     - not run; the kit has no SRAM layout
+     -
