@@ -47,7 +47,7 @@ set known [instance_names]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets -apply_ndr none
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
 foreach line [hang_macro_clocks $macro_clocks] {
   utl::report "Clock tree: $line"
 }

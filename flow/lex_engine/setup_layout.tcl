@@ -12,8 +12,13 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
-# Clusters of 30 um: at 40 the engine's tree spread by 72 ps at SS (run 07)
-set clock_cluster_diameter 30
+# Clusters of 20 um, and a buffer at least every 60 um of tree wire: with
+# clusters of 30 and no repeaters the engine's branch spread 61.5 ps at SS
+# at the tree stage on run 09's netlist with the synthesis buffers removed,
+# where one level-5 buffer fed seven leaves over 50 x 95 um; with both it
+# spread 35.0 ps (run 13)
+set clock_cluster_diameter 20
+set clock_buffer_distance 60
 # A leaf whose sinks spread further than this is halved after the tree
 set clock_leaf_span 40
 # The engine's clock gate
