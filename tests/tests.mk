@@ -2,8 +2,9 @@
 # TESTS_NETLIST and TESTS_ODB select the design under test (the final one at sign-off).
 # TESTS_FAULT=1 runs each check on a damaged copy instead, and the check must then fail:
 #   scan-sim     one chain loses a flop and two chains swap exits
-#   xreset-sim   the flop behind irq loads its own output, so no reset reaches it
-#   iso-sim      the clamps of phy_tx_data[5] and of log_valid pass their input
+#   xreset-sim   one flop loads its own output, so no reset reaches it: RESET_FAULT_FLOP, by
+#                default the flop behind irq
+#   iso-sim      one clamp passes its input: ISO_FAULT_CLAMP, by default that of phy_tx_data[5]
 #   slvt-share   half of the RVT and LVT cells become SLVT, in memory only
 #   util-check   every second standard cell is removed, in memory only
 
@@ -14,6 +15,9 @@ TESTS_ODB ?= $(LEX_BUILD)/place.odb
 TESTS_STITCH_LOG ?= $(LEX_BUILD)/place.log
 TESTS_BUILD ?= build/scripts
 TESTS_FAULT ?=
+TESTS_THREADS ?= 4
+ISO_FAULT_CLAMP ?= u_iso.u_clamp_tx.g_bit[5].u_and
+RESET_FAULT_FLOP ?=
 
 # From the requirements: SLVT at most 32% of cells, utilization 53% at RTL freeze. The
 # utilization check allows one point under the target and, since the clock tree and repair add
@@ -34,7 +38,7 @@ scan_netlist = $(if $(TESTS_FAULT),$(scan_dir)/broken_chains.v,$(TESTS_NETLIST))
 reset_dir = $(TESTS_BUILD)/reset
 reset_netlist = $(if $(TESTS_FAULT),$(reset_dir)/lost_reset.v,$(TESTS_NETLIST))
 iso_dir = $(TESTS_BUILD)/isolation
-iso_netlist = $(if $(TESTS_FAULT),$(iso_dir)/open_clamps.v,$(TESTS_NETLIST))
+iso_netlist = $(if $(TESTS_FAULT),$(iso_dir)/open_clamp.v,$(TESTS_NETLIST))
 
 .PHONY: scan-sim xreset-sim iso-sim slvt-share util-check tests-netlist tests-odb
 
@@ -63,10 +67,11 @@ scan-sim: $(tests_cells) tests-netlist
 	vvp -n $(scan_dir)/scan$(tests_tag).vvp | tee $(scan_dir)/scan$(tests_tag).log
 	@grep -q "^SCAN SHIFT PASS" $(scan_dir)/scan$(tests_tag).log
 
-# Control outputs after both resets, from an unknown start
+# Control outputs after both resets from an unknown start, and after each reset alone
 xreset-sim: $(tests_cells) tests-netlist
 	@mkdir -p $(reset_dir)
-	$(if $(TESTS_FAULT),$(tests_python) tests/xprop/lose_reset.py $(TESTS_NETLIST) --models $(tests_models) --out $(reset_netlist))
+	$(if $(TESTS_FAULT),$(tests_python) tests/xprop/lose_reset.py $(TESTS_NETLIST) --models $(tests_models) \
+	  $(if $(RESET_FAULT_FLOP),--flop '$(RESET_FAULT_FLOP)') --out $(reset_netlist))
 	$(call tests_compile,$(reset_dir)/reset$(tests_tag).vvp,tests/xprop/reset_tb.sv $(tests_models) $(reset_netlist))
 	vvp -n $(reset_dir)/reset$(tests_tag).vvp | tee $(reset_dir)/reset$(tests_tag).log
 	@grep -q "^RESET X PASS" $(reset_dir)/reset$(tests_tag).log
@@ -75,9 +80,9 @@ xreset-sim: $(tests_cells) tests-netlist
 # from the netlist and from the fence as the database places it.
 iso-sim: $(tests_cells) tests-netlist tests-odb
 	@mkdir -p $(iso_dir)
-	$(if $(TESTS_FAULT),$(tests_python) tests/xprop/open_clamp.py $(TESTS_NETLIST) --out $(iso_netlist))
+	$(if $(TESTS_FAULT),$(tests_python) tests/xprop/open_clamp.py $(TESTS_NETLIST) --clamp '$(ISO_FAULT_CLAMP)' --out $(iso_netlist))
 	FENCE_ODB=$(TESTS_ODB) FENCE_LIST=$(iso_dir)/fence_cells.txt \
-	  $(LEX_OPENROAD) -no_init -exit -threads 4 tests/xprop/fence_cells.tcl > $(iso_dir)/fence_cells.log 2>&1 \
+	  $(LEX_OPENROAD) -no_init -exit -threads $(TESTS_THREADS) tests/xprop/fence_cells.tcl > $(iso_dir)/fence_cells.log 2>&1 \
 	  || { tail -5 $(iso_dir)/fence_cells.log; exit 1; }
 	$(tests_python) tests/xprop/domain_lists.py $(iso_netlist) --models $(tests_models) \
 	  --fence $(iso_dir)/fence_cells.txt --out $(iso_dir)/domain.svh
@@ -89,7 +94,7 @@ iso-sim: $(tests_cells) tests-netlist tests-odb
 slvt-share: tests-odb
 	@mkdir -p $(TESTS_BUILD)/slvt
 	SLVT_ODB=$(TESTS_ODB) SLVT_LIMIT=$(SLVT_LIMIT) SLVT_FAULT=$(TESTS_FAULT) \
-	  $(LEX_OPENROAD) -no_init -exit -threads 4 tests/slvt/slvt_share.tcl > $(TESTS_BUILD)/slvt/slvt_share$(tests_tag).log 2>&1 || true
+	  $(LEX_OPENROAD) -no_init -exit -threads $(TESTS_THREADS) tests/slvt/slvt_share.tcl > $(TESTS_BUILD)/slvt/slvt_share$(tests_tag).log 2>&1 || true
 	@grep -v "^OpenROAD\|^Features\|license\|^\[INFO ORD" $(TESTS_BUILD)/slvt/slvt_share$(tests_tag).log
 	@grep -q "^SLVT SHARE PASS" $(TESTS_BUILD)/slvt/slvt_share$(tests_tag).log
 
@@ -97,6 +102,6 @@ slvt-share: tests-odb
 util-check: tests-odb
 	@mkdir -p $(TESTS_BUILD)/util
 	UTIL_ODB=$(TESTS_ODB) UTIL_TARGET=$(UTIL_TARGET) UTIL_GROWTH=$(UTIL_GROWTH) UTIL_FAULT=$(TESTS_FAULT) \
-	  $(LEX_OPENROAD) -no_init -exit -threads 4 tests/util/utilization.tcl > $(TESTS_BUILD)/util/utilization$(tests_tag).log 2>&1 || true
+	  $(LEX_OPENROAD) -no_init -exit -threads $(TESTS_THREADS) tests/util/utilization.tcl > $(TESTS_BUILD)/util/utilization$(tests_tag).log 2>&1 || true
 	@grep "^utilization\|^UTILIZATION\|^Error" $(TESTS_BUILD)/util/utilization$(tests_tag).log || true
 	@grep -q "^UTILIZATION PASS" $(TESTS_BUILD)/util/utilization$(tests_tag).log

@@ -3,7 +3,6 @@
 
 import argparse
 import os
-import random
 import re
 import sys
 
@@ -14,6 +13,20 @@ from netlist import reference  # noqa: E402
 STATE_CELLS = ("SDFH", "DFFH", "DFFASRH", "DFFL", "ICG", "DHL", "DLL")
 MACRO_CELLS = ("fakeram", "fakeregfile")
 CLOCK_PINS = ("CLK", "clk", "rclk")
+
+# Flops that power up holding a known value rather than an unknown. Each one needs a reason, and
+# its reason must still hold in the netlist under test (see own_hold_path).
+POWER_UP_KNOWN = {
+    "u_core.u_seq.cur_line[38]_reg": (
+        "thread 0 line bit 38: synthesis builds its load as (q | a) & (!q | b) on the flop's own "
+        "output, and a load of 0 sets a = b = 0, so the gates give an unknown for an unknown q "
+        "where either power-up value loads 0. The unknown would then never clear, because every "
+        "later step adds the stride to it."
+    ),
+}
+
+# VDD_SW reset from the sequencer, which the engine passes through two more flops
+RESET_NET = "sw_reset"
 
 # Pins of the always-on memories: (enable, write enable, address, data), by cell
 MEMORY_PINS = {
@@ -42,12 +55,37 @@ def clock_parent(design, clock, owner):
     return None
 
 
+def own_hold_path(design, flop):
+    """True when the gate at D reads the flop's output both plain and inverted within two levels."""
+    output = flop.net("QN") or flop.net("Q")
+    drivers = design.drivers.get(flop.net("D"), [])
+    if output is None or len(drivers) != 1:
+        return False
+    plain_seen = False
+    inverted_seen = False
+    nets = [net for pin, nets in drivers[0][0].pins.items() if pin not in ("Y", "YN") for net in nets]
+    for _ in range(2):
+        further = []
+        for net in nets:
+            if net == output:
+                plain_seen = True
+                continue
+            for cell, pin, _bit in design.drivers.get(net, []):
+                if pin not in ("Y", "YN"):
+                    continue
+                if cell.cell.startswith("INV") and cell.net("A") == output:
+                    inverted_seen = True
+                else:
+                    further.extend(n for p, ns in cell.pins.items() if p not in ("Y", "YN") for n in ns)
+        nets = further
+    return plain_seen and inverted_seen
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--fence", required=True, help="cells that the database places in the VDD_SW fence")
-    parser.add_argument("--seed", type=int, default=1, help="seed of the flops' power-up state")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -77,6 +115,7 @@ def main():
     logic_nets = []
     state_nets = {}
     flop_nets = []
+    known_nets = {}
     for instance in switched:
         state = instance.cell.startswith(STATE_CELLS)
         clock = next((instance.net(pin) for pin in CLOCK_PINS if pin in instance.pins), None)
@@ -88,13 +127,25 @@ def main():
                     continue
                 if state and clock and not instance.cell.startswith(MACRO_CELLS):
                     state_nets.setdefault(clock, []).append(net)
-                    if not instance.cell.startswith("ICG"):
+                    if netlist.plain(instance.name) in POWER_UP_KNOWN:
+                        known_nets[netlist.plain(instance.name)] = net
+                    elif not instance.cell.startswith("ICG"):
                         flop_nets.append(net)
                 else:
                     logic_nets.append(net)
     for net in logic_nets + [n for nets in state_nets.values() for n in nets]:
         if re.fullmatch(r"[A-Za-z_]\w*\[\d+\]", net):
             sys.exit(f"domain lists: VDD_SW cell drives the port {net} directly")
+
+    if known_nets and RESET_NET not in design.loads:
+        sys.exit(f"domain lists: no net {RESET_NET} in the netlist")
+    for name, reason in POWER_UP_KNOWN.items():
+        if name not in known_nets:
+            sys.exit(f"domain lists: power-up exception {name} is not a VDD_SW flop of this netlist")
+        if not own_hold_path(design, design.instances.get("\\" + name) or design.instances[name]):
+            sys.exit(f"domain lists: {name} no longer reads its own output plain and inverted at D, "
+                     "so its power-up exception does not hold")
+        print(f"domain lists: {name} powers up known: {reason}")
 
     memories = [i for i in switched if i.cell.startswith(MACRO_CELLS)]
 
@@ -138,17 +189,26 @@ def main():
             trigger = "domain_released" if parent is None else f"group_released_{groups.index(parent)}"
             out.write(f"always @({trigger}) begin\n  @(posedge dut.{reference(clock)});\n  #0.01;\n")
             for net in state_nets[clock]:
-                out.write(f"  release dut.{reference(net)};\n")
+                if net not in known_nets.values():
+                    out.write(f"  release dut.{reference(net)};\n")
             out.write(f"  -> group_released_{index};\nend\n\n")
 
-        # A flop powers up holding 0 or 1, so each flop output takes a random value until its
-        # clock rises. An unknown there is gate-model pessimism wherever synthesis has built the
-        # flop's own hold path as (q | a) & (!q | b): with a = b = 0 the flop loads 0 whatever q
-        # is, but the gates give an unknown, and keep it while only zeros are loaded.
-        power_up = random.Random(args.seed)
-        out.write("task automatic release_domain();\n")
+        # An exception keeps its power-up value until the engine's own reset has ended, because a
+        # flop without a reset holds its value through the reset in silicon, while here the unknown
+        # reset and enables of the first cycles would load an unknown into it again.
+        owner_of = {net: clock for clock, nets in state_nets.items() for net in nets}
+        for name, net in known_nets.items():
+            out.write(f"always @(domain_released) begin\n  wait (dut.{RESET_NET} === 1'b1);\n"
+                      f"  wait (dut.{RESET_NET} === 1'b0);\n  repeat (3) @(posedge dut.{reference(owner_of[net])});\n"
+                      f"  #0.01;\n  release dut.{reference(net)};\nend\n\n")
+
+        # A flop powers up unknown and keeps that until its clock rises. The exceptions take the
+        # value given to the task, so that each of them sees both values over the power-ups.
+        out.write("task release_domain(input bit known);\n")
         for net in flop_nets:
-            out.write(f"  force dut.{reference(net)} = 1'b{power_up.getrandbits(1)};\n")
+            out.write(f"  force dut.{reference(net)} = 1'bx;\n")
+        for net in known_nets.values():
+            out.write(f"  force dut.{reference(net)} = known;\n")
         for net in logic_nets:
             out.write(f"  release dut.{reference(net)};\n")
         out.write("  -> domain_released;\nendtask\n\n")

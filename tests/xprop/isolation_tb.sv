@@ -152,16 +152,16 @@ module isolation_tb;
   end
 
   // TX monitor. In an ordered power-down no frame may be cut: a beat 0 is always followed by
-  // a beat 1, which carries a CRC and so is never all zero. While VDD_SW is off the clamps
-  // hold link idle.
+  // a beat 1, which carries a CRC and so is never all zero. The clamps hold link idle from the
+  // moment they must be closed (iso_ack, or pwr_good falling) until the domain is on again.
   bit ordered = 0;
-  bit domain_off = 0;
+  bit idle_required = 0;
   bit after_beat0 = 0;
   int frames [8];
   int frames_total = 0;
   int idle_reports = 0;
   always @(negedge clk_link) begin
-    if (domain_off && (phy_tx_sof !== 1'b0 || phy_tx_data !== '0) && idle_reports < 5) begin
+    if (idle_required && (phy_tx_sof !== 1'b0 || phy_tx_data !== '0) && idle_reports < 5) begin
       fail($sformatf("TX shows %b %h instead of link idle", phy_tx_sof, phy_tx_data));
       idle_reports++;
     end
@@ -266,6 +266,7 @@ module isolation_tb;
     if (!sudden) begin
       iso_req = 1'b1;
       wait (iso_ack === 1'b1);
+      idle_required = 1;
       $display("isolation: %0.1f ns, iso_ack %0.1f ns after iso_req, %0d requests sent", $realtime,
                $realtime - start, frames[1]);
       #20.0;
@@ -276,10 +277,10 @@ module isolation_tb;
       $display("isolation: %0.1f ns, pwr_good falls without iso_req, %0d requests sent", $realtime, frames[1]);
     end
     pwr_good = 1'b0;
+    idle_required = 1;
     force_domain();
     lose_memories();
     phase = "VDD_SW off";
-    domain_off = 1;
     fork
       #(OFF_NS);
       accesses_while_off();
@@ -287,9 +288,10 @@ module isolation_tb;
     if (iso_ack !== 1'b1) begin
       fail("iso_ack low with VDD_SW off");
     end
-    domain_off = 0;
     ordered = 0;
   endtask
+
+  int power_ups = 0;
 
   // After power-up the pins show link idle until the first start frame of the new training
   task automatic power_on();
@@ -297,11 +299,13 @@ module isolation_tb;
     phase = "power-up";
     @(posedge clk_link);
     #(LINK_PERIOD_NS / 4);
-    release_domain();
+    power_ups++;
+    release_domain(power_ups % 2);
     pwr_good = 1'b1;
     #50.0;
     iso_req = 1'b0;
     wait_status(S_DOMAIN_ON, 1'b1, 3000.0, "domain on after power-up");
+    idle_required = 0;
     start = $realtime;
     phase = "link idle";
     while (phy_tx_sof !== 1'b1 && $realtime < start + 3000.0) begin
@@ -335,7 +339,7 @@ module isolation_tb;
     link_rst_n = 1'b0;
     presetn = 1'b0;
     #(RESET_NS);
-    release_domain();
+    release_domain(0);
     presetn = 1'b1;
     link_rst_n = 1'b1;
     #100.0;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a netlist in which the flop behind one output holds its own state, so no reset reaches it."""
+"""Copy a netlist in which one flop holds its own state, so no reset reaches it."""
 
 import argparse
 import os
@@ -32,13 +32,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True)
-    parser.add_argument("--port", default="irq")
+    parser.add_argument("--port", default="irq", help="the flop is the first one behind this output")
+    parser.add_argument("--flop", help="the flop by name instead")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     design = netlist.Netlist(args.netlist)
     design.connect(netlist.cell_directions(args.models))
-    flop = flop_behind(design, args.port)
+    if args.flop:
+        flop = design.instances.get("\\" + args.flop) or design.instances.get(args.flop)
+        if flop is None or not flop.cell.startswith(("SDFH", "DFFH")):
+            sys.exit(f"lose reset: no flop {args.flop}")
+    else:
+        flop = flop_behind(design, args.port)
     with open(args.netlist) as handle:
         text = handle.read()
     start = text.index(f" {flop.name} ")
@@ -49,7 +55,7 @@ def main():
     statement = text[start:end].replace(old, f".D({netlist.reference(flop.net('QN'))})")
     with open(args.out, "w") as handle:
         handle.write(text[:start] + statement + text[end:])
-    print(f"lose reset: {netlist.plain(flop.name)} behind {args.port} now loads its own output")
+    print(f"lose reset: {netlist.plain(flop.name)} now loads its own output")
 
 
 if __name__ == "__main__":

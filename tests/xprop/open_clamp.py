@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a netlist in which chosen clamps pass their input whatever the clamp enable."""
+"""Copy a netlist in which one clamp passes its input whatever the clamp enable."""
 
 import argparse
 import os
@@ -9,32 +9,31 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "lib"))
 import netlist  # noqa: E402
 
-DEFAULT_CLAMPS = ["u_iso.u_clamp_tx.g_bit[5].u_and", "u_iso.u_clamp_ao.g_bit[451].u_and"]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
-    parser.add_argument("--clamps", nargs="+", default=DEFAULT_CLAMPS)
+    parser.add_argument("--clamp", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     design = netlist.Netlist(args.netlist)
     with open(args.netlist) as handle:
         text = handle.read()
-    for name in args.clamps:
-        cell = design.instances.get("\\" + name) or design.instances.get(name)
-        if cell is None or not cell.cell.startswith("AND2"):
-            sys.exit(f"open clamp: no AND2 clamp {name}")
-        start = text.index(f" {cell.name} ")
-        end = text.index(";", start)
-        pattern = re.compile(r"\.B\(\s*" + re.escape(cell.net("B")) + r"\s*\)")
-        replacement = f".B({netlist.reference(cell.net('A'))})"
-        statement, count = pattern.subn(lambda _: replacement, text[start:end])
-        if count != 1:
-            sys.exit(f"open clamp: pin B of {name} not found")
-        text = text[:start] + statement + text[end:]
-        print(f"open clamp: {name} now passes {netlist.plain(cell.net('A'))} unclamped")
+    name = args.clamp
+    cell = design.instances.get("\\" + name) or design.instances.get(name)
+    if cell is None or not cell.cell.startswith("AND2"):
+        sys.exit(f"open clamp: no AND2 clamp {name}")
+    start = text.index(f" {cell.name} ")
+    end = text.index(";", start)
+    pattern = re.compile(r"\.B\(\s*" + re.escape(cell.net("B")) + r"\s*\)")
+    replacement = f".B({netlist.reference(cell.net('A'))})"
+    statement, count = pattern.subn(lambda _: replacement, text[start:end])
+    if count != 1:
+        sys.exit(f"open clamp: pin B of {name} not found")
+    text = text[:start] + statement + text[end:]
+    print(f"open clamp: {name} now passes {netlist.plain(cell.net('A'))} unclamped")
     with open(args.out, "w") as handle:
         handle.write(text)
 

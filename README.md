@@ -68,10 +68,12 @@ Open:
   (`runs/09-signoff.rst`). `make final` therefore builds from the routed database.
 - The project's clock report: the always-on `clk_link` branch spreads 61.7 ps at SS, over its
   own 60 ps bound (signoff's `clocks` check passes).
-- Weaknesses of the own checks: the reset simulation covers both resets together, not each
-  alone; the isolation simulation gives VDD_SW flops a random value at power-up (an unknown
-  there was gate-model pessimism on one flop's own hold path), so an engine flop without a
-  reset is left to the reset simulation; clamp switching with skew is not simulated.
+- Weaknesses of the own checks: the isolation simulation powers up one VDD_SW flop,
+  `u_core.u_seq.cur_line[38]_reg`, at a known value, because its load is built on its own
+  output and the gate models keep it unknown where either value loads 0 (the reason stands in
+  `tests/xprop/domain_lists.py`, which stops if that structure is gone); the reset simulation
+  applies each reset alone from the known state that the previous step left, not from an
+  unknown state of the logic it resets; clamp switching with skew is not simulated.
 
 ## Targets and results
 
@@ -100,8 +102,8 @@ The project's own checks on the final netlist and database of run 09:
 | check | what it judges | result |
 |---|---|---|
 | `make scan-sim` | a shift through all 24 chains, every flop in order, outputs through the clamps and the `scan_en` gate | pass (629 shift cycles at 10 ns) |
-| `make xreset-sim` | four-state: no control output unknown after both resets | pass |
-| `make iso-sim` | four-state: every VDD_SW net unknown through an ordered and a sudden power-down; no unknown at an always-on flop or an output | pass (43,590 VDD_SW cells, 44,188 nets forced) |
+| `make xreset-sim` | four-state: no control output unknown after both resets from an unknown start, then through `presetn` alone and `link_rst_n` alone, each cutting a start frame, with the registers, `LOG_PTR`, `iso_ack` and link idle as specified for that reset | pass |
+| `make iso-sim` | four-state: every VDD_SW net unknown through an ordered power-down, a sudden one and each power-up, VDD_SW flops unknown at power-up; no unknown at an always-on flop or an output, and link idle on the TX pins from the clamps' closing until the domain is on again | pass (43,590 VDD_SW cells, 44,188 nets forced) |
 | `make slvt-share` | SLVT at most 32% of cells | pass, 0.78% |
 | `make util-check` | utilization of the core from cells, taps and macros, 52% to 60% | pass, 53.56% placed, 54.98% final |
 | `make clock-report` | skew and insertion by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | fail: always-on `clk_link` flops 61.7 ps at SS (pending); port registers within 29 ps, slew 58.6 ps at TT |
