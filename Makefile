@@ -42,10 +42,11 @@ early: place
 # database and the read-back of the views.
 # Every part runs, and the target fails at the end if any part failed; the failures that
 # are known stand in signoff/pending.
+# SIGNOFF_FLAGS=--record makes the run write runs/signoff.csv, for the run of record.
 FINAL_CHECKS := TESTS_NETLIST=$(LEX_BUILD)/final.v TESTS_ODB=$(LEX_BUILD)/final.odb
 signoff: final handoff
 	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/full -j 8 || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-sim $(FINAL_CHECKS) || status=1; \
 	$(MAKE) xreset-sim $(FINAL_CHECKS) || status=1; \
 	$(MAKE) iso-sim $(FINAL_CHECKS) || status=1; \
