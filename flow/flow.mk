@@ -31,7 +31,7 @@ lex_stage = @mkdir -p $(LEX_BUILD); \
     echo $$key > $(LEX_BUILD)/$(1).key; \
   fi
 
-.PHONY: synth floorplan place flow-check ir-estimate lane-map bump-map cts grt route eco final clock-report rc-correlation
+.PHONY: synth floorplan place flow-check ir-activity ir-estimate lane-map bump-map cts grt route eco final clock-report rc-correlation
 
 synth:
 	$(call lex_stage,synth,$(lex_rtl) $(lex_dir)/synth.tcl $(lex_settings),$(LEX_BUILD)/synth.v,\
@@ -95,10 +95,18 @@ rc-correlation:
 	  if [ $$status -ne 0 ]; then grep -E "^Error|ERROR" $(LEX_RC_OUT)/session.log; exit 1; fi
 	python3 $(lex_dir)/rc_correlation.py $(LEX_RC_OUT)
 
-ir-estimate: place
-	$(call lex_stage,ir_estimate,$(LEX_BUILD)/place.odb $(lex_lib) $(lex_settings) $(lex_sdc) \
-	  $(lex_dir)/ir_estimate.tcl $(lex_dir)/bumps.csv signoff/lex_engine.limits.toml,\
-	  $(LEX_BUILD)/reports/ir_estimate.rpt,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/ir_estimate.tcl)
+# Static IR at placement with the workload's activity, from a SAIF of the
+# bench's power window on the RTL; LEX_IR_ODB names another database
+lex_bench := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard rtl/sram_models/*.v)) $(sort $(wildcard tests/cases/*)) design.json
+
+ir-activity:
+	$(call lex_stage,ir_activity,$(lex_rtl) $(lex_bench) $(lex_dir)/ir_activity.sh $(lex_dir)/ir_activity.sv $(lex_dir)/ir_activity.py,\
+	  $(LEX_BUILD)/ir_activity.txt,$(lex_env) $(lex_dir)/ir_activity.sh)
+
+ir-estimate: $(if $(LEX_IR_ODB),,place) ir-activity
+	$(call lex_stage,ir_estimate,$(if $(LEX_IR_ODB),$(LEX_IR_ODB),$(LEX_BUILD)/place.odb) $(LEX_BUILD)/ir_activity.txt \
+	  $(lex_lib) $(lex_settings) $(lex_sdc) $(lex_dir)/ir_estimate.tcl $(lex_dir)/bumps.csv signoff/lex_engine.limits.toml,\
+	  $(LEX_BUILD)/reports/ir_estimate.rpt,$(lex_env) $(if $(LEX_IR_ODB),LEX_IR_ODB=$(LEX_IR_ODB)) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/ir_estimate.tcl)
 	@cat $(LEX_BUILD)/reports/ir_estimate.rpt
 
 # The check runs every time: it is cheap and it judges the database as it is

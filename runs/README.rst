@@ -114,6 +114,16 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 61,201
      - 55.0%
+   * - 11
+     - register file grid band, six VDD_SW bumps, IR estimate with the workload's activity
+     - placement, IR estimate; signoff ``ir`` on run 09's routed database with the new grid
+     - -1.8
+     - -4.3
+     -
+     -
+     -
+     - 56,786
+     - 53.6%
 
 Records:
 
@@ -131,6 +141,9 @@ Records:
   attempts.
 * `10-estimate-correlation.rst`: the global-route estimate of run 09's routed database against
   its extraction, the project's wire RC, and the repair margins that it calls for.
+* `11-ir-grid.rst`: the IR drop at the scoreboard register files, the IR estimate brought
+  into line with signoff's analysis, the grid band over the register files and the sixth
+  VDD_SW bump.
 
 `signoff.csv` holds signoff's main figures of run 09 (written by `signoff run --record`), which
 its `record` check compares later runs against.

@@ -3,8 +3,7 @@
 # column and its south row on a pad that reaches over the south strip. Over
 # the always-on column the sites take VDD, VSS, VDD from the north; the
 # west end of the south row takes VDD for the strip; the sites over the
-# fence alternate VDD_SW and VSS, in the phase that puts VDD_SW over the
-# most ring macro sites.
+# fence alternate VDD_SW and VSS.
 source [file dirname [info script]]/../lib/platform.tcl
 source [file dirname [info script]]/setup.tcl
 source $project_dir/flow/lib/db.tcl
@@ -56,17 +55,27 @@ proc over_ring {x y} {
 }
 
 # Phase of the checkerboard over the fence
+# The phase that gives VDD_SW more sites wins, then the one with more of
+# them over the ring. The west site of the south row is VDD whatever the
+# phase, so on a grid of odd size one phase has a VDD_SW site more.
 set best_phase 0
+set best_sites -1
 set best_count -1
 foreach phase {0 1} {
+  set sites 0
   set count 0
   for {set i 0} {$i < [llength $columns]} {incr i} {
     for {set j 0} {$j < [llength $rows]} {incr j} {
-      if {($i + $j) % 2 == $phase && [over_ring [lindex $columns $i] [lindex $rows $j]]} { incr count }
+      set x [lindex $columns $i]
+      set y [lindex $rows $j]
+      if {($i + $j) % 2 != $phase || $x >= $column_x0 || ($i == 0 && $j == 0)} continue
+      incr sites
+      if {[over_ring $x $y]} { incr count }
     }
   }
-  if {$count > $best_count} {
+  if {$sites > $best_sites || ($sites == $best_sites && $count > $best_count)} {
     set best_phase $phase
+    set best_sites $sites
     set best_count $count
   }
 }
@@ -90,7 +99,7 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
   }
 }
 close $out
-utl::report "Bump map: [llength $columns] columns by [llength $rows] rows, $best_count VDD_SW sites over the ring"
+utl::report "Bump map: [llength $columns] columns by [llength $rows] rows, $best_sites VDD_SW sites, $best_count over the ring"
 
 # Feed points for signoff's IR analysis: every 4 um along each M9 strap of
 # the bump's net under its pad. They are written into the [power] table of

@@ -25,6 +25,45 @@ proc strap_offset {offset pitch shift} {
   return [format %.3f [expr {fmod(fmod($offset - $shift, $pitch) + $pitch, $pitch)}]]
 }
 
+# Register files
+# Each draws about 13.6 mA on 8.36 x 33.6 um, where the mesh gives one or
+# two M5 straps of a net and an M7 strap every 10.8 um. Over each of them
+# the fence mesh gets a band of extra straps, alternating VDD_SW and VSS
+# every half pitch: M5 every 1.35 um, so every M4 supply pin meets four or
+# five straps of its net, and M7 every 1.8 um, so no M6 strap runs more
+# than a micron to reach M7. Both bands lie off the mesh's own straps by a
+# quarter of their pitch. pdngen bounds a strap set across its straps only,
+# so the band straps run the height of the fence.
+# An instance grid with straps of its own would be the usual way, but
+# pdngen builds no straps for one inside the fence's region (PDN-0232).
+set regfile_x {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $regfile_masters} {
+    lappend regfile_x [list [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] xMax]) / $dbu}]]
+  }
+}
+if {![llength $regfile_x]} {
+  error "power grid: no register file among the macros"
+}
+# A pair facing each other across its pin channel gets one band over both
+# and the channel, where the macros' clock buffers and pin logic sit
+set regfile_spans {}
+foreach span [lsort -real -index 0 $regfile_x] {
+  lassign $span x0 x1
+  if {[llength $regfile_spans] && $x0 - [lindex $regfile_spans end 1] <= $channel_width + 2 * $macro_halo} {
+    lset regfile_spans end 1 $x1
+  } else {
+    lappend regfile_spans $span
+  }
+}
+proc add_regfile_band {grid layer width pitch phase x0 x1 shift} {
+  global core_x0
+  set first [expr {$phase + $pitch * floor(($x0 - $core_x0 - $phase) / $pitch)}]
+  set sets [expr {int(ceil(($x1 - $core_x0 - $first) / $pitch))}]
+  add_pdn_stripe -grid $grid -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
+    -pitch $pitch -offset [format %.3f [expr {$first - $shift}]] -number_of_straps $sets
+}
+
 foreach {grid domain shift_x shift_y} [list core_grid Core 0.0 0.0 sw_grid SW $fence_shift_x $fence_shift_y] {
   define_pdn_grid -name $grid -voltage_domains $domain -pins M9
   add_pdn_stripe -grid $grid -layer M1 -width $rail_width -followpins
@@ -39,6 +78,13 @@ foreach {grid domain shift_x shift_y} [list core_grid Core 0.0 0.0 sw_grid SW $f
     -pitch $m8_pitch -offset [strap_offset 1.0 $m8_pitch $shift_y]
   add_pdn_stripe -grid $grid -layer M9 -width $top_width -spacing [expr {$m9_pitch / 2 - $top_width}] \
     -pitch $m9_pitch -offset [strap_offset 1.0 $m9_pitch $shift_x]
+  if {$domain eq "SW"} {
+    foreach span $regfile_spans {
+      lassign $span x0 x1
+      add_regfile_band $grid M5 $regfile_m5_width $regfile_m5_pitch [expr {0.3 + $regfile_m5_pitch / 4}] $x0 $x1 $shift_x
+      add_regfile_band $grid M7 $m7_width $regfile_m7_pitch [expr {1.0 + $regfile_m7_pitch / 4}] $x0 $x1 $shift_x
+    }
+  }
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}

@@ -74,6 +74,11 @@ set m7_pitch 10.8
 set top_width 1.6
 set m8_pitch 7.2
 set m9_pitch 7.2
+# Register files: extra M5 and M7 straps over them
+set regfile_masters {fakeregfile_128x64}
+set regfile_m5_width 0.312
+set regfile_m5_pitch 2.7
+set regfile_m7_pitch 3.6
 
 # Placement
 set place_density 0.62

@@ -142,7 +142,7 @@ Other targets:
 | `make cts`, `make grt`, `make route`, `make final` | the clock tree, global route, detailed route, and fill with the final views and the GDS |
 | `make final LEX_ECO=1` | the same through the ECO round on the routed database (`eco.tcl`; no run of it has finished yet) |
 | `make clock-report` | skew, insertion delay and clock-pin slew by domain and branch (`LEX_CLOCK_STAGE` picks the database) |
-| `make ir-estimate` | static IR estimate at placement, per net and per bump |
+| `make ir-estimate` | static IR estimate at placement (or on `LEX_IR_ODB`) with the workload's activity from `make ir-activity`, per net and per bump; fails over 2.4% |
 | `make rc-correlation` | the global-route estimate against the extraction of the routed database, net by net, with the worst setup endpoints and slews; fails outside its bounds |
 | `make bump-map` | regenerates the bump map and signoff's feed points from the floorplan |
 | `make flow-check` | the placed design against the floorplan and scan targets |
