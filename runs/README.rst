@@ -124,6 +124,17 @@ judges only the rules that stock blocks keep, passed).
      -
      - 56,786
      - 53.6%
+   * - 13
+     - run 09's netlist, synthesis buffers removed, run 10's wire RC and margins, second slew
+       repair, test pins free in repair
+     - detailed route, extracted at SS in the flow
+     - +33.1
+     - 0
+     - +10.0 (global route estimate)
+     - 0
+     - 0
+     - 59,175
+     - 55.1%
 
 Records:
 
@@ -144,6 +155,8 @@ Records:
 * `11-ir-grid.rst`: the IR drop at the scoreboard register files, the IR estimate brought
   into line with signoff's analysis, the grid band over the register files and the sixth
   VDD_SW bump.
+* `13-flow-trials.rst`: the flow's changes tried on run 09's netlist to detailed routing, and the
+  clock tree trials.
 
 `signoff.csv` holds signoff's main figures of run 09 (written by `signoff run --record`), which
 its `record` check compares later runs against.
