@@ -54,6 +54,7 @@ signoff: final handoff
 	$(MAKE) util-check TESTS_ODB=$(LEX_BUILD)/place.odb || status=1; \
 	$(MAKE) util-check $(FINAL_CHECKS) || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) eco-wires || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	exit $$status
 

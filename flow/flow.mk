@@ -7,6 +7,7 @@
 LEX_BUILD ?= build/lex_engine
 LEX_OPENROAD ?= openroad
 LEX_YOSYS ?= yosys
+LEX_ECO ?= 1
 
 lex_dir := flow/lex_engine
 lex_lib := flow/lib/platform.tcl flow/lib/wire_rc.tcl flow/lib/db.tcl flow/lib/supply.tcl flow/lib/reports.tcl flow/lib/checks.tcl
@@ -31,7 +32,7 @@ lex_stage = @mkdir -p $(LEX_BUILD); \
     echo $$key > $(LEX_BUILD)/$(1).key; \
   fi
 
-.PHONY: synth floorplan place flow-check ir-activity ir-estimate lane-map bump-map cts grt route eco final clock-report rc-correlation
+.PHONY: synth floorplan place flow-check ir-activity ir-estimate lane-map bump-map cts grt route eco eco-wires final clock-report rc-correlation
 
 synth:
 	$(call lex_stage,synth,$(lex_rtl) $(lex_dir)/synth.tcl $(lex_settings),$(LEX_BUILD)/synth.v,\
@@ -65,15 +66,27 @@ route: grt
 	$(call lex_stage,route,$(LEX_BUILD)/grt.odb $(lex_layout_lib) $(lex_settings) $(lex_dir)/detail_route.tcl,\
 	  $(LEX_BUILD)/route.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/detail_route.tcl)
 
-# An ECO round on the routed database: repair on extracted wires, then
-# routing of the changed nets only
+# An ECO round on the routed database: repair on the extracted wires, then
+# routing of the changed nets only. The extraction has a session of its own,
+# since it rewrites the wires that the round must keep. A routed database
+# that is clean on its extracted wires goes on unchanged.
 eco: route
-	$(call lex_stage,eco,$(LEX_BUILD)/route.odb $(lex_layout_lib) $(lex_extract) $(lex_settings) $(lex_sdc) $(lex_dir)/eco.tcl,\
-	  $(LEX_BUILD)/eco.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/eco.tcl)
+	$(call lex_stage,eco,$(LEX_BUILD)/route.odb $(lex_layout_lib) $(lex_extract) flow/lib/wires.tcl $(lex_settings) $(lex_sdc) \
+	  $(lex_dir)/route_spef.tcl $(lex_dir)/eco.tcl,\
+	  $(LEX_BUILD)/eco.odb,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/route_spef.tcl && \
+	  $(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/eco.tcl)
 
-# The ECO round is taken only with LEX_ECO=1: its first runs did not finish
-# (runs/09-signoff.rst), so the final views come from the routed database
-lex_final_from := $(if $(filter 1,$(LEX_ECO)),eco,route)
+# Wires of the nets that the ECO round left alone must be exactly as routed.
+# The round counts the changed ones, and a missing count fails.
+eco-wires:
+	@report=$(LEX_BUILD)/reports/eco_wires.rpt; \
+	  count=$$(awk '$$1 == "untouched_nets_changed" { print $$2 }' $$report) || exit 1; \
+	  grep -v '^changed ' $$report; \
+	  if [ -z "$$count" ]; then echo "eco-wires: no count in $$report"; exit 1; fi; \
+	  if [ "$$count" != "0" ]; then echo "eco-wires: $$count untouched nets changed, listed in $$report"; exit 1; fi
+
+# The final views come from the ECO round; LEX_ECO=0 takes the routed database
+lex_final_from := $(if $(filter 0,$(LEX_ECO)),route,eco)
 final: $(lex_final_from)
 	$(call lex_stage,final,$(LEX_BUILD)/$(lex_final_from).odb $(lex_layout_lib) $(lex_extract) $(lex_settings) $(lex_sdc) $(lex_dir)/final.tcl $(lex_dir)/stream.sh,\
 	  $(LEX_BUILD)/final.gds,$(lex_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/final.tcl && $(lex_env) $(lex_dir)/stream.sh)

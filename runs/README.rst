@@ -124,6 +124,16 @@ judges only the rules that stock blocks keep, passed).
      -
      - 56,786
      - 53.6%
+   * - 12
+     - ECO round on the routed database of run 09, extraction in a session of its own
+     - ECO route clean; flow's view, no signoff (1,016 untouched nets moved)
+     - +15.1
+     - 0
+     - +7.9
+     -
+     - 0
+     - 61,411
+     - 55.0%
    * - 13
      - run 09's netlist, synthesis buffers removed, run 10's wire RC and margins, second slew
        repair, test pins free in repair
@@ -155,6 +165,8 @@ Records:
 * `11-ir-grid.rst`: the IR drop at the scoreboard register files, the IR estimate brought
   into line with signoff's analysis, the grid band over the register files and the sixth
   VDD_SW bump.
+* `12-eco-round.rst`: why the incremental ECO route broke (extraction in the same session), the
+  round that routes only the changed nets, and the untouched wires that the router still moves.
 * `13-flow-trials.rst`: the flow's changes tried on run 09's netlist to detailed routing, and the
   clock tree trials.
 

@@ -1,10 +1,4 @@
 # lex_engine ECO round on the routed database
-# Extracts the routed wires, repairs slew, setup and hold on them with
-# margins, legalizes the new and resized cells while every other cell stays
-# locked, then routes the whole block again from a fresh global route. A
-# first version routed only the nets whose pins were added or moved; the
-# detailed router crashed on it (checkConnectivity on pwdata[0], run 09).
-# route.odb in, eco.odb out; final.tcl fills and streams eco.odb.
 source [file dirname [info script]]/../lib/platform.tcl
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/setup_layout.tcl
@@ -13,6 +7,7 @@ source $project_dir/flow/lib/supply.tcl
 source $project_dir/flow/lib/reports.tcl
 source $project_dir/flow/lib/tree.tcl
 source $project_dir/flow/lib/extract.tcl
+source $project_dir/flow/lib/wires.tcl
 set_thread_count $layout_threads
 
 load_stage_corners route
@@ -24,29 +19,74 @@ foreach cell $dont_use_cells {
 set_routing_layers -signal ${min_layer}-${max_layer} -clock M4-${max_layer}
 set block [ord::get_db_block]
 
-# Where each cell stands and what it is, to find what the round changes
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    dict set states [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
   return $states
 }
 
-annotate_extracted $build_dir/route.spef [dict keys $repair_corners]
+# Setup, hold and slew misses at each repair corner
+# The slew misses are counted from the violator report of each corner, and
+# checked against the timer's own count over all corners.
+proc corner_figures {stage} {
+  global repair_corners
+  set figures {}
+  set counted {}
+  dict for {scene kit} $repair_corners {
+    set report [report_file $stage slew_$kit]
+    report_check_types -max_slew -violators -scenes $scene > $report
+    set file [open $report]
+    set misses [regexp -all -line {\(VIOLATED\)$} [read $file]]
+    close $file
+    lappend counted $misses
+    dict set figures $kit [list \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      $misses]
+  }
+  set total [sta::max_slew_violation_count]
+  if {$total < [tcl::mathfunc::max {*}$counted] || $total > [tcl::mathop::+ {*}$counted]} {
+    error "eco: slew misses by corner ($counted) do not add up to the timer's $total"
+  }
+  return $figures
+}
+
+proc report_corner_figures {label figures} {
+  dict for {kit values} $figures {
+    lassign $values wns tns hold misses
+    utl::report [format "ECO: %s at %s: setup WNS %.1f ps, TNS %.1f ps, hold %.1f ps, %d slew misses" \
+      $label $kit $wns $tns $hold $misses]
+  }
+}
+
+# Parasitics of the routed wires from route_spef.tcl's own session, so that
+# the wires here stay as the router wrote them
+set spef $build_dir/route.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/route.odb]} {
+  error "eco: $spef is missing or older than route.odb"
+}
+foreach corner [dict keys $repair_corners] {
+  read_spef -corner $corner $spef
+}
 report_stage_timing eco_before
+set figures_before [corner_figures eco_before]
+report_corner_figures before $figures_before
 
 # A routed database that already meets setup, hold and the electrical
-# limits on its extracted wires goes on unchanged: the round routes the
-# whole block again, which moved setup by up to 36 ps on a trial (run 09)
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-utl::report [format "ECO: before the round setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-  $setup_before $hold_before $slew_misses $cap_misses]
-if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+# limits on its extracted wires goes on unchanged
+set clean [expr {[sta::max_capacitance_violation_count] == 0}]
+dict for {kit values} $figures_before {
+  lassign $values wns tns hold misses
+  if {$wns < 0 || $hold < 0 || $misses > 0} { set clean 0 }
+}
+if {$clean} {
   utl::report "ECO: nothing to repair, the routed database goes on unchanged"
+  set file [open [report_file eco wires] w]
+  puts $file "nets_rerouted 0\nuntouched_nets_changed 0"
+  close $file
   save_stage eco
   save_layout_image eco
   report_worst_slack -min > [report_file eco hold]
@@ -55,19 +95,31 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses 
   exit
 }
 
-set before [cell_states]
-repair_design -slew_margin $eco_slew_margin -cap_margin 20
+# Before the round
+set cells_before [cell_states]
+set pins_before [net_pin_lists]
+set wires_before [wire_signatures]
+set round_start [clock seconds]
+
+# Repair on the extracted wires
+# The global router watches the database from here on, and its incremental
+# end routes again only the nets that repair and legalization changed.
+# Nets that repair creates have no extracted parasitics, so it estimates
+# them with wire load models (EST-0027).
+set_global_routing_layer_adjustment ${min_layer}-${max_layer} $route_adjustment
+global_route -start_incremental
+repair_design_test_pins_free test_mode -slew_margin $eco_slew_margin -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2
-utl::report "ECO: [join_fence_group $before] new cells joined the fence"
+utl::report "ECO: [join_fence_group $cells_before] new cells joined the fence"
 utl::report "ECO: [move_to_domain_side] cells moved to their side of the domain edge"
 
-# Only new and resized cells move in legalization
+# Only new, resized and moved cells are legalized
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -78,45 +130,145 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Count what changed, then take every signal wire off and route again
-set changed 0
+# Nets to route again: new nets, nets whose pins changed, and every net of
+# a new or moved cell or of a resized one whose pin shapes differ. A
+# threshold swap keeps the layout, so its wires stay.
+set new_cells 0
+set moved_cells 0
+set resized_cells 0
+set reshaped_cells 0
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    incr changed
+  set master [$inst getMaster]
+  set state [list {*}[$inst getLocation] [$inst getOrient] [$master getName]]
+  if {![dict exists $cells_before $name]} {
+    incr new_cells
+  } else {
+    set old_state [dict get $cells_before $name]
+    if {$old_state eq $state} continue
+    set old_master [lindex $old_state 3]
+    if {[lrange $old_state 0 2] ne [lrange $state 0 2]} {
+      incr moved_cells
+    } elseif {$old_master ne [$master getName]} {
+      incr resized_cells
+      if {[master_shapes [[ord::get_db] findMaster $old_master]] eq [master_shapes $master]} continue
+      incr reshaped_cells
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
   }
 }
-set removed 0
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
+set removed_cells 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} { incr removed_cells }
 }
-utl::report "ECO: $changed cells new, resized or moved, $removed removed"
+set signal_nets 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net isSpecial]} continue
+  incr signal_nets
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+utl::report "ECO: $new_cells cells new, $moved_cells moved, $resized_cells resized ($reshaped_cells with other pin shapes), $removed_cells removed"
+
+set port_nets {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[llength [$net getBTerms]]} { lappend port_nets $name }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+utl::report "ECO: [dict size $touched] nets rerouted of $signal_nets, [llength $port_nets] of them on ports ([join $port_nets {, }])"
+
 connect_supplies
 check_supplies
-set_global_routing_layer_adjustment ${min_layer}-${max_layer} $route_adjustment
-# The round's cells leave global routing a little short of room where the
-# placed database had enough (GRT-0116 after 15 passes, run 09); the
-# detailed router is left to clear what overflow remains, and its markers
-# are judged below
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [report_file eco congestion]
+global_route -end_incremental -congestion_report_file [report_file eco congestion]
 
+# Detailed route of the nets without wires
+# A pin of an untouched net can lose its access to a new neighbour
+# (DRT-1231). Those nets lose their wires too, and the router runs again.
 set markers [report_file eco drc]
-detailed_route -output_drc $markers -droute_end_iter 40 -verbose 1
+set route_log [report_file eco detailed_route]
+set route_start [clock seconds]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $markers -droute_end_iter 40 -verbose 1]} message]} {
+    break
+  }
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error "eco: detailed route stopped: $message"
+  }
+  set file [open $route_log]
+  set access_nets {}
+  foreach line [split [read $file] \n] {
+    if {![string match *DRT-1231* $line]} continue
+    foreach token [regexp -all -inline {[^\s(),:]+} $line] {
+      set net NULL
+      if {[set iterm [$block findITerm $token]] ne "NULL"} {
+        set net [$iterm getNet]
+      } elseif {[set found [$block findNet $token]] ne "NULL"} {
+        set net $found
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set access_nets [$net getName] 1
+      }
+    }
+  }
+  close $file
+  if {![dict size $access_nets]} {
+    error "eco: detailed route stopped on DRT-1231, and its lines name no net"
+  }
+  foreach name [dict keys $access_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set touched $name 1
+  }
+  utl::report "ECO: DRT-1231 on [dict size $access_nets] nets ([join [dict keys $access_nets] {, }]), routing again"
+}
 set violations [detailed_route_num_drvs]
-utl::report "ECO: detailed route left $violations violations"
+utl::report "ECO: detailed route left $violations violations in [expr {[clock seconds] - $route_start}] s"
 save_stage eco
 save_layout_image eco
 if {$violations > 0} {
   error "eco: $violations routing violations left, see $markers"
 }
 
+# Every net with two pins or more has a wire
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "eco: [llength $open_nets] nets left without a wire ([lrange $open_nets 0 9])"
+}
+# Untouched nets whose wires differ from the routed database. The router
+# rips up neighbours of the new wires where it must, and make eco-wires
+# fails on any such net.
+set changed [changed_wires $wires_before [wire_signatures] $touched]
+set file [open [report_file eco wires] w]
+puts $file "nets_rerouted [dict size $touched]"
+puts $file "signal_nets $signal_nets"
+puts $file "untouched_nets_changed [llength $changed]"
+foreach name $changed {
+  puts $file "changed $name"
+}
+close $file
+utl::report "ECO: [dict size $touched] nets rerouted of $signal_nets, [llength $changed] untouched nets with changed wires"
+
 annotate_extracted $build_dir/eco.spef [dict keys $repair_corners]
+set figures_after [corner_figures eco]
+report_corner_figures before $figures_before
+report_corner_figures after $figures_after
+utl::report "ECO: round took [expr {[clock seconds] - $round_start}] s"
 report_stage_timing eco
 report_worst_slack -min > [report_file eco hold]
 report_design_figures eco

@@ -11,8 +11,8 @@ set_thread_count $layout_threads
 
 read_views
 read_timing_libs $timing_corner $timing_vts
-# From the ECO round's database with LEX_ECO=1, else from the routed one
-set source_stage [expr {[info exists ::env(LEX_ECO)] && $::env(LEX_ECO) eq "1" ? "eco" : "route"}]
+# From the ECO round's database, or from the routed one with LEX_ECO=0
+set source_stage [expr {[info exists ::env(LEX_ECO)] && $::env(LEX_ECO) eq "0" ? "route" : "eco"}]
 read_db $build_dir/$source_stage.odb
 
 # Fill every free site, then give the fill its domain's supplies
