@@ -65,12 +65,15 @@ edit("lex_engine_pg.v", lambda text: re.subn(r"(\\u_iso\.u_clamp_tx\.g_bit\[5\]\
 # Plain netlist
 edit("lex_engine.v", lambda text: re.subn(r"^ fakeregfile_128x64 \\u_core\.u_chk\.u_sb1\.u_macro .*?\);\n", "", text, count=1, flags=re.M | re.S))
 
+# Power intent
+edit("lex_engine.upf", lambda text: re.subn(r"-isolation_sense low", "-isolation_sense high", text, count=1))
+
 # Constraints
 for mode in ("func", "domain_off", "scan_shift"):
     edit(f"lex_engine_{mode}.sdc", lambda text: re.subn(r"(create_clock -name clk_link -period )[\d.]+", r"\g<1>1100.0000", text, count=1))
 PYTHON
 
-# Layout; the UPF stays as it is, since its read-back fails on the real file already
+# Layout
 $PYTHON_EXE - "$out/lex_engine.gds" <<'PYTHON'
 import sys
 import klayout.db as kdb
