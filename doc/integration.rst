@@ -51,22 +51,22 @@ strap of each bump's net under its pad.
      - x = 210
      - note
    * - 110
-     - ``VDD_SW`` (A3)
-     - ``VSS``, ``VDD_SW``, ``VSS`` (B3, C3, D3)
+     - ``VSS`` (A3)
+     - ``VDD_SW``, ``VSS``, ``VDD_SW`` (B3, C3, D3)
      - ``VDD`` (E3)
-     - A3 lies over the replay ring
+     -
    * - 60
-     - ``VSS`` (A2)
-     - ``VDD_SW``, ``VSS``, ``VDD_SW`` (B2, C2, D2)
+     - ``VDD_SW`` (A2)
+     - ``VSS``, ``VDD_SW``, ``VSS`` (B2, C2, D2)
      - ``VSS`` (E2)
-     - B2 lies over the replay ring
+     -
    * - 10
      - ``VDD`` (A1)
-     - ``VSS``, ``VDD_SW``, ``VSS`` (B1, C1, D1)
+     - ``VDD_SW``, ``VSS``, ``VDD_SW`` (B1, C1, D1)
      - ``VDD`` (E1)
      - A1 feeds the west end of the always-on strip
 
-That makes three ``VDD``, five ``VDD_SW`` and seven ``VSS`` bumps. The E column lies over the
+That makes three ``VDD``, six ``VDD_SW`` and six ``VSS`` bumps. The E column lies over the
 always-on column, and the other columns over the fence.
 
 The block drew 93.4 mW in the workload's window with faults, 71.9 mW of it in the SRAMs
