@@ -15,15 +15,10 @@ MACRO_CELLS = ("fakeram", "fakeregfile")
 CLOCK_PINS = ("CLK", "clk", "rclk")
 
 # Flops that power up holding a known value rather than an unknown. Each one needs a reason, and
-# its reason must still hold in the netlist under test (see own_hold_path).
-POWER_UP_KNOWN = {
-    "u_core.u_seq.cur_line[38]_reg": (
-        "thread 0 line bit 38: synthesis builds its load as (q | a) & (!q | b) on the flop's own "
-        "output, and a load of 0 sets a = b = 0, so the gates give an unknown for an unknown q "
-        "where either power-up value loads 0. The unknown would then never clear, because every "
-        "later step adds the stride to it."
-    ),
-}
+# its reason must still hold in the netlist under test (see own_hold_path). Run 09's netlist needed
+# one, u_core.u_seq.cur_line[38]_reg, whose load synthesis built as (q | a) & (!q | b) on its own
+# output; the netlists of the current flow build it otherwise and need none.
+POWER_UP_KNOWN = {}
 
 # VDD_SW reset from the sequencer, which the engine passes through two more flops
 RESET_NET = "sw_reset"
