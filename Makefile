@@ -43,7 +43,7 @@ early: place
 # Every part runs, and the target fails at the end if any part failed; the failures that
 # are known stand in signoff/pending.
 # SIGNOFF_FLAGS=--record makes the run write runs/signoff.csv, for the run of record.
-FINAL_CHECKS := TESTS_NETLIST=$(LEX_BUILD)/final.v TESTS_ODB=$(LEX_BUILD)/final.odb
+FINAL_CHECKS = TESTS_NETLIST=$(LEX_BUILD)/final.v TESTS_ODB=$(LEX_BUILD)/final.odb
 signoff: final handoff
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
