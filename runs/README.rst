@@ -145,6 +145,27 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,175
      - 55.1%
+   * - 14
+     - commit 3c1d741: register file grid band, sixth ``VDD_SW`` bump, project wire RC, second
+       slew repair, 20 um tree clusters
+     - clock tree (stopped: machine shut down)
+     - -5.8 (placement)
+     - -12.6
+     -
+     -
+     -
+     - 53,671
+     - 53.4%
+   * - 15
+     - as 14, clean clone (route at 31cfaff, ECO round and signoff at 560e416)
+     - signoff (FAIL only on stale pending rows; every class passes)
+     - +14.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 59,049
+     - 55.1%
 
 Records:
 
@@ -169,6 +190,8 @@ Records:
   round that routes only the changed nets, and the untouched wires that the router still moves.
 * `13-flow-trials.rst`: the flow's changes tried on run 09's netlist to detailed routing, and the
   clock tree trials.
+* `15-signoff.rst`: run 14 cut off, and run 15, the new flow from a clean clone through signoff,
+  where every class passes.
 
 `signoff.csv` holds signoff's main figures of run 09 (written by `signoff run --record`), which
 its `record` check compares later runs against.
