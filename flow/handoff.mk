@@ -12,7 +12,7 @@ handoff_modes := func domain_off scan_shift
 handoff_text := lex_engine.lef $(foreach corner,$(handoff_corners),lex_engine_$(corner).lib) lex_engine_bumps.csv lex_engine_pins.csv
 handoff_final := $(LEX_BUILD)/final.odb $(LEX_BUILD)/final.spef $(LEX_BUILD)/final.gds
 handoff_tcl := flow/lib/platform.tcl flow/lib/db.tcl $(lex_dir)/setup.tcl
-handoff_env = QT_QPA_PLATFORM=offscreen LEX_BUILD=$(LEX_BUILD) HANDOFF_OUT=$(HANDOFF_OUT)
+handoff_env = QT_QPA_PLATFORM=offscreen LEX_BUILD=$(LEX_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT)
 handoff_openroad = $(LEX_OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit
 
 # $(call handoff_run,COMMAND,LOG): runs COMMAND into LOG, and shows the log's end if it fails
@@ -94,3 +94,13 @@ handoff-check: handoff
 	$(call handoff_step,gds,$(handoff_check_env) $(PYTHON_EXE) tests/handoff/gds.py); \
 	$(call handoff_step,upf,$(handoff_check_env) $(handoff_openroad) tests/handoff/upf.tcl); \
 	exit $$status
+
+# Worst slack of each port interface in func at SS and FF, for the integration notes
+.PHONY: port-slack
+port-slack: handoff
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	for corner in SS FF; do \
+	  $(handoff_env) HANDOFF_CORNER=$$corner $(handoff_openroad) $(lex_dir)/port_slack.tcl > $(HANDOFF_CHECK_OUT)/port_slack_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_CHECK_OUT)/port_slack_$$corner.log; exit 1; }; \
+	  cat $(HANDOFF_CHECK_OUT)/port_slack_$$corner.rpt; \
+	done
