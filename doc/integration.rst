@@ -8,8 +8,8 @@ and the supplies come from bumps on a 50 um grid over the block. These notes giv
 team needs to place, supply, sequence, time and test it. Dojran-LEX interface gives the function
 of every port and register, and Dojran-LEX specification gives the design behind them.
 
-Figures marked *run 09* come from the whole sign-off run of record and from the hand-off views
-built and read back from its final database. They will change with the closing run.
+Figures marked *run 16* come from the sign-off run of record, one ``make signoff`` from a clean
+checkout, and from the hand-off views built and read back from its final database.
 
 Supplies and bumps
 ------------------
@@ -69,13 +69,14 @@ strap of each bump's net under its pad.
 That makes three ``VDD``, six ``VDD_SW`` and six ``VSS`` bumps. The E column lies over the
 always-on column, and the other columns over the fence.
 
-The block drew 93.4 mW in the workload's window with faults, 71.9 mW of it in the SRAMs
-(*run 09*). The SRAM share is an estimate. It is the power of the kit's typical SRAM views, 30.9
+The block drew 93.9 mW in the workload's window with faults, 71.9 mW of it in the SRAMs
+(*run 16*). The SRAM share is an estimate. It is the power of the kit's typical SRAM views, 30.9
 mW, plus the figures that the specification gives for IR analysis (6 mW for each 256x128, 4 mW
 for each 128x64 register file and 3 mW for each 256x64), which sign-off adds to each instance. At
-that power the static drop on ``VDD`` is within its limit, but
-``VDD_SW`` drops 3.23% and ``VSS`` 2.75% against 2.4%, both at the scoreboard register file
-``u_core.u_chk.u_sb1`` (*run 09*). A drop in the chip's own grid adds to these.
+that power the static drop is 1.23% on ``VDD``, 2.02% on ``VDD_SW`` (at the scoreboard register
+file ``u_core.u_chk.u_sb0``) and 1.89% on ``VSS``, against the specification's 2.4% (*run 16*).
+Static drop scales with the current, so at 1.25 times the workload's power the drops are 1.54%,
+2.52% and 2.37% against 3%. A drop in the chip's own grid adds to these.
 
 Power-down and power-up
 -----------------------
@@ -195,36 +196,36 @@ register nearest that mean as the reference pin.
    * - ``phy_rx_data``, ``phy_rx_sof``
      - ``clk_link``
      - 350 ps input delay
-     - 379.9 ps
-     - 8.0 ps
+     - 371.1 ps
+     - 5.3 ps
    * - ``phy_tx_data``, ``phy_tx_sof``
      - ``clk_link``
      - 350 ps output delay
-     - 67.8 ps
-     - 63.2 ps
+     - 32.8 ps
+     - 57.6 ps
    * - APB inputs
      - ``pclk``
      - 4.5 ns input delay
-     - 4,462.8 ps
-     - 14.4 ps
+     - 3,906.0 ps
+     - 13.0 ps
    * - ``prdata``, ``pready``, ``pslverr``, ``irq``, ``iso_ack``
      - ``pclk``
      - 4.5 ns output delay
-     - 5,189.2 ps
-     - 76.6 ps
+     - 5,052.6 ps
+     - 65.9 ps
    * - ``link_rst_n``, ``presetn``, ``pwr_good``, ``iso_req``
      - none
      - asynchronous, each bounded to 1 ns inside the block
      -
      -
 
-The mean arrival at the registers is 361 ps after the ``clk_link`` pin at SS, 262 ps at TT and
-209 ps at FF, and 179, 129 and 102 ps after the ``pclk`` pin (*run 09*). A PHY that times its
+The mean arrival at the registers is 343 ps after the ``clk_link`` pin at SS, 250 ps at TT and
+200 ps at FF, and 172, 125 and 99 ps after the ``pclk`` pin (*run 16*). A PHY that times its
 350 ps from the clock at the pin must count this insertion delay in. The Liberty views carry it
 as clock tree path arcs on the clock pins.
 
 The slacks are the ``func`` constraints of the hand-off read on the hand-off netlist and
-parasitics (*run 09*). The minimum input and output delays are 0 from the same reference, so each
+parasitics (``make port-slack``, *run 16*). The minimum input and output delays are 0 from the same reference, so each
 side must hold its data until that clock edge, and the hold slacks above are the block's margin on
 it. The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load the PHY ports with
 5 fF and the others with 10 fF.
@@ -262,7 +263,7 @@ functional use both test pins are tied low.
 
 The ``VDD_SW`` chains leave through clamps, so scan needs ``pwr_good`` high. The longest chain
 holds 589 flops, and the shift simulation through every chain passes on the final netlist
-(*run 09*).
+(*run 16*).
 
 Pin order
 ---------
@@ -333,7 +334,8 @@ that they equal the ones just built.
 
 The Liberty views need care in two places. They carry no on-chip variation, so the chip applies
 its own derates to the block's arcs. They also give each output one clock-to-output arc, the
-latest, and the earliest arrival comes up to 108 ps sooner (*run 09*, SS), so hold at the chip
+latest, and the earliest arrival comes up to 148 ps sooner on the PHY outputs and 179 ps on the
+APB outputs (*run 16*, SS), so hold at the chip
 must not be taken from them. The block is signed off against a hold requirement of 0 ps at its outputs.
 The clock pins carry the insertion delay of the block's tree as clock tree path arcs, which count
 only with propagated clocks.
@@ -361,7 +363,7 @@ any part failed. ``HANDOFF_FAULT=1`` runs it on a damaged copy, where every part
 
    * - part
      - how
-     - result (*run 09*)
+     - result (*run 16*)
    * - timing, flat
      - OpenSTA in OpenROAD on the plain netlist and SPEF at each corner, every loaded net
        annotated, each port at zero delay from its clock at the port
@@ -369,8 +371,8 @@ any part failed. ``HANDOFF_FAULT=1`` runs it on a damaged copy, where every part
    * - timing, model
      - LEF and Liberty loaded as a macro in OpenROAD beside ``tests/cases/handoff_wrapper.v``, the
        same constraints, against the flat figures for 63 ports of every interface
-     - pass: setup and hold of inputs within 0.01 ps, clock to output within 2.9 ps, against a
-       tolerance of 5 ps
+     - pass: setup and hold of inputs and clock to output within 3.0 ps, against a tolerance of
+       5 ps
    * - abstract
      - the LEF beside the final database in OpenROAD: size, each signal pin's shape, supply shapes
        on their straps under their bumps, obstructions clear of the pins; the pin order and bump
@@ -380,23 +382,25 @@ any part failed. ``HANDOFF_FAULT=1`` runs it on a damaged copy, where every part
      - the power-aware netlist linked in OpenROAD against the kit's and the macros' LEF: every
        instance on the database's supplies, ``u_core`` on ``VDD_SW`` and the always-on units on
        ``VDD``, every ``VDD_SW`` signal into an always-on cell at a clamp on ``clamp_open``
-     - pass: 106,070 instances on ``VDD_SW``, 34,059 on ``VDD``, 739 signals clamped
+     - pass: 102,643 instances on ``VDD_SW``, 32,920 on ``VDD``, 739 signals clamped
    * - netlist
      - Yosys links the plain netlist against the kit's Liberty and the macros
-     - pass: 56,418 cells, nine macros
+     - pass: 54,266 cells, nine of them macros
    * - SDC
      - each mode's file read on the hand-off netlist and SPEF, against the slacks and
        ``check_setup`` findings recorded when it was written
-     - pass. ``func``: -14.41 ps setup, 26.40 ps hold. In ``scan_shift`` OpenSTA passes no
+     - pass. ``func``: 14.46 ps setup, 26.46 ps hold. In ``scan_shift`` OpenSTA passes no
        clock through a clock gate whose test enable is held at 1 and reports 10,874 unclocked
        endpoints, which sign-off times.
    * - GDS
      - KLayout: one top cell inside the die, the netlist's instances, only the SRAM macros empty
-     - pass: 140,129 instances
+     - pass: 135,563 instances
    * - UPF
-     - OpenROAD's ``read_upf``, the only UPF reader installed
-     - fail: it stops at ``upf_version`` and lacks 8 of the file's 11 commands (the supply ports,
-       nets and sets and the power states)
+     - OpenROAD's ``read_upf``, the only UPF reader installed, then a plain reading of the file
+       that compares its supply ports, domains, isolation and power states with the final database
+     - fail: ``read_upf`` stops at ``upf_version`` and lacks 8 of the file's 11 commands (the
+       supply ports, nets and sets and the power states). The plain reading passes: 36,252
+       instances of ``u_core`` on ``VDD_SW``, 719 clamps on ``clamp_open``
 
 Estimates
 ---------

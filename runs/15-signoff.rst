@@ -167,3 +167,17 @@ Not met or not checked
   for (signoff's limit is 2.4%). The placement estimate of run 11 gave 2.00%.
 * Hold at FF is +3.0 ps on a scan path, where the flow's ECO view read +2.5 ps.
 * The ECO round's incremental route was not exercised, as nothing needed repair.
+* ``make rc-correlation`` on this routed database fails its own bounds. The project's wire RC,
+  fitted on run 09, puts total wire capacitance 9.8% over the extraction (bound 3%, the
+  platform's figures 5.8%) and reads the worst slews up to 72.5% low (bound 35%). Setup stays
+  inside its bound: the worst 50 endpoints read 11.3 ps optimistic on average and at most
+  23.7 ps (bound 30)::
+
+     corrected  WNS   30.54 ps, slack over extracted: mean  11.30, range  -3.92 to  23.68 ps
+     corrected: total wire C +9.8% against the extraction (bound 3%)
+     corrected: slew -72.5% below the extraction's (bound 35%)
+     rc_correlation: FAIL, the corrected estimate is outside its bounds
+
+  The repair margins (30 ps of setup and 35% of slew) absorbed the difference, so it cost no
+  closure, but the estimate no longer predicts this layout within the bounds of run 10. The wire
+  RC was not fitted again.
