@@ -166,6 +166,17 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,049
      - 55.1%
+   * - 17
+     - ECO round with the untouched wires held, on run 15's routed database with 157 threshold
+       swaps
+     - ECO route clean; flow's view, no signoff (520 nets rerouted, no untouched net moved)
+     - +1.4
+     - 0
+     - +8.6
+     -
+     - 0
+     - 59,185
+     - 55.1%
 
 Records:
 
@@ -192,6 +203,8 @@ Records:
   clock tree trials.
 * `15-signoff.rst`: run 14 cut off, and run 15, the new flow from a clean clone through signoff,
   where every class passes.
+* `17-eco-held-wires.rst`: the ECO round holds every untouched wire during its route, and the
+  corner spacing that the router then leaves against them.
 
 `signoff.csv` holds signoff's main figures of run 09 (written by `signoff run --record`), which
 its `record` check compares later runs against.

@@ -138,6 +138,7 @@ set moved_cells 0
 set resized_cells 0
 set reshaped_cells 0
 set touched {}
+set changed_pins {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -160,6 +161,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] 1
+      lappend changed_pins $iterm
     }
   }
 }
@@ -178,6 +180,21 @@ foreach net [$block getNets] {
 }
 utl::report "ECO: $new_cells cells new, $moved_cells moved, $resized_cells resized ($reshaped_cells with other pin shapes), $removed_cells removed"
 
+# Untouched wires on M1 or M2 over a pin of a new, moved or reshaped cell
+# would stand in the way of its new wires once held, so they are routed
+# again as well
+set untouched {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    lappend untouched [$net getName]
+  }
+}
+set in_the_way [wires_over_pins $untouched $changed_pins {M1 M2}]
+foreach name $in_the_way {
+  dict set touched $name 1
+}
+utl::report "ECO: [llength $in_the_way] untouched nets have wires over the pins of changed cells"
+
 set port_nets {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -188,52 +205,45 @@ foreach name [dict keys $touched] {
 }
 utl::report "ECO: [dict size $touched] nets rerouted of $signal_nets, [llength $port_nets] of them on ports ([join $port_nets {, }])"
 
+# The incremental global route destroys the wire of every net that it
+# marked, the nets of a threshold swap too, so the untouched wires are set
+# aside while it runs
+set kept {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [set wire [$net getWire]] ne "NULL"} {
+    $wire detach
+    dict set kept [$net getName] $wire
+  }
+}
 connect_supplies
 check_supplies
 global_route -end_incremental -congestion_report_file [report_file eco congestion]
+dict for {name wire} $kept {
+  $wire attach [$block findNet $name]
+}
 
-# Detailed route of the nets without wires
-# A pin of an untouched net can lose its access to a new neighbour
-# (DRT-1231). Those nets lose their wires too, and the router runs again.
+# Detailed route of the nets without wires, with every other wire held
+# The router rips up and reroutes neighbours of its new wires, whatever
+# their wire type (1,016 nets in run 12), so the untouched wires are held as
+# special wiring during the route and put back unchanged after it.
+set hold_start [clock seconds]
+set held [hold_wires [dict keys $kept]]
+utl::report "ECO: [dict size $held] nets held as special wiring in [expr {[clock seconds] - $hold_start}] s"
+
+# The router keeps its own copy of the design between runs in a session,
+# so a second run would not see wires destroyed after the first: a stop on
+# DRT-1231 ends the round.
 set markers [report_file eco drc]
-set route_log [report_file eco detailed_route]
 set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $markers -droute_end_iter 40 -verbose 1]} message]} {
-    break
-  }
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-    error "eco: detailed route stopped: $message"
-  }
-  set file [open $route_log]
-  set access_nets {}
-  foreach line [split [read $file] \n] {
-    if {![string match *DRT-1231* $line]} continue
-    foreach token [regexp -all -inline {[^\s(),:]+} $line] {
-      set net NULL
-      if {[set iterm [$block findITerm $token]] ne "NULL"} {
-        set net [$iterm getNet]
-      } elseif {[set found [$block findNet $token]] ne "NULL"} {
-        set net $found
-      }
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set access_nets [$net getName] 1
-      }
-    }
-  }
-  close $file
-  if {![dict size $access_nets]} {
-    error "eco: detailed route stopped on DRT-1231, and its lines name no net"
-  }
-  foreach name [dict keys $access_nets] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    dict set touched $name 1
-  }
-  utl::report "ECO: DRT-1231 on [dict size $access_nets] nets ([join [dict keys $access_nets] {, }]), routing again"
+if {[catch {tee -file [report_file eco detailed_route] [list detailed_route -output_drc $markers -droute_end_iter 40 -verbose 1]} message]} {
+  error "eco: detailed route stopped: $message"
 }
 set violations [detailed_route_num_drvs]
-utl::report "ECO: detailed route left $violations violations in [expr {[clock seconds] - $route_start}] s"
+set put_back_start [clock seconds]
+dict for {name saved} $held {
+  release_wire $name $saved 1
+}
+utl::report "ECO: detailed route left $violations violations in [expr {$put_back_start - $route_start}] s, [dict size $held] wires put back in [expr {[clock seconds] - $put_back_start}] s"
 save_stage eco
 save_layout_image eco
 if {$violations > 0} {
@@ -250,9 +260,8 @@ foreach net [$block getNets] {
 if {[llength $open_nets]} {
   error "eco: [llength $open_nets] nets left without a wire ([lrange $open_nets 0 9])"
 }
-# Untouched nets whose wires differ from the routed database. The router
-# rips up neighbours of the new wires where it must, and make eco-wires
-# fails on any such net.
+# Untouched nets whose wires differ from the routed database, on which
+# make eco-wires fails
 set changed [changed_wires $wires_before [wire_signatures] $touched]
 set file [open [report_file eco wires] w]
 puts $file "nets_rerouted [dict size $touched]"
