@@ -413,8 +413,9 @@ rests on them.
 What was signed off
 -------------------
 
-The block is not signed off. The run of record is run 09, on the routed database of the flow at
-commit 56ccf1a, and ``make signoff`` has not yet run in one piece.
+The block is signed off. One ``make signoff`` from a clean checkout of commit 9cc611f (run 16)
+gave SIGNOFF PASS in all three modes at SS, TT and FF, and the hand-off views in ``handoff/`` come
+from its final database.
 
 .. list-table::
    :header-rows: 1
@@ -423,30 +424,29 @@ commit 56ccf1a, and ``make signoff`` has not yet run in one piece.
    * - item
      - result
      - run
-   * - function, logic, crossings, placement, routing, DRC, LVS, power, clocks, constraints
-     - pass (25 checks)
-     - run 09
+   * - function, logic, crossings, placement, routing, DRC, LVS, power, clocks, constraints,
+       committed views equal to the built ones
+     - pass (29 checks)
+     - run 16
+   * - setup at SS, all modes
+     - pass, +14.5 ps
+     - run 16
    * - hold at SS, TT and FF, all modes
-     - pass, +4.9 ps
-     - run 09
-   * - setup at SS
-     - fail, -14.4 ps on one endpoint in ``func`` and ``domain_off``
-     - run 09
-   * - slew, capacitance, fanout
-     - fail, 59 pins over 320 ps at SS
-     - run 09
-   * - static IR
-     - fail, ``VDD_SW`` 3.23% and ``VSS`` 2.75% against 2.4%
-     - run 09
-   * - scan shift, four-state reset and isolation simulations, SLVT share, utilization
+     - pass, +3.0 ps at FF
+     - run 16
+   * - slew and capacitance
+     - pass, worst slew 267 ps against 320 ps
+     - run 16
+   * - static IR at the workload's power
+     - pass, worst 2.02% (``VDD_SW``) against 2.4%
+     - run 16
+   * - scan shift, four-state reset and isolation simulations, SLVT share, utilization, clock
+       report
      - pass
-     - run 09
-   * - committed views equal to the built ones (sign-off ``rebuilt``)
-     - pass
-     - run 09 views
+     - run 16
    * - read-back of the views
-     - pass but the UPF
-     - run 09 views
+     - pass but the UPF, which OpenROAD's ``read_upf`` cannot read; its plain reading passes
+     - run 16
    * - a chip-level placement and route of the abstract, DRC with SRAM layouts
      - not run; the kit has no SRAM layout
      -

@@ -166,6 +166,16 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,049
      - 55.1%
+   * - 16
+     - commit 9cc611f, the run of record: one ``make signoff`` on a clean clone
+     - signoff (PASS, 29 checks); own checks pass but the UPF read-back
+     - +14.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 59,049
+     - 55.1%
    * - 17
      - ECO round with the untouched wires held, on run 15's routed database with 157 threshold
        swaps
@@ -203,8 +213,9 @@ Records:
   clock tree trials.
 * `15-signoff.rst`: run 14 cut off, and run 15, the new flow from a clean clone through signoff,
   where every class passes.
+* `16-signoff.rst`: run 16, the run of record, SIGNOFF PASS from one ``make signoff``.
 * `17-eco-held-wires.rst`: the ECO round holds every untouched wire during its route, and the
   corner spacing that the router then leaves against them.
 
-`signoff.csv` holds signoff's main figures of run 09 (written by `signoff run --record`), which
+`signoff.csv` holds signoff's main figures of run 16 (written by `signoff run --record`), which
 its `record` check compares later runs against.

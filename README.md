@@ -9,104 +9,107 @@ to its tag and compares read data with PRBS-31. It is one flat ASAP7 block with 
 and two supplies: the always-on VDD (APB registers, script and error-log SRAMs, power sequencer)
 and the switched VDD_SW (the engine), which a board switch cuts between test runs.
 
-![Routed lex_engine, run 09](doc/images/route.png)
+![Routed lex_engine, run 16](doc/images/route.png)
 
 The specification is `doc/plan.rst` (architecture, pipeline, floorplan, budgets) with
 `doc/interface.rst` (ports, frames, link protocol, registers, power and resets), the protocol model
-check is `doc/model_check.rst`, and the design review table is `doc/design_review.rst`.
+check is `doc/model_check.rst`, the design review tables are `doc/design_review.rst`, and the
+notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. A whole `signoff run` on the routed database and GDS in all
-three modes (`func`, `domain_off`, `scan_shift`) at SS, TT and FF gives **SIGNOFF FAIL** with 25
-checks passed and three failed: `slack` (setup -14.4 ps on one endpoint), `electrical` (slew on
-59 pins at SS) and `ir` (VDD_SW 3.23% and VSS 2.75% against 2.4%). Every failure stands in
-`signoff/pending` with its figure and cause. Figures are from run 09 (`runs/09-signoff.rst`),
-made by the flow of commit 56ccf1a; `runs/signoff.csv` holds its main figures.
+`lex_engine` is **signed off**: one `make signoff` from a clean checkout of commit 9cc611f
+(run 16, `runs/16-signoff.rst`) gave **SIGNOFF PASS**, with 29 checks passed and none failed in all
+three modes (`func`, `domain_off`, `scan_shift`) at SS, TT and FF (not applicable: `frozen`,
+`antenna`, `levels`, `faults`, `record`). The project's own checks passed on the same final
+netlist and database, except the read-back of the UPF, which the only installed UPF reader cannot
+read (a `tool:` row in `signoff/pending`), so `make signoff` as a whole still ends with an error.
+Commits after 9cc611f change the ECO round's routing path (run 17), which run 16 did not take, and
+the documents and records; a `make signoff` at a later commit runs the ECO round again on the same
+routed database.
 
-**RTL freeze** is declared at commit 1451fb6, the last change to `rtl/` and `upf/`. Since then CI
-runs signoff's `coverage` check too, and any RTL change needs a reason from a report, a review
-or a failing test, written in its commit and in `runs/`. At freeze, the die is
-221.18 x 138.24 um and the core 219.02 x 136.08 um; `make util-check` measures 53.6% on the
-placed core (cells, taps and macros), against the 53% target, and 55.0% on the final database
-(both run 09).
+**RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
+finding R1 of the review of the built design (a transfer cut by a reset still took effect), with
+its reason in the commit and in `doc/design_review.rst`. Since freeze CI runs signoff's
+`coverage` check too. The outline is frozen in the floorplan settings: die 221.184 x 138.24 um,
+core 219.024 x 136.08 um.
 
 Closed:
 
-- The specification, the design review table and the protocol model check (`make model`; both
+- The specification, the design review tables and the protocol model check (`make model`; both
   Murphi models pass, run outside CI).
-- The full-size RTL (four threads, 50,240 cells at synthesis) and its self-checking bench:
-  eleven runs passing through signoff on the RTL and, in run 09, on the synthesized and the final
-  netlist from three random starts and from all ones (`gatesim`); mutants and coverage pass.
-- The flow from RTL to GDS: synthesis, scan swap and stitching (24 chains, each ending in a gate
-  on `scan_en`), the designed floorplan with the VDD_SW fence and the always-on L, the power
-  grid to M9, placement, the clock tree (root in the south strip, the engine's branch behind its
-  own gate and kept in the fence, SRAM clocks on the register tree), global route without
-  overflow, detailed route with no marker, fill and the GDS.
-- In run 09, signoff passes `lock`, `design`, `bench`, `gatesim`, `coverage`, `mutants`, `size`,
-  `equiv`, `rtl`, `structure`, `crossings`, `placement`, `macros`, `grid`, `routing`, `power`,
-  `drc`, `lvs`, `corners`, `parasitics`, `clocks`, `constrained`, `sdc`, `exceptions` and
-  `goals`; hold is met at every corner and mode (+4.9 ps).
-- The project's own checks, each seen to fail on a damaged input (`TESTS_FAULT=1`): the scan
-  shift through all 24 chains, the four-state reset simulation, the four-state isolation
-  simulation, the SLVT share and the utilization, on the placed netlist in CI and on the final
-  netlist in run 09 (see the table below).
+- The full-size RTL (four threads, 50,381 cells at synthesis in run 16) and its self-checking
+  bench of 12 runs, written from the specification, passing through signoff on the RTL and on the
+  synthesized and final netlists (`gatesim`); mutants and coverage pass.
+- The flow from RTL to GDS in one `make signoff`: synthesis, scan swap and stitching (24 chains),
+  the floorplan with the `VDD_SW` fence and the always-on L, the power grid to M9 with a band of
+  straps over the register files, placement, the clock tree, global route without overflow,
+  detailed route with no marker, the ECO round, fill, the GDS and the hand-off views.
+- Timing, slew and IR, which failed in run 09, pass in every mode and corner: setup +14.5 ps,
+  hold +3.0 ps, no pin over the slew limit, and the worst static drop 2.02% against 2.4%.
+- The project's own checks on the final netlist and database, each seen to fail on a damaged
+  input (`TESTS_FAULT=1`, `HANDOFF_FAULT=1`): scan shift, four-state reset and isolation, SLVT
+  share, utilization, the clock report, the ECO round's wire check, and the read-back of the
+  hand-off views.
 
 Open:
 
-- `slack`: setup -14.4 ps at SS, one endpoint in `func` and `domain_off`
-  (`u_core.u_chk.check_gen[3]_reg` to `u_core.u_chk.close_seen_reg`), lost between global
-  route (+21.1 ps) and the extracted layout.
-- `electrical`: 59 pins over the 320 ps slew limit at SS (6 at TT, 4 at FF): long nets of weak
-  drivers across the always-on column, and the buffered `test_mode` net at the engine's clock
-  gate.
-- `ir`: VDD_SW 3.23% and VSS 2.75% at the scoreboard register file `u_core.u_chk.u_sb1`; VDD
-  passes. The grid over the scoreboard SRAMs needs more straps or a bump nearer to them.
-- The ECO round on the routed database (`flow/lex_engine/eco.tcl`, `make final LEX_ECO=1`),
-  which should mend the first two, has not finished a run: routing only the changed nets crashed
-  the detailed router, and a full re-route either lost 36 ps of setup or stopped on congestion
-  (`runs/09-signoff.rst`). `make final` therefore builds from the routed database.
-- The project's clock report: the always-on `clk_link` branch spreads 61.7 ps at SS, over its
-  own 60 ps bound (signoff's `clocks` check passes).
-- Weaknesses of the own checks: the isolation simulation powers up one VDD_SW flop,
-  `u_core.u_seq.cur_line[38]_reg`, at a known value, because its load is built on its own
-  output and the gate models keep it unknown where either value loads 0 (the reason stands in
-  `tests/xprop/domain_lists.py`, which stops if that structure is gone); the reset simulation
-  applies each reset alone from the known state that the previous step left, not from an
-  unknown state of the logic it resets; clamp switching with skew is not simulated.
+- The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
+  8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
+  it `make signoff` end with an error). A plain reading of the file against the final database
+  stands in and passes.
+- `VDD_SW` drops 2.02% at the workload's power, 0.02 points over the 2.0% that the grid was
+  designed for (signoff's limit of 2.4% is met; 2.52% at 1.25 times the power, against 3%).
+- The global-route estimate with the project's wire RC, fitted on run 09, misses its own bounds
+  on run 15's routed database (`make rc-correlation`: total wire capacitance 9.8% over the
+  extraction, bound 3%; worst slews up to 72.5% low). The repair margins absorbed it.
+- The ECO round (`flow/lex_engine/eco.tcl`) had nothing to repair in runs 15 and 16. Its routing
+  path was run on a copy of run 15's routed database with 157 cells swapped to another threshold
+  (run 17, `runs/17-eco-held-wires.rst`): setup from -23.3 to +1.4 ps, 520 nets rerouted, every
+  other wire held as it was, no router marker. The router's own full check then finds 99 new
+  corner-spacing markers between rerouted and held wires, and neither fill, the GDS nor signoff
+  was run on that database.
+- Review finding R1b stays open: a counter snapshot cut by `link_rst_n` in its first pclk cycles
+  copies zeros without raising `snap_error` (minor, `doc/design_review.rst`).
+- Weaknesses of the own checks: the reset simulation applies each reset alone from the known
+  state that the previous step left, not from an unknown state of the logic it resets, and clamp
+  switching with skew is not simulated (zero delay).
 
 ## Targets and results
 
-Figures are from run 09 (`runs/09-signoff.rst`, signoff on the routed database of the flow of
-commit 56ccf1a) unless another source is named; `runs/README.rst` has the table of runs.
+Figures are signoff's, from run 16 (`runs/16-signoff.rst`: one `make signoff` on a clean clone of
+commit 9cc611f), unless another source is named. `runs/README.rst` has the table of runs.
 
-| target | figure | measured | where |
+| target | limit | measured | where |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps, all modes | slack at least 0 | -14.4 ps (1 endpoint, `func` and `domain_off`); `scan_shift` met | signoff `slack`, run 09 (pending) |
-| hold, SS, TT and FF, all modes | slack at least 0 | +4.9 ps | signoff `slack`, run 09 |
-| clocks: port registers, clock-pin slew at TT | 5% of the period (50 ps); 60 ps | pass | signoff `clocks`, run 09 |
-| slew, capacitance, fanout | Liberty and SDC limits | 59 pins over 320 ps at SS | signoff `electrical`, run 09 (pending) |
-| throughput (`bench_tx_rate_pct`, `bench_rx_rate_pct`) | at least 99.9 | 100, 100 | signoff `goals`, run 09 |
-| NAK on the pins after a CRC error | within 12 cycles | 7 cycles worst (bench monitor) | bench `link`, `protocol` |
-| tag verdict | within 8 cycles | tag reused 12 to 13 cycles after the completion's beat 0, limit 15 (verdict by cycle 8 and a 7-cycle issue path; the verdict itself is not visible at the ports) | bench, commit of this line |
-| static IR at the workload's power | 2.4% each net | VDD pass; VDD_SW 3.23%, VSS 2.75% | signoff `ir`, run 09 (pending) |
-| power in the workload's window | reported | 93.4 mW | signoff `power`, run 09 |
-| SLVT share of cells | at most 32% | 0.78% (440 of 56,409 cells, final netlist) | `make slvt-share`, run 09 |
-| utilization at RTL freeze | 53% | 53.56% placed, 54.98% final | `make util-check`, run 09 |
-| DRC, LVS | no class beyond a stock block's; pins on their nets | pass (LVS traces metal to pins: the kit has no LVS deck) | signoff `drc`, `lvs`, run 09 |
-| cells (limit 96,000) | about 48,000 planned | 50,240 at synthesis, 61,201 routed | run 09 |
-| die | 1.6:1 | 221.18 x 138.24 um, core 219.02 x 136.08 um | run 09 |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, all modes | slack at least 0 | +14.5 ps (`func`, `domain_off`), +3,906 ps (`scan_shift`) | signoff `slack` |
+| hold, SS, TT and FF, all modes | slack at least 0 | +3.0 ps at FF (+26.5 ps at SS) | signoff `slack` |
+| clocks: PHY port registers from their mean, clock-pin slew at TT | 50 ps; 60 ps | 24.4 ps worst (FF); 44.8 ps | signoff `clocks` |
+| slew, capacitance | Liberty limits (320 ps; 23.04 fF) | 267 ps worst at SS; 10.5 fF; no pin over | signoff `electrical` |
+| throughput (`bench_tx_rate_pct`, `bench_rx_rate_pct`) | at least 99.9 | 100, 100 | signoff `goals` |
+| NAK on the TX pins after a CRC error | within 12 cycles | 7 cycles worst | bench monitor, signoff `bench` |
+| tag verdict | within 8 cycles | a closed tag is used again 12 to 13 cycles after its completion's beat 0, limit 15 (8 for the verdict and 7 for the issue path) | bench, signoff `bench` |
+| static IR at the workload's power | 2.4% each net | `VDD` 1.23%, `VDD_SW` 2.02%, `VSS` 1.89% | signoff `ir` |
+| static IR at 1.25 times the workload's power | 3% each net | 1.54%, 2.52%, 2.37% (drop scaled with the current) | from signoff `ir` |
+| power in the workload's window | reported | 93.9 mW (71.9 mW SRAMs, an estimate) | signoff `power` |
+| die area, aspect | at most 30,900 um2; 1.58 to 1.62 | 30,576 um2; 1.60 | signoff `goals` |
+| SLVT share of cells | at most 32% | 1.82% (985 of 54,257 cells, taps and fill not counted) | `make slvt-share` |
+| utilization of the core | 53%, allowed 52% to 60% | 53.40% placed, 55.09% final (cells, taps and macros) | `make util-check` |
+| DRC, LVS | no class beyond a stock block's; pins on their nets | pass (the kit has no LVS deck: metal traced to pins) | signoff `drc`, `lvs` |
+| cells | about 48,000 planned | 50,381 at synthesis; 54,257 placed without taps (59,049 with the 4,792 taps) | signoff `size`, flow |
 
-The project's own checks on the final netlist and database of run 09:
+The project's own checks on the final netlist and database of run 16:
 
 | check | what it judges | result |
 |---|---|---|
 | `make scan-sim` | a shift through all 24 chains, every flop in order, outputs through the clamps and the `scan_en` gate | pass (629 shift cycles at 10 ns) |
-| `make xreset-sim` | four-state: no control output unknown after both resets from an unknown start, then through `presetn` alone and `link_rst_n` alone, each cutting a start frame, with the registers, `LOG_PTR`, `iso_ack` and link idle as specified for that reset | pass |
-| `make iso-sim` | four-state: every VDD_SW net unknown through an ordered power-down, a sudden one and each power-up, VDD_SW flops unknown at power-up; no unknown at an always-on flop or an output, and link idle on the TX pins from the clamps' closing until the domain is on again | pass (43,590 VDD_SW cells, 44,188 nets forced) |
-| `make slvt-share` | SLVT at most 32% of cells | pass, 0.78% |
-| `make util-check` | utilization of the core from cells, taps and macros, 52% to 60% | pass, 53.56% placed, 54.98% final |
-| `make clock-report` | skew and insertion by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | fail: always-on `clk_link` flops 61.7 ps at SS (pending); port registers within 29 ps, slew 58.6 ps at TT |
+| `make xreset-sim` | four-state: no control output unknown after both resets from an unknown start, then through `presetn` alone and `link_rst_n` alone, each cutting a start frame | pass |
+| `make iso-sim` | four-state: every `VDD_SW` net unknown through an ordered power-down, a sudden one and each power-up, every `VDD_SW` flop unknown at power-up; no unknown at an always-on flop or an output, link idle on the TX pins through the off time | pass (43,867 `VDD_SW` nets forced, 1,581 always-on flops and 285 outputs watched) |
+| `make slvt-share` | SLVT at most 32% of cells | pass, 1.82% |
+| `make util-check` | utilization of the core from cells, taps and macros, 52% to 60% | pass, 53.40% placed, 55.09% final |
+| `make clock-report` | skew by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | pass: always-on `clk_link` flops 26.2 ps at SS, engine branch 41.4 ps, slew 44.8 ps |
+| `make eco-wires` | wires of the nets that the ECO round did not touch are as routed | pass (nothing repaired, 0 nets rerouted) |
+| `make handoff-check` | each hand-off view read back in the tool that takes it | fail on the UPF only (tool row); Liberty port timing within 3.0 ps of the flat timing, every other view passes |
 
 ## Building and testing
 
@@ -120,19 +123,19 @@ RTL, its mutants and its coverage), the flow through synthesis, scan, floorplan,
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the floorplan check against the floorplan and scan
 targets, `signoff run --early` on the placed database, and the project's own scan, reset,
-isolation and SLVT checks on the placed netlist. A clean run took about 21 minutes on this
-machine (clean clone of commit 6541264, beside other work).
+isolation and SLVT checks on the placed netlist. A clean run took about 23 minutes on this
+machine (clean clone of commit 560e416, beside other work).
 
 The whole sign-off is
 
     make signoff
 
 It rebuilds from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global and
-detailed route, fill, GDS: about two hours on this machine, most of it in detailed routing), runs
-`signoff run signoff/lex_engine.toml` on the result (about 20 minutes), then the project's own
-checks on the final netlist and database and the clock report, and fails if any part fails.
-Run 09 was made by the same scripts stage by stage (`runs/09-signoff.rst`); `make signoff` has
-not yet run in one piece from a clean checkout.
+detailed route, the ECO round, fill, GDS), builds the hand-off views, runs `signoff run
+signoff/lex_engine.toml` on the result, then the project's own checks on the final netlist and
+database, the clock report, the ECO round's wire check and the read-back of the hand-off views,
+and fails at the end if any part failed. `SIGNOFF_FLAGS=--record` makes the run write
+`runs/signoff.csv`. Run 16 took 2 hours 11 minutes on this machine, a third of it in detailed routing.
 
 Other targets:
 
@@ -140,7 +143,10 @@ Other targets:
 |---|---|
 | `make place` | synthesis, scan swap and stitching, floorplan, grid, placement (`build/lex_engine/place.odb`) |
 | `make cts`, `make grt`, `make route`, `make final` | the clock tree, global route, detailed route, and fill with the final views and the GDS |
-| `make final LEX_ECO=1` | the same through the ECO round on the routed database (`eco.tcl`; no run of it has finished yet) |
+| `make eco` | the ECO round on the routed database: repair on the extracted wires, legalization of new and changed cells only, routing of the changed nets only; a clean database goes on unchanged (`make final LEX_ECO=0` skips it) |
+| `make eco-wires` | fails if the ECO round changed the wires of a net that it did not touch |
+| `make handoff`, `make handoff-check`, `make handoff-update` | the hand-off views into `build/handoff/`, their read-back (`HANDOFF_FAULT=1` on a damaged copy), and the copy of the text views into `handoff/` |
+| `make port-slack` | worst setup and hold slack of each port interface on the hand-off views at SS and FF |
 | `make clock-report` | skew, insertion delay and clock-pin slew by domain and branch (`LEX_CLOCK_STAGE` picks the database) |
 | `make ir-estimate` | static IR estimate at placement (or on `LEX_IR_ODB`) with the workload's activity from `make ir-activity`, per net and per bump; fails over 2.4% |
 | `make rc-correlation` | the global-route estimate against the extraction of the routed database, net by net, with the worst setup endpoints and slews; fails outside its bounds |
@@ -153,7 +159,7 @@ Other targets:
 
 Each flow stage keeps a key, a hash of its inputs, and runs again only when the key changes.
 `build/` is a folder of its own (a link to a cache folder on the development machines); CI and a
-release start from an empty one. The picture above is the final database of run 09, drawn by
+release start from an empty one. The picture above is the final database of run 16, drawn by
 OpenROAD's `save_image` without the supply nets.
 
 ## Tools
@@ -172,7 +178,9 @@ needs Debian's `rumur` and a C compiler.
 | `model/` | the reference model (frames, CRC, PRBS, scripts), its vectors and the Murphi models |
 | `tests/cases/` | vectors generated by the reference model |
 | `constraints/` | the SDC by mode (`func`, `domain_off`, `scan_shift`) |
-| `flow/` | the Tcl flow: `flow/lib/` shared, `flow/lex_engine/` per-block setup, floorplan, grid, placement, clock and ECO files, lane map and bump map |
+| `flow/` | the Tcl flow: `flow/lib/` shared, `flow/lex_engine/` per-block setup, floorplan, grid, placement, clock, ECO and hand-off files, lane map and bump map |
+| `handoff/` | the hand-off views that integration takes from the repository (LEF, Liberty, bump map, pin order), generated by `make handoff-update` |
+| `tests/` | the project's own checks: scan shift, four-state reset and isolation, SLVT share, utilization, hand-off read-back |
 | `upf/` | the UPF of the two supplies |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
