@@ -88,6 +88,17 @@ skew in ps; the project's bound is 60 ps a branch. Every other part of the view 
 (abstract, supplies, netlist, constraints of each mode, GDS, Liberty port timing at SS, TT and
 FF).
 
+Release
+-------
+
+``signoff run signoff/lex_engine.toml --release`` then ran on the same build folder, with this
+run's ``runs/signoff.csv`` to compare against, and passed the release bars::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lex_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.0 is this database and its hand-off views.
+
 Not met or not checked
 ----------------------
 

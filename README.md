@@ -24,6 +24,9 @@ three modes (`func`, `domain_off`, `scan_shift`) at SS, TT and FF (not applicabl
 `antenna`, `levels`, `faults`, `record`). The project's own checks passed on the same final
 netlist and database, except the read-back of the UPF, which the only installed UPF reader cannot
 read (a `tool:` row in `signoff/pending`), so `make signoff` as a whole still ends with an error.
+`signoff run --release` on the same final database passed the release bars as well (30 checks,
+the figures compared with `runs/signoff.csv`), so run 16 is **release 1.0**: its final database,
+GDS and the hand-off views in `handoff/`.
 Commits after 9cc611f change the ECO round's routing path (run 17), which run 16 did not take, and
 the documents and records; a `make signoff` at a later commit runs the ECO round again on the same
 routed database.
