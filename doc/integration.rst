@@ -415,7 +415,8 @@ What was signed off
 
 The block is signed off. One ``make signoff`` from a clean checkout of commit 9cc611f (run 16)
 gave SIGNOFF PASS in all three modes at SS, TT and FF, and the hand-off views in ``handoff/`` come
-from its final database.
+from its final database. The release bars of sign-off passed on the same database, which makes it
+release 1.0.
 
 .. list-table::
    :header-rows: 1
