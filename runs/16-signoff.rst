@@ -99,6 +99,13 @@ run's ``runs/signoff.csv`` to compare against, and passed the release bars::
 
 Release 1.0 is this database and its hand-off views.
 
+At commit 15818a3 the ECO round's routing path had changed (run 17). On a copy of this run's build
+folder, ``make final`` kept every stage to detailed routing, ran the ECO round again and kept the
+final database, since the new ECO database was byte-identical::
+
+   eco: done in 84 s
+   final: inputs unchanged,  build/lex_engine/final.gds kept
+
 Not met or not checked
 ----------------------
 

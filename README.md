@@ -28,8 +28,9 @@ read (a `tool:` row in `signoff/pending`), so `make signoff` as a whole still en
 the figures compared with `runs/signoff.csv`), so run 16 is **release 1.0**: its final database,
 GDS and the hand-off views in `handoff/`.
 Commits after 9cc611f change the ECO round's routing path (run 17), which run 16 did not take, and
-the documents and records; a `make signoff` at a later commit runs the ECO round again on the same
-routed database.
+the documents and records. On a copy of run 16's build folder at commit 15818a3, `make final`
+kept every stage to detailed routing by its key, ran the ECO round again (nothing to repair) and
+wrote a byte-identical ECO database, so the final database and GDS were kept.
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
 finding R1 of the review of the built design (a transfer cut by a reset still took effect), with
