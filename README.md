@@ -127,8 +127,8 @@ RTL, its mutants and its coverage), the flow through synthesis, scan, floorplan,
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the floorplan check against the floorplan and scan
 targets, `signoff run --early` on the placed database, and the project's own scan, reset,
-isolation and SLVT checks on the placed netlist. A clean run took about 23 minutes on this
-machine (clean clone of commit 560e416, beside other work).
+isolation and SLVT checks on the placed netlist. A clean run took about 18 minutes on this
+machine (clean clone of commit 92f7a71, beside other work).
 
 The whole sign-off is
 
