@@ -88,6 +88,15 @@ skew in ps; the project's bound is 60 ps a branch. Every other part of the view 
 (abstract, supplies, netlist, constraints of each mode, GDS, Liberty port timing at SS, TT and
 FF).
 
+The bench inside signoff's ``bench`` check gave the figures of the link that the README quotes.
+The worst NAK came 7 cycles after the corrupted frame (limit 12), and in each of the 11 bench runs that measure it a
+tag closed by a completion was used again 12 to 13 cycles after the completion's beat 0 (limit 15:
+8 for the verdict and 7 for the issue path)::
+
+   bench 27835.370 ns bench: engine NAKs 60, worst NAK latency 7 cycles, CRC errors 60, forced 0, queue refusals 0
+   bench 13235.370 ns bench: engine NAKs 4, worst NAK latency 7 cycles, CRC errors 1, forced 2, queue refusals 0
+   bench 56685.370 ns bench: tag reuse with every tag open: worst 13, best 12, mean 12.5 cycles over 16 completions, limit 15
+
 Release
 -------
 

@@ -91,7 +91,7 @@ commit 9cc611f), unless another source is named. `runs/README.rst` has the table
 | clocks: PHY port registers from their mean, clock-pin slew at TT | 50 ps; 60 ps | 24.4 ps worst (FF); 44.8 ps | signoff `clocks` |
 | slew, capacitance | Liberty limits (320 ps; 23.04 fF) | 267 ps worst at SS; 10.5 fF; no pin over | signoff `electrical` |
 | throughput (`bench_tx_rate_pct`, `bench_rx_rate_pct`) | at least 99.9 | 100, 100 | signoff `goals` |
-| NAK on the TX pins after a CRC error | within 12 cycles | 7 cycles worst | bench monitor, signoff `bench` |
+| NAK on the TX pins after a CRC error | within 12 cycles | 7 cycles worst | bench monitor, signoff `bench` (run 16 record) |
 | tag verdict | within 8 cycles | a closed tag is used again 12 to 13 cycles after its completion's beat 0, limit 15 (8 for the verdict and 7 for the issue path) | bench, signoff `bench` |
 | static IR at the workload's power | 2.4% each net | `VDD` 1.23%, `VDD_SW` 2.02%, `VSS` 1.89% | signoff `ir` |
 | static IR at 1.25 times the workload's power | 3% each net | 1.54%, 2.52%, 2.37% (drop scaled with the current) | from signoff `ir` |
