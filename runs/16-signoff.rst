@@ -82,6 +82,11 @@ database, and ``make signoff`` ended after 7,854 s with an error from the UPF re
    handoff-check: upf FAILED
    make signoff rc=2 in 7854 s
 
+In the Liberty read-back (``compare_SS.rpt`` and the other corners) the model's setup and clock
+to output differ from the flat timing by at most 2.99 ps at SS, 2.50 at TT and 2.57 at FF, and
+the inputs' hold by 0.00 ps. Output hold is not judged, since the model keeps only the latest
+clock-to-output arc.
+
 The utilization lines count standard cells without taps and fill (48,879 placed, 54,257 final);
 taps and macros are listed apart. The clock report's columns are pins, minimum, mean, maximum and
 skew in ps; the project's bound is 60 ps a branch. Every other part of the view read-back passed
