@@ -519,7 +519,7 @@ nothing. A write to ``CTRL`` while running is refused only when it would change 
      - W1C
      - bit 0 ``error`` (a record was logged); bit 1 ``done`` (``STATUS.done`` rose); bit 2
        ``forced`` (the clamps closed without an ordered power-down); bit 3 ``snap_error`` (a
-       counter snapshot timed out)
+       counter snapshot timed out or its copy was cut by a closure of the clamps)
    * - 0x0010
      - ``IRQ_ENABLE``
      - RW
@@ -636,10 +636,96 @@ The counters count in the engine from the start of each run and saturate at 2^32
      - open tags closed by a restart of training
 
 A write to ``CNT_SNAP`` copies all twelve counters, as they stood in one ``clk_link`` cycle, into
-the ``COUNT`` registers. ``STATUS.snap_busy`` is 1 until the copy is made. If VDD_SW is off, the
-link side is in reset or ``clk_link`` is stopped, the snapshot ends after 64 pclk cycles with
-``IRQ_STATUS.snap_error`` set and ``COUNT`` unchanged. A write to ``CNT_SNAP`` while
-``snap_busy`` is 1 is ignored.
+the ``COUNT`` registers. Software writes ``CNT_SNAP``, waits for ``STATUS.snap_busy`` to read 0,
+then reads ``IRQ_STATUS.snap_error``: if it is 0 the twelve ``COUNT`` registers hold the snapshot,
+and if it is 1 they must not be used. A write to ``CNT_SNAP`` while ``snap_busy`` is 1 is
+ignored.
+
+Snapshot handshake
+^^^^^^^^^^^^^^^^^^
+
+The engine is in VDD_SW and the registers are always on, so the snapshot crosses the clamps in a
+four-phase handshake. The engine copies its counters into a holding register when it sees the
+request and raises its acknowledge, and the registers copy the holding register into ``COUNT``
+when they see the acknowledge. We number the pclk edges from W, the edge that completes the write
+to ``CNT_SNAP``, and call C the edge at which ``COUNT`` is written. With both clocks running and
+the clamps open, C is W + 3 or W + 4.
+
+.. list-table:: Snapshot with the clamps open
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - pclk edges
+     - ``STATUS.snap_busy``
+     - ``COUNT`` and ``IRQ_STATUS.snap_error``
+   * - up to W
+     - 0
+     - unchanged
+   * - after W, up to C
+     - 1
+     - unchanged
+   * - after C, up to C + 3
+     - 1
+     - ``COUNT`` holds the snapshot; ``snap_error`` unchanged
+   * - after C + 3
+     - 0
+     - ``snap_error`` unchanged, so software sees the verdict together with ``snap_busy`` 0
+
+The clamps force the holding register and the acknowledge to 0 as soon as they close, but the
+acknowledge reaches pclk through a two-stage synchronizer. A closure in the two pclk cycles
+before C therefore lets the copy take zeros. To catch that case, the registers watch
+``STATUS.domain_on`` at edges C + 1, C + 2 and C + 3. If it reads 0 at any of them, the snapshot
+failed: ``snap_error`` is set at edge C + 3, together with the fall of ``snap_busy``, and
+``COUNT`` holds what the copy took (any counter may read 0). ``domain_on`` reaches pclk two to
+three edges after the clamps close and stays 0 for far longer than the check (at least the 50 ns
+of a ``link_rst_n`` plus the 32 reset edges of a power-up), so every closure before C is seen. A
+closure between C and C + 1 may also set ``snap_error``, although the copy was good. A closure
+after C + 1 does not touch the snapshot.
+
+What a reset or a power loss does to a snapshot in progress:
+
+.. list-table:: Snapshot cut by a reset or a closure of the clamps
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event, with W the write
+     - outcome
+   * - ``link_rst_n`` alone, a sudden ``pwr_good`` loss (no ``iso_req``), a drain timeout or an
+       ordered power-down, with the clamps closing before the engine has raised its acknowledge
+     - the request stays high. If the clamps open again and the engine acknowledges before the
+       timeout, the snapshot completes with the counters as they stand then (counted from the
+       engine's reset) and ``snap_error`` stays 0. Otherwise it ends 64 pclk cycles after W
+       with ``snap_error`` set, ``snap_busy`` 0 and ``COUNT`` unchanged
+   * - the same events, with the clamps closing after the engine raised its acknowledge and
+       before C
+     - if the synchronizer still shows the acknowledge, the copy is made at C and ``snap_error``
+       is set at C + 3 as above; if not, the request stays high as in the row above
+   * - the same events, with the clamps closing between C and C + 1
+     - the snapshot is good; ``snap_error`` may be set at C + 3
+   * - the same events, after C + 1
+     - no effect on the snapshot
+   * - ``presetn`` alone, or both resets together, at any edge of the handshake
+     - the registers return to their reset values: ``COUNT`` reads 0, ``snap_busy`` 0 and
+       ``snap_error`` 0 from the synchronized release on, and the engine drops its acknowledge
+       once the request has fallen. A ``CNT_SNAP`` write in the first transfer after the reset
+       starts a new snapshot
+   * - a ``CNT_SNAP`` write after C + 3 while the engine's acknowledge is still high
+     - the write is held (``snap_busy`` reads 1 again) and the new request is raised once the
+       acknowledge has fallen; if it has not fallen 64 pclk cycles after the write, the held
+       write is dropped with ``snap_error`` set
+
+``link_rst_n`` and a closure of the clamps also reset the engine's counters, so the counts of
+the interrupted run are lost whatever happens to the snapshot.
+
+Release 1.0 erratum
+^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 has no copy check. Its ``snap_busy`` falls at edge C, with the copy, and
+``snap_error`` is set only by the 64-cycle timeout. A snapshot whose clamps closed in the two pclk cycles before C
+therefore ends with zeros in ``COUNT`` (or some counters at 0) and ``snap_error`` clear, so
+software reads zeros as valid counts. On release 1.0, software should treat a snapshot as
+failed whenever ``STATUS.domain_on`` reads 0 or ``IRQ_STATUS.forced`` is set in the first
+transfers after ``snap_busy`` falls.
 
 SRAM windows
 ~~~~~~~~~~~~
