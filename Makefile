@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 export TMPDIR := /tmp
 CONFIG := signoff/lex_engine.toml
+ECO_CONFIG := signoff/lex_engine_eco.toml
 
 help:
 	@echo "make ci          checks run on every landing (lock, design, bench, flow to placement, early sign-off, floorplan check)"
@@ -13,7 +14,8 @@ help:
 	@echo "make model       protocol model check (rumur, outside CI)"
 	@echo "make place       synthesis, scan swap, floorplan, grid and placement"
 	@echo "make handoff     the hand-off views from the final database (handoff-check reads them back)"
-	@echo "make signoff     the whole flow and sign-off"
+	@echo "make eco-final   release 1.1: the ECO on release 1.0's final database, to GDS"
+	@echo "make signoff     the whole flow, the ECO and sign-off of both releases"
 
 # Reference model and its vectors
 model-test:
@@ -37,25 +39,33 @@ mutants:
 early: place
 	signoff run $(CONFIG) --early $(LEX_BUILD)/place.odb --out build/signoff/early -j 8
 
-# The whole sign-off: the flow to GDS from a clean checkout, the hand-off views, the command
-# on the final database in every mode, and the project's own checks on the final netlist and
-# database and the read-back of the views.
+# The whole sign-off: release 1.0 from a clean checkout to GDS, the ECO of release 1.1 on its
+# final database, the hand-off views of both, the command on both configurations in every
+# mode, and the project's own checks on the newest release's final netlist and database and
+# the read-back of its views.
 # Every part runs, and the target fails at the end if any part failed; the failures that
 # are known stand in signoff/pending.
-# SIGNOFF_FLAGS=--record makes the run write runs/signoff.csv, for the run of record.
-FINAL_CHECKS = TESTS_NETLIST=$(LEX_BUILD)/final.v TESTS_ODB=$(LEX_BUILD)/final.odb
-signoff: final handoff
-	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) scan-sim $(FINAL_CHECKS) || status=1; \
-	$(MAKE) xreset-sim $(FINAL_CHECKS) || status=1; \
-	$(MAKE) iso-sim $(FINAL_CHECKS) || status=1; \
-	$(MAKE) slvt-share $(FINAL_CHECKS) || status=1; \
+# SIGNOFF_FLAGS=--record makes the runs write runs/signoff.csv, for the run of record.
+ECO_FINAL_CHECKS = LEX_BUILD=$(eco_layout) TESTS_NETLIST=$(eco_layout)/final.v TESTS_ODB=$(eco_layout)/final.odb \
+  TESTS_STITCH_LOG=$(eco_layout)/scan_stitch.log TESTS_BUILD=build/scripts-eco
+signoff: final eco-final
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) handoff HANDOFF_OUT=build/handoff-1.0 || status=1; \
+	$(MAKE) handoff LEX_BUILD=$(eco_layout) || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full -j 6 $(SIGNOFF_FLAGS) > build/signoff/full.out 2>&1 & release=$$!; \
+	signoff run $(ECO_CONFIG) --out build/signoff/eco -j 6 $(SIGNOFF_FLAGS) > build/signoff/eco.out 2>&1 & eco=$$!; \
+	wait $$release || status=1; cat build/signoff/full.out; \
+	wait $$eco || status=1; cat build/signoff/eco.out; \
+	$(MAKE) scan-sim $(ECO_FINAL_CHECKS) || status=1; \
+	$(MAKE) xreset-sim $(ECO_FINAL_CHECKS) || status=1; \
+	$(MAKE) iso-sim $(ECO_FINAL_CHECKS) || status=1; \
+	$(MAKE) slvt-share $(ECO_FINAL_CHECKS) || status=1; \
 	$(MAKE) util-check TESTS_ODB=$(LEX_BUILD)/place.odb || status=1; \
-	$(MAKE) util-check $(FINAL_CHECKS) || status=1; \
-	$(MAKE) clock-report || status=1; \
+	$(MAKE) util-check $(ECO_FINAL_CHECKS) || status=1; \
+	$(MAKE) clock-report LEX_BUILD=$(eco_layout) || status=1; \
 	$(MAKE) eco-wires || status=1; \
-	$(MAKE) handoff-check || status=1; \
+	$(MAKE) eco-wires LEX_BUILD=$(eco_layout) || status=1; \
+	$(MAKE) handoff-check LEX_BUILD=$(eco_layout) || status=1; \
 	exit $$status
 
 # Landing checks
@@ -63,6 +73,8 @@ ci:
 	python3 -m model.selftest
 	python3 -m docutils --halt=warning doc/plan.rst /dev/null
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
+	$(MAKE) eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco -j 8
 	$(MAKE) place flow-check
 	$(MAKE) early
 	$(MAKE) scan-sim xreset-sim iso-sim slvt-share
@@ -70,5 +82,6 @@ ci:
 -include flow/flow.mk
 include flow/handoff.mk
 include tests/tests.mk
+include eco/eco.mk
 
 .PHONY: help model-test vectors model bench mutants early ci signoff

@@ -103,7 +103,7 @@ utl::report "Bump map: [llength $columns] columns by [llength $rows] rows, $best
 
 # Feed points for signoff's IR analysis: every 4 um along each M9 strap of
 # the bump's net under its pad. They are written into the [power] table of
-# signoff/lex_engine.toml, between the two marker lines, replacing what
+# signoff/lex_engine.common.toml, between the two marker lines, replacing what
 # stood there.
 set bumps {}
 set channel [open $project_dir/flow/lex_engine/bumps.csv]
@@ -148,7 +148,7 @@ foreach name {VDD VDD_SW VSS} {
   }
   lappend lines "sources.$name = \[[join $points {, }]\]"
 }
-set config $project_dir/signoff/lex_engine.toml
+set config $project_dir/signoff/lex_engine.common.toml
 set channel [open $config]
 set text [read $channel]
 close $channel
