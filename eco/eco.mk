@@ -10,7 +10,8 @@ eco_layout := $(ECO_BUILD)/lex_engine
 eco_patches := $(sort $(wildcard eco/*.patch))
 eco_rtl := $(eco_src)/rtl/lex_pkg.sv $(addprefix $(eco_src)/,$(filter-out rtl/lex_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 eco_release := build/lex_engine
-eco_env = QT_QPA_PLATFORM=offscreen LEX_BUILD=$(eco_layout) LEX_RELEASE=$(eco_release) LEX_ECO=1
+# flow.mk's lex_env holds release 1.0's folder, so the ECO's stages name their own
+eco_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(eco_layout) LEX_RELEASE=$(eco_release) LEX_ECO=1
 
 .PHONY: eco-src eco-synth eco-patch eco-round eco-final eco-bench
 
@@ -32,4 +33,4 @@ eco-synth: private LEX_BUILD = $(eco_layout)
 eco-synth: private LEX_RTL = $(eco_rtl)
 eco-synth: eco-src
 	$(call lex_stage,synth,$(eco_rtl) $(lex_dir)/synth.tcl $(lex_settings),$(eco_layout)/synth.v,\
-	  TMPDIR=/tmp $(lex_env) $(LEX_YOSYS) -c $(lex_dir)/synth.tcl)
+	  TMPDIR=/tmp $(eco_env) LEX_RTL="$(eco_rtl)" $(LEX_YOSYS) -c $(lex_dir)/synth.tcl)
