@@ -518,7 +518,8 @@ nothing. A write to ``CTRL`` while running is refused only when it would change 
      - ``IRQ_STATUS``
      - W1C
      - bit 0 ``error`` (a record was logged); bit 1 ``done`` (``STATUS.done`` rose); bit 2
-       ``forced`` (the clamps closed without an ordered power-down); bit 3 ``snap_error`` (a
+       ``forced`` (the clamps were closed by a drain timeout or a loss of ``pwr_good`` while the
+       domain was on); bit 3 ``snap_error`` (a
        counter snapshot timed out or its copy was cut by a closure of the clamps)
    * - 0x0010
      - ``IRQ_ENABLE``
@@ -636,10 +637,10 @@ The counters count in the engine from the start of each run and saturate at 2^32
      - open tags closed by a restart of training
 
 A write to ``CNT_SNAP`` copies all twelve counters, as they stood in one ``clk_link`` cycle, into
-the ``COUNT`` registers. Software writes ``CNT_SNAP``, waits for ``STATUS.snap_busy`` to read 0,
-then reads ``IRQ_STATUS.snap_error``: if it is 0 the twelve ``COUNT`` registers hold the snapshot,
-and if it is 1 they must not be used. A write to ``CNT_SNAP`` while ``snap_busy`` is 1 is
-ignored.
+the ``COUNT`` registers. Software clears ``IRQ_STATUS.snap_error``, writes ``CNT_SNAP`` once
+``STATUS.snap_busy`` reads 0, waits for ``snap_busy`` to read 0 again, then reads
+``snap_error``: if it is 0 the twelve ``COUNT`` registers hold the snapshot, and if it is 1 they
+must not be used. A write to ``CNT_SNAP`` that completes while ``snap_busy`` is 1 is ignored.
 
 Snapshot handshake
 ^^^^^^^^^^^^^^^^^^
@@ -648,8 +649,9 @@ The engine is in VDD_SW and the registers are always on, so the snapshot crosses
 four-phase handshake. The engine copies its counters into a holding register when it sees the
 request and raises its acknowledge, and the registers copy the holding register into ``COUNT``
 when they see the acknowledge. We number the pclk edges from W, the edge that completes the write
-to ``CNT_SNAP``, and call C the edge at which ``COUNT`` is written. With both clocks running and
-the clamps open, C is W + 3 or W + 4.
+to ``CNT_SNAP`` and raises the request, and call C the edge at which ``COUNT`` is written and the
+request falls. With both clocks running and the clamps open, C is W + 3, or W + 4 when a
+synchronizer resolves late.
 
 .. list-table:: Snapshot with the clamps open
    :header-rows: 1
@@ -671,16 +673,21 @@ the clamps open, C is W + 3 or W + 4.
      - 0
      - ``snap_error`` unchanged, so software sees the verdict together with ``snap_busy`` 0
 
-The clamps force the holding register and the acknowledge to 0 as soon as they close, but the
+The clamps force the holding register and the acknowledge to 0 as soon as they close, while the
 acknowledge reaches pclk through a two-stage synchronizer. A closure in the two pclk cycles
-before C therefore lets the copy take zeros. To catch that case, the registers watch
-``STATUS.domain_on`` at edges C + 1, C + 2 and C + 3. If it reads 0 at any of them, the snapshot
-failed: ``snap_error`` is set at edge C + 3, together with the fall of ``snap_busy``, and
-``COUNT`` holds what the copy took (any counter may read 0). ``domain_on`` reaches pclk two to
-three edges after the clamps close and stays 0 for far longer than the check (at least the 50 ns
-of a ``link_rst_n`` plus the 32 reset edges of a power-up), so every closure before C is seen. A
-closure between C and C + 1 may also set ``snap_error``, although the copy was good. A closure
-after C + 1 does not touch the snapshot.
+before C therefore lets the copy take zeros, and a closure just after the engine raised its
+acknowledge lets the engine answer again from its reset, with counts that restarted at 0. To
+catch both, the registers watch ``STATUS.domain_on`` at every edge from W + 1 to C + 3. If it
+reads 0 at any of them, the snapshot has failed: ``snap_error`` is set at edge C + 3, together
+with the fall of ``snap_busy``, and ``COUNT`` holds what the copy took, in which any bit may read
+0. ``domain_on`` reads 0 from two or three pclk edges after the clamps close until two or three
+edges after they open again, which is never less than the 50 ns of a ``link_rst_n`` plus the 32
+reset edges of the power-up, so every closure from about W - 2 to C is seen. A closure between C
+and C + 1 may also set ``snap_error``, although the copy was good. A closure after C + 1 does not
+touch the snapshot. If the engine has not answered when the request has been high for 64 pclk
+cycles (VDD_SW off, the link side in reset or ``clk_link`` stopped), the snapshot ends at
+W + 64 with ``snap_error`` set, ``snap_busy`` 0 and ``COUNT`` unchanged. An acknowledge that
+arrives after that is discarded: ``COUNT`` is not written.
 
 What a reset or a power loss does to a snapshot in progress:
 
@@ -691,41 +698,46 @@ What a reset or a power loss does to a snapshot in progress:
    * - event, with W the write
      - outcome
    * - ``link_rst_n`` alone, a sudden ``pwr_good`` loss (no ``iso_req``), a drain timeout or an
-       ordered power-down, with the clamps closing before the engine has raised its acknowledge
-     - the request stays high. If the clamps open again and the engine acknowledges before the
-       timeout, the snapshot completes with the counters as they stand then (counted from the
-       engine's reset) and ``snap_error`` stays 0. Otherwise it ends 64 pclk cycles after W
-       with ``snap_error`` set, ``snap_busy`` 0 and ``COUNT`` unchanged
-   * - the same events, with the clamps closing after the engine raised its acknowledge and
-       before C
-     - if the synchronizer still shows the acknowledge, the copy is made at C and ``snap_error``
-       is set at C + 3 as above; if not, the request stays high as in the row above
+       ordered power-down, with the clamps closing at any time from about W - 2 up to C
+     - ``snap_error`` is set: at C + 3 if the engine answers within 64 cycles of W, with
+       ``COUNT`` as the copy took it, otherwise at W + 64 with ``COUNT`` unchanged
    * - the same events, with the clamps closing between C and C + 1
      - the snapshot is good; ``snap_error`` may be set at C + 3
    * - the same events, after C + 1
      - no effect on the snapshot
    * - ``presetn`` alone, or both resets together, at any edge of the handshake
      - the registers return to their reset values: ``COUNT`` reads 0, ``snap_busy`` 0 and
-       ``snap_error`` 0 from the synchronized release on, and the engine drops its acknowledge
-       once the request has fallen. A ``CNT_SNAP`` write in the first transfer after the reset
-       starts a new snapshot
+       ``snap_error`` 0 from the synchronized release on. The engine drops its acknowledge once
+       it sees the request low. A ``CNT_SNAP`` write begun after the reset starts a new snapshot
+       as soon as the acknowledge of the cut one is seen low; until then it is held, and it
+       ends with ``snap_error`` if the acknowledge is still high 64 cycles after the write (with
+       ``clk_link`` stopped). A write that ``presetn`` cut has no effect (see `Resets`_)
    * - a ``CNT_SNAP`` write after C + 3 while the engine's acknowledge is still high
      - the write is held (``snap_busy`` reads 1 again) and the new request is raised once the
        acknowledge has fallen; if it has not fallen 64 pclk cycles after the write, the held
        write is dropped with ``snap_error`` set
+   * - a write of 1 to ``IRQ_STATUS.snap_error`` at the edge that sets it
+     - the bit is set: a set wins over the clear
 
 ``link_rst_n`` and a closure of the clamps also reset the engine's counters, so the counts of
-the interrupted run are lost whatever happens to the snapshot.
+the interrupted run are lost whatever happens to the snapshot. The check relies on ``pwr_good``
+falling before VDD_SW leaves its operating range (see `Power`_), and it is not specified with
+``test_mode`` high.
 
 Release 1.0 erratum
 ^^^^^^^^^^^^^^^^^^^
 
 Release 1.0 has no copy check. Its ``snap_busy`` falls at edge C, with the copy, and
-``snap_error`` is set only by the 64-cycle timeout. A snapshot whose clamps closed in the two pclk cycles before C
-therefore ends with zeros in ``COUNT`` (or some counters at 0) and ``snap_error`` clear, so
-software reads zeros as valid counts. On release 1.0, software should treat a snapshot as
-failed whenever ``STATUS.domain_on`` reads 0 or ``IRQ_STATUS.forced`` is set in the first
-transfers after ``snap_busy`` falls.
+``snap_error`` is set only by the 64-cycle timeout. A snapshot whose clamps closed in the two
+pclk cycles before C therefore ends with ``snap_error`` clear and zeros in ``COUNT``, or with
+some bits of the counts at 0 when the closure met edge C, so software reads them as valid. A
+closure just after the engine raised its acknowledge gives counts that restarted from the
+engine's reset, also with ``snap_error`` clear. Release 1.0 gives software no reliable way to
+tell these snapshots from good ones: ``STATUS.domain_on`` shows the closure only from about C + 1
+to C + 10 after a ``link_rst_n``, and ``IRQ_STATUS.forced`` is not set by ``link_rst_n`` at all.
+With release 1.0 a snapshot should be repeated when ``STATUS.link_reset`` or
+``STATUS.domain_on`` changed around it, and counts that cannot be correct, such as ``LINK_UPS``
+at 0 after the link was up, should be discarded.
 
 SRAM windows
 ~~~~~~~~~~~~
@@ -809,7 +821,9 @@ forces it to 0 while the clamps are closed.
        with ``clk_link`` stopped), the clamps close at once and ``IRQ_STATUS.forced`` is set
    * - sudden loss
      - ``pwr_good`` low closes the clamps at once, asynchronously, asserts the VDD_SW reset and
-       sets ``IRQ_STATUS.forced``
+       sets ``IRQ_STATUS.forced``. The board must drop ``pwr_good`` before VDD_SW leaves its
+       operating range, so that nothing the engine drives while its supply fails passes the
+       clamps
    * - ``iso_ack``
      - rises once the clamps are closed and the VDD_SW reset is asserted, and stays high until
        the clamps open in the next power-up (so also while the reset is released with the
