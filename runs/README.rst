@@ -187,6 +187,18 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,185
      - 55.1%
+   * - 18
+     - ECO round with the held route of ``eco/held_route.tcl``, on run 16's routed database with
+       60 threshold swaps
+     - ECO route, full check adds no marker between nets; flow's view, no signoff (351 nets
+       rerouted, no untouched net moved)
+     - +1.2
+     - 0
+     - +8.6
+     -
+     - 0
+     - 59,141
+     - 55.1%
 
 Records:
 
@@ -216,6 +228,8 @@ Records:
 * `16-signoff.rst`: run 16, the run of record, SIGNOFF PASS from one ``make signoff``.
 * `17-eco-held-wires.rst`: the ECO round holds every untouched wire during its route, and the
   corner spacing that the router then leaves against them.
+* `18-held-route.rst`: why the router leaves corner spacing against held wires, and the routing
+  step that extends those line ends and checks the result in a separate session.
 
 `signoff.csv` holds signoff's main figures of run 16 (written by `signoff run --record`), which
 its `record` check compares later runs against.
