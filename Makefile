@@ -64,6 +64,7 @@ signoff: final eco-final
 	$(MAKE) util-check $(ECO_FINAL_CHECKS) || status=1; \
 	$(MAKE) clock-report LEX_BUILD=$(eco_layout) || status=1; \
 	$(MAKE) eco-wires || status=1; \
+	$(MAKE) eco-patch-wires || status=1; \
 	$(MAKE) eco-wires LEX_BUILD=$(eco_layout) || status=1; \
 	$(MAKE) handoff-check LEX_BUILD=$(eco_layout) || status=1; \
 	exit $$status

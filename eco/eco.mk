@@ -13,7 +13,7 @@ eco_release := build/lex_engine
 # flow.mk's lex_env holds release 1.0's folder, so the ECO's stages name their own
 eco_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(eco_layout) LEX_RELEASE=$(eco_release) LEX_ECO=1
 
-.PHONY: eco-src eco-synth eco-patch eco-round eco-final eco-bench
+.PHONY: eco-src eco-synth eco-patch eco-round eco-final eco-bench eco-patch-wires
 
 # The patched copy: RTL, bench and design.json
 eco-src: private LEX_BUILD = $(eco_layout)
@@ -34,3 +34,48 @@ eco-synth: private LEX_RTL = $(eco_rtl)
 eco-synth: eco-src
 	$(call lex_stage,synth,$(eco_rtl) $(lex_dir)/synth.tcl $(lex_settings),$(eco_layout)/synth.v,\
 	  TMPDIR=/tmp $(eco_env) LEX_RTL="$(eco_rtl)" $(LEX_YOSYS) -c $(lex_dir)/synth.tcl)
+
+# The patch: the changed registers and their cones from the patched netlist
+# (eco/cones.py), copied into release 1.0's final database by register name,
+# placed with every other cell locked (eco/patch.tcl), then routed in rounds
+# with every other wire held (eco/route_patch.tcl). A round that leaves
+# markers ends with status 3 and hands the nets named in them to the next.
+eco_patch_inputs := $(eco_release)/final.odb $(eco_release)/final.v $(eco_release)/synth.v eco/cones.py eco/patch.tcl \
+  eco/route_patch.tcl eco/held_route.tcl flow/lib/wires.tcl $(lex_layout_lib) $(lex_settings) \
+  constraints/scan_chains.tcl $(lex_dir)/scan_trace.tcl
+eco-patch: private LEX_BUILD = $(eco_layout)
+eco-patch: final eco-synth
+	$(call lex_stage,patch,$(eco_patch_inputs) $(eco_layout)/synth.v $(eco_layout)/scan_exclude.txt,$(eco_layout)/route.odb,\
+	  python3 eco/cones.py --release $(eco_release)/synth.v --patched $(eco_layout)/synth.v \
+	    --database $(eco_release)/final.v --out $(eco_layout)/cones && \
+	  $(eco_env) ECO_PLAN=$(eco_layout)/cones/plan.txt ECO_SCAN_EXCLUDE=$(eco_layout)/scan_exclude.txt \
+	    $(LEX_OPENROAD) -no_init -exit eco/patch.tcl && \
+	  for round in 0 1 2 3; do \
+	    status=0; $(eco_env) ECO_ROUND=$$round $(LEX_OPENROAD) -no_init -exit eco/route_patch.tcl || status=$$?; \
+	    [ $$status -eq 3 ] || exit $$status; \
+	  done)
+
+# Extraction in a session of its own, then a repair round where a path needs
+# it, with the same held-wire route
+eco-round: private LEX_BUILD = $(eco_layout)
+eco-round: eco-patch
+	$(call lex_stage,eco,$(eco_layout)/route.odb $(lex_layout_lib) $(lex_extract) flow/lib/wires.tcl eco/held_route.tcl \
+	  $(lex_settings) $(lex_sdc) $(lex_dir)/route_spef.tcl eco/round.tcl,$(eco_layout)/eco.odb,\
+	  $(eco_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/route_spef.tcl && \
+	  $(eco_env) $(LEX_OPENROAD) -no_init -exit eco/round.tcl)
+
+# Fill and the GDS, with release 1.0's scripts
+eco-final: private LEX_BUILD = $(eco_layout)
+eco-final: eco-round
+	$(call lex_stage,final,$(eco_layout)/eco.odb $(lex_layout_lib) $(lex_extract) $(lex_settings) $(lex_sdc) \
+	  $(lex_dir)/final.tcl $(lex_dir)/stream.sh,$(eco_layout)/final.gds,\
+	  $(eco_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/final.tcl && $(eco_env) $(lex_dir)/stream.sh)
+
+# Wires of the nets that the patch's routing rounds did not route are
+# release 1.0's; the repair round's own count is make eco-wires
+eco-patch-wires:
+	@report=$(eco_layout)/reports/eco_patch_wires.rpt; \
+	  count=$$(awk '$$1 == "untouched_nets_changed" { print $$2 }' $$report) || exit 1; \
+	  grep -v '^changed ' $$report; \
+	  if [ -z "$$count" ]; then echo "eco-patch-wires: no count in $$report"; exit 1; fi; \
+	  if [ "$$count" != "0" ]; then echo "eco-patch-wires: $$count untouched nets changed, listed in $$report"; exit 1; fi

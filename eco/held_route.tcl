@@ -12,7 +12,7 @@ source [file dirname [info script]]/../flow/lib/wires.tcl
 # it, on the next track. Each such line end is extended one grid
 # step past the held one, which makes the corner a parallel run at the
 # minimum spacing.
-proc route_touched {touched routed_odb report_prefix} {
+proc route_touched {touched routed_odb report_prefix {iterations 40}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set start [clock seconds]
@@ -36,7 +36,7 @@ proc route_touched {touched routed_odb report_prefix} {
 
   # Route
   set route_start [clock seconds]
-  set command [list detailed_route -output_drc ${report_prefix}_drc.rpt -droute_end_iter 40 -verbose 1]
+  set command [list detailed_route -output_drc ${report_prefix}_drc.rpt -droute_end_iter $iterations -verbose 1]
   if {[catch {tee -file ${report_prefix}_detailed_route.rpt $command} message]} {
     error "route_touched: detailed route stopped: $message"
   }
