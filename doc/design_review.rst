@@ -215,9 +215,13 @@ fault found there is fixed at its cause and covered by a test that fails without
        while the synchronized acknowledge still shows, so ``COUNT`` reads 0 and
        ``IRQ_STATUS.snap_error`` stays clear. A sudden loss of ``pwr_good`` does the same.
      - minor
-     - None yet. Holding the copy until the synchronized clamp state shows no closure over it
-       needs a second 384-bit register. The counters are lost with the reset in any case.
-     - not covered
+     - Fixed in release 1.1 by an ECO: the registers watch ``STATUS.domain_on`` from the request
+       to three pclk edges after the copy, keep ``snap_busy`` high until then, and end a
+       snapshot over which the clamps closed with ``snap_error`` (interface, Snapshot handshake).
+       Release 1.0 keeps it as an erratum.
+     - ``test=reset_edges`` of the release 1.1 bench, counter snapshot cases: each cut in each
+       pclk cycle from W - 2 to W + 10. On release 1.0 the cases at W + 1 and W + 2 fail
+       (runs/20-eco-r1b.rst)
    * - R2. The 8-cycle tag verdict had no real check. The only one was an RTL assertion that
        passes whenever any header, idle frames included, was at the pins five cycles earlier,
        and it never looked at the verdict.
@@ -239,3 +243,91 @@ fault found there is fixed at its cause and covered by a test that fails without
        less the requests accepted but not yet answered, and each thread's skipped steps must
        match the skipped seeds.
      - every host-role run, ``test=scripts``, ``test=restart`` (restart in full traffic)
+
+Review of the snapshot fix
+--------------------------
+
+The change to the specification for R1b was read, before the RTL patch, by a reader who had no
+part in it and was given only the specification and the change. Each case was worked edge by
+edge with the synchronizer delays and minimum reset lengths of the specification, and only
+faults shown by a failing case were kept. The specification and the patch were then fixed as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1. A minimum ``link_rst_n`` a few ns after W, after the engine raised its acknowledge but
+       before pclk sampled it: the request stays high, the engine answers again from its reset
+       about nine cycles later, ``COUNT`` takes zeros and the check at C + 1 to C + 3 sees
+       ``domain_on`` back at 1, so ``snap_error`` stays clear.
+     - serious
+     - The check watches ``domain_on`` at every edge from W + 1 to C + 3, so any closure from
+       about W - 2 to C fails the snapshot.
+     - ``test=reset_edges``, snapshot cases at W - 2 to W + 2 with each cut
+   * - S2. The release 1.0 erratum told software to read ``STATUS.domain_on`` or
+       ``IRQ_STATUS.forced`` after ``snap_busy`` falls. Both read clean in the first transfers
+       after a closure at C - 5 ns, and ``forced`` is never set by ``link_rst_n``.
+     - serious
+     - The erratum now states that release 1.0 gives software no reliable check and lists what
+       can be done.
+     - documentation only
+   * - S3. ``IRQ_STATUS.forced`` was defined as any closure without an ordered power-down, which
+       includes ``link_rst_n``, while the power sequence sets it only for a drain timeout or a
+       loss of ``pwr_good``.
+     - minor
+     - The register table now names the two events.
+     - ``test=power``, ``test=reset_edges`` (printed, not judged, after ``link_rst_n``)
+   * - S4. A late acknowledge and the timeout were undefined: an acknowledge at W + 60 would copy
+       at W + 62 although the text ended the snapshot at W + 64, and an acknowledge after the
+       timeout could write ``COUNT`` with ``snap_busy`` 0.
+     - minor
+     - The text now states that the engine must answer within the 64 cycles and that a later
+       acknowledge is discarded, as the handshake already did.
+     - ``test=reset_edges``, snapshots cut by a 900 ns ``pwr_good`` loss
+   * - S5. A ``CNT_SNAP`` write completing at C + 3 was either ignored or held.
+     - minor
+     - A write that completes while ``snap_busy`` is 1, C + 3 included, is ignored, and software
+       writes only after reading ``snap_busy`` 0.
+     - not covered by a case of its own
+   * - S6. "A ``CNT_SNAP`` write in the first transfer after the reset starts a new snapshot"
+       read as if it covered a write that ``presetn`` cut.
+     - minor
+     - The row now says a write begun after the reset; a cut write has no effect.
+     - ``test=reset_edges``, snapshots cut by ``presetn``
+   * - S7. A closure at edge C gives some bits of the counts, not zeros.
+     - minor
+     - The text says that any bit may read 0.
+     - documentation only
+   * - S8. ``snap_error`` is sticky, so a snapshot after a timed-out one read as failed, and a
+       clear meeting the set had no stated priority.
+     - minor
+     - Software clears ``snap_error`` before the write, and a set wins over a clear.
+     - not covered by a case of its own
+   * - S9. The rewritten text gave the timeout only for closures, not for ``clk_link`` stopped
+       with the clamps open.
+     - minor
+     - The general 64-cycle rule is back in the text.
+     - ``test=clocks``
+   * - S10. ``presetn`` while the engine's acknowledge is high and ``clk_link`` stopped: the
+       acknowledge stays high after the reset, and the first write after it copies the counts of
+       the cut snapshot with ``snap_error`` clear.
+     - minor
+     - A new request waits until the acknowledge of a cut handshake is seen low, and a write in
+       between is held and dropped with ``snap_error`` after 64 cycles.
+     - not covered by a case of its own
+   * - S11. With VDD_SW failing before ``pwr_good`` falls, the holding register is corrupted
+       while the clamps are still open, and the check cannot see it.
+     - minor
+     - The power section now requires ``pwr_good`` to fall before VDD_SW leaves its operating
+       range.
+     - board requirement, not testable in the bench
+   * - S12. With ``test_mode`` high the clamps stay open, so a ``link_rst_n`` zeros the counts
+       without a change of ``domain_on``.
+     - minor
+     - The snapshot check is not specified in test mode.
+     - documentation only
