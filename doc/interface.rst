@@ -518,9 +518,10 @@ nothing. A write to ``CTRL`` while running is refused only when it would change 
      - ``IRQ_STATUS``
      - W1C
      - bit 0 ``error`` (a record was logged); bit 1 ``done`` (``STATUS.done`` rose); bit 2
-       ``forced`` (the clamps were closed by a drain timeout or a loss of ``pwr_good`` while the
-       domain was on); bit 3 ``snap_error`` (a
-       counter snapshot timed out or its copy was cut by a closure of the clamps)
+       ``forced`` (the clamps were closed by a drain timeout, or by a loss of ``pwr_good`` from
+       the power-up request until an ordered power-down has finished; ``link_rst_n`` does not
+       set it); bit 3 ``snap_error`` (a counter snapshot timed out or its copy was cut by a
+       closure of the clamps)
    * - 0x0010
      - ``IRQ_ENABLE``
      - RW
@@ -754,7 +755,9 @@ cycles.
   nothing. Reads of either bank are allowed at any time.
 * An access ends with ``pslverr`` at once while the ``clk_link`` side is in reset
   (``STATUS.link_reset``).
-* An access that ``link_rst_n`` cuts ends with ``pslverr``. A write lands only if the memory
+* An access that ``link_rst_n`` cuts ends with ``pslverr``, unless its answer had already
+  reached pclk, in which case it completes normally (a read cut in its last three pclk cycles
+  can return its data). A write lands only if the memory
   port took it before ``link_rst_n`` was asserted, and the port takes it no earlier than three
   ``clk_link`` cycles after the end of the first access cycle. So a write whose setup phase or
   first access cycle ``link_rst_n`` cuts changes nothing, although ``STATUS.link_reset`` reaches
@@ -825,9 +828,10 @@ forces it to 0 while the clamps are closed.
        operating range, so that nothing the engine drives while its supply fails passes the
        clamps
    * - ``iso_ack``
-     - rises once the clamps are closed and the VDD_SW reset is asserted, and stays high until
-       the clamps open in the next power-up (so also while the reset is released with the
-       clamps still closed)
+     - follows the power sequence: rises once the sequence has closed the clamps and asserted
+       the VDD_SW reset (a ``link_rst_n`` closes the clamps without raising it), and stays high
+       until the clamps open in the next power-up (so also while the reset is released with
+       the clamps still closed)
 
 ``iso_req`` and ``pwr_good`` are asynchronous. A new power-up waits for ``iso_req`` to fall.
 
