@@ -712,7 +712,9 @@ What a reset or a power loss does to a snapshot in progress:
        it sees the request low. A ``CNT_SNAP`` write begun after the reset starts a new snapshot
        as soon as the acknowledge of the cut one is seen low; until then it is held, and it
        ends with ``snap_error`` if the acknowledge is still high 64 cycles after the write (with
-       ``clk_link`` stopped). A write that ``presetn`` cut has no effect (see `Resets`_)
+       ``clk_link`` stopped). Since ``presetn`` power-cycles the engine, a snapshot started
+       before the clamps are open again sees ``domain_on`` at 0 and ends with ``snap_error``.
+       A write that ``presetn`` cut has no effect (see `Resets`_)
    * - a ``CNT_SNAP`` write after C + 3 while the engine's acknowledge is still high
      - the write is held (``snap_busy`` reads 1 again) and the new request is raised once the
        acknowledge has fallen; if it has not fallen 64 pclk cycles after the write, the held

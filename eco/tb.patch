@@ -1,5 +1,5 @@
 diff --git a/tb/lex_tb.sv b/tb/lex_tb.sv
-index c4e66cc..8ec2243 100644
+index c4e66cc..b903f6f 100644
 --- a/tb/lex_tb.sv
 +++ b/tb/lex_tb.sv
 @@ -245,6 +245,16 @@ module lex_tb;
@@ -19,7 +19,7 @@ index c4e66cc..8ec2243 100644
    task automatic wr(input logic [15:0] addr, input logic [31:0] data);
      logic [31:0] unused;
      int status;
-@@ -3288,6 +3298,1140 @@ module lex_tb;
+@@ -3288,6 +3298,1146 @@ module lex_tb;
      stop_run("end of the receive edge run");
    endtask
  
@@ -491,8 +491,14 @@ index c4e66cc..8ec2243 100644
 +        if (!all_zero(second.counts)) begin
 +          note_problem(problems, {"COUNT after presetn is not 0: ", count_text(second.counts)});
 +        end
-+        if (second.snap_error && second.fall < 64) begin
-+          note_problem(problems, $sformatf("snapshot after presetn: snap_error set at W+%0d", second.fall));
++        // presetn power-cycles the engine, so a snapshot taken while it powers up again sees
++        // domain_on at 0 and must fail
++        if (second.snap_error && second.fall < 64 && !second.closed_while_busy) begin
++          note_problem(problems, $sformatf("snapshot after presetn: snap_error set at W+%0d with domain_on 1 throughout",
++                                           second.fall));
++        end
++        if (!second.snap_error && second.closed_while_busy) begin
++          note_problem(problems, "snapshot after presetn: snap_error clear although STATUS.domain_on read 0 while snap_busy was 1");
 +        end
 +        outcome = $sformatf("the registers start over; the first snapshot after the release ends at W+%0d with snap_error %0d and COUNT 0",
 +                            second.fall, second.snap_error);
@@ -1160,7 +1166,7 @@ index c4e66cc..8ec2243 100644
    // Main sequence
  
    task automatic finish_bench();
-@@ -3321,7 +4465,9 @@ module lex_tb;
+@@ -3321,7 +4471,9 @@ module lex_tb;
  
      case (test_name)
        "workload": watchdog_ns = 150000.0;
@@ -1171,7 +1177,7 @@ index c4e66cc..8ec2243 100644
        default: watchdog_ns = 120000.0;
      endcase
      if (link_period > 1.0) begin
-@@ -3341,14 +4487,23 @@ module lex_tb;
+@@ -3341,14 +4493,23 @@ module lex_tb;
        "module": test_module();
        "link": test_link();
        "checker": test_checker();
