@@ -50,7 +50,7 @@ eco-patch: final eco-synth
 	    --database $(eco_release)/final.v --out $(eco_layout)/cones && \
 	  $(eco_env) ECO_PLAN=$(eco_layout)/cones/plan.txt ECO_SCAN_EXCLUDE=$(eco_layout)/scan_exclude.txt \
 	    $(LEX_OPENROAD) -no_init -exit eco/patch.tcl && \
-	  for round in 0 1 2 3; do \
+	  for round in 0 1 2 3 4 5; do \
 	    status=0; $(eco_env) ECO_ROUND=$$round $(LEX_OPENROAD) -no_init -exit eco/route_patch.tcl || status=$$?; \
 	    [ $$status -eq 3 ] || exit $$status; \
 	  done)

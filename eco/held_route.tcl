@@ -12,7 +12,7 @@ source [file dirname [info script]]/../flow/lib/wires.tcl
 # it, on the next track. Each such line end is extended one grid
 # step past the held one, which makes the corner a parallel run at the
 # minimum spacing.
-proc route_touched {touched routed_odb report_prefix {iterations 40}} {
+proc route_touched {touched routed_odb report_prefix {iterations 40} {earlier {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set start [clock seconds]
@@ -24,6 +24,13 @@ proc route_touched {touched routed_odb report_prefix {iterations 40}} {
   set rerouted {}
   foreach name $touched {
     dict set rerouted $name 1
+  }
+
+  # Nets that an earlier round of the same ECO routed are held now, but their
+  # markers against untouched wires are this ECO's as well
+  set changed $rerouted
+  foreach name $earlier {
+    dict set changed $name 1
   }
   set names {}
   foreach net [$block getNets] {
@@ -69,7 +76,7 @@ proc route_touched {touched routed_odb report_prefix {iterations 40}} {
     if {$type ne "Corner Spacing"} continue
     set nets {}
     foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $rerouted $name]} {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $changed $name]} {
         lappend nets $name
       }
     }
@@ -179,7 +186,7 @@ proc route_touched {touched routed_odb report_prefix {iterations 40}} {
   foreach marker $added {
     lassign $marker type sources layer_name
     if {[llength $sources] == 1 && [regexp {^net:(.+)$} [lindex $sources 0] -> name]
-        && [dict exists $rerouted $name] && [dict exists $single_net_kinds $type,$layer_name]} {
+        && [dict exists $changed $name] && [dict exists $single_net_kinds $type,$layer_name]} {
       lappend single_net $marker
     } else {
       lappend failed $marker
@@ -188,6 +195,15 @@ proc route_touched {touched routed_odb report_prefix {iterations 40}} {
   utl::report "Held route: $patches line ends extended, [llength $added] markers added\
     ([llength $single_net] of them on a rerouted net alone) in [expr {[clock seconds] - $start}] s"
   if {[llength $failed]} {
+    set file [open ${report_prefix}_failed_nets.txt w]
+    foreach marker $failed {
+      foreach source [lindex $marker 1] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          puts $file $name
+        }
+      }
+    }
+    close $file
     set dbu [$tech getDbUnitsPerMicron]
     set listed {}
     foreach marker [lrange $failed 0 4] {

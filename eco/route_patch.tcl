@@ -15,7 +15,7 @@ set_thread_count $layout_threads
 
 set release_dir [file normalize $::env(LEX_RELEASE)]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
-set last_round 3
+set last_round 5
 if {$round == 0} {
   set input $build_dir/patch.odb
   set names_file $build_dir/patch_nets.txt
@@ -36,31 +36,53 @@ set block [ord::get_db_block]
 set channel [open $names_file]
 set names [split [string trim [read $channel]] "\n"]
 close $channel
+set earlier {}
+if {[file exists $build_dir/patch_routed.txt]} {
+  set channel [open $build_dir/patch_routed.txt]
+  set earlier [split [string trim [read $channel]] "\n"]
+  close $channel
+}
 set channel [open $build_dir/patch_routed.txt a]
 puts $channel [join $names "\n"]
 close $channel
 utl::report "ECO route: round $round, [llength $names] nets to route"
 
 set prefix [file rootname [report_file eco_patch route$round]]
-if {[catch {route_touched $names $release_dir/final.odb $prefix 15} result]} {
-  if {![regexp {routing violations left} $result] || $round == $last_round} {
+if {[catch {route_touched $names $release_dir/final.odb $prefix 15 $earlier} result]} {
+  if {$round == $last_round} {
     error "eco route: round $round: $result"
   }
 
-  # Nets named in the router's markers, rerouted and held alike
-  set channel [open ${prefix}_drc.rpt]
+  # Nets named in the router's markers, or in the markers of its full check
+  # that the routed database does not have, rerouted and held alike
   set freed {}
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name] && [set net [$block findNet $name]] ne "NULL"
-            && ![$net isSpecial]} {
-          dict set freed $name 1
+  if {[regexp {routing violations left} $result]} {
+    set channel [open ${prefix}_drc.rpt]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            dict set freed $name 1
+          }
         }
       }
     }
+    close $channel
+  } elseif {[regexp {the full check finds} $result]} {
+    set channel [open ${prefix}_failed_nets.txt]
+    foreach name [split [string trim [read $channel]] "\n"] {
+      dict set freed $name 1
+    }
+    close $channel
+  } else {
+    error "eco route: round $round: $result"
   }
-  close $channel
+  foreach name [dict keys $freed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      dict unset freed $name
+    }
+  }
   if {![dict size $freed]} {
     error "eco route: round $round left markers on no signal net, see ${prefix}_drc.rpt"
   }
@@ -75,7 +97,7 @@ if {[catch {route_touched $names $release_dir/final.odb $prefix 15} result]} {
   set channel [open $build_dir/patch_round$next.txt w]
   puts $channel [join [lsort [dict keys $freed]] "\n"]
   close $channel
-  utl::report "ECO route: round $round left markers, [dict size $freed] nets named in them go to round $next"
+  utl::report "ECO route: round $round left markers ([lindex [split $result \n] 0]), [dict size $freed] nets named in them go to round $next"
   exit 3
 }
 utl::report "ECO route: round $round routed [dict get $result rerouted] nets, [dict get $result patches] line ends extended"
