@@ -1,5 +1,5 @@
 diff --git a/tb/lex_tb.sv b/tb/lex_tb.sv
-index c4e66cc..b903f6f 100644
+index c4e66cc..105a4f3 100644
 --- a/tb/lex_tb.sv
 +++ b/tb/lex_tb.sv
 @@ -245,6 +245,16 @@ module lex_tb;
@@ -340,7 +340,7 @@ index c4e66cc..b903f6f 100644
 +      end
 +      edge_index = edges_since(w);
 +      seen.busy_trace = {seen.busy_trace, $sformatf(" %0d:%0d", edge_index, value[S_SNAP_BUSY])};
-+      if (kind != CUT_NONE && $realtime > hit + 10.0) begin
++      if (kind == CUT_NONE || $realtime > hit + 10.0) begin
 +        if (!value[S_DOMAIN_ON]) begin
 +          seen.closed_seen = 1;
 +          if (value[S_SNAP_BUSY] === 1'b1) begin
