@@ -13,7 +13,7 @@ eco_release := build/lex_engine
 # flow.mk's lex_env holds release 1.0's folder, so the ECO's stages name their own
 eco_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(eco_layout) LEX_RELEASE=$(eco_release) LEX_ECO=1
 
-.PHONY: eco-src eco-synth eco-patch eco-round eco-final eco-bench eco-patch-wires
+.PHONY: eco-src eco-synth eco-patch eco-round eco-final eco-bench eco-patch-wires eco-erratum
 
 # The patched copy: RTL, bench and design.json
 eco-src: private LEX_BUILD = $(eco_layout)
@@ -79,3 +79,19 @@ eco-patch-wires:
 	  grep -v '^changed ' $$report; \
 	  if [ -z "$$count" ]; then echo "eco-patch-wires: no count in $$report"; exit 1; fi; \
 	  if [ "$$count" != "0" ]; then echo "eco-patch-wires: $$count untouched nets changed, listed in $$report"; exit 1; fi
+
+# Release 1.0's RTL with the patched bench: the counter snapshot cases must
+# fail there, since they test the fix. The target fails if they pass.
+eco_erratum := $(ECO_BUILD)/erratum
+eco-erratum:
+	rm -rf $(eco_erratum) && mkdir -p $(eco_erratum) && cp -r rtl tb design.json $(eco_erratum)/
+	patch -d $(eco_erratum) -p1 --no-backup-if-mismatch < eco/tb.patch
+	python3 eco/design_json.py $(eco_erratum)/design.json $(eco_erratum)/design.json $(eco_erratum)
+	signoff run signoff/lex_engine_erratum.toml --only bench --out build/signoff/erratum -j 8 \
+	  > $(eco_erratum)/signoff.out 2>&1 || true
+	@log=build/signoff/erratum/bench/run.test=reset_edges.log; \
+	  test -f $$log || { echo "eco-erratum: no bench log $$log"; exit 1; }; \
+	  grep "^FAIL counter snapshot" $$log | head -8; \
+	  count=$$(grep -c "^FAIL counter snapshot" $$log || true); \
+	  if [ "$$count" -eq 0 ]; then echo "eco-erratum: the snapshot cases pass on release 1.0"; exit 1; fi; \
+	  echo "eco-erratum: $$count counter snapshot cases fail on release 1.0, as the erratum says"
