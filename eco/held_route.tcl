@@ -17,8 +17,9 @@ proc route_touched {touched routed_odb report_prefix {iterations 40} {earlier {}
   set tech [ord::get_db_tech]
   set start [clock seconds]
 
-  # Markers of the routed database
-  set markers_before [full_check_markers $routed_odb ${report_prefix}_check_routed.rpt]
+  # Markers of the routed database, kept between rounds while it is unchanged
+  set markers_before [full_check_markers $routed_odb \
+    [file dirname $report_prefix]/full_check_[file tail [file rootname $routed_odb]].rpt 1]
 
   # Hold
   set rerouted {}
@@ -223,29 +224,41 @@ proc route_touched {touched routed_odb report_prefix {iterations 40} {earlier {}
 # check the router's copy of the design, where the held wires are still
 # special, and find nothing. Run ahead of the route, it would leave the
 # router the check's copy of the design, without the held wires.
-proc full_check_markers {odb report} {
+proc full_check_markers {odb report {reuse 0}} {
   global project_dir
-  file delete $report
-  set script [string map [list @PROJECT@ $project_dir @ODB@ $odb @REPORT@ $report @THREADS@ [sta::thread_count]] {
-    if {[catch {
-      source @PROJECT@/flow/lib/platform.tcl
-      source @PROJECT@/flow/lib/db.tcl
-      set_thread_count @THREADS@
-      read_views
-      read_db @ODB@
-      drt::check_drc -output_file @REPORT@
-    } message]} {
-      puts "full check: $message"
-      exit 1
-    }
-    exit 0
-  }]
-  set openroad [expr {[info exists ::env(LEX_OPENROAD)] ? $::env(LEX_OPENROAD) : "openroad"}]
-  if {[catch {exec $openroad -no_init -exit << $script > $report.log 2>@1} message]} {
-    error "full check of $odb failed, see $report.log: $message"
+  set key "[file normalize $odb] [file size $odb] [file mtime $odb]"
+  set kept 0
+  if {$reuse && [file exists $report] && [file exists $report.key]} {
+    set file [open $report.key]
+    set kept [expr {[string trim [read $file]] eq $key}]
+    close $file
   }
-  if {![file exists $report]} {
-    error "full check of $odb wrote no $report"
+  if {!$kept} {
+    file delete $report $report.key
+    set script [string map [list @PROJECT@ $project_dir @ODB@ $odb @REPORT@ $report @THREADS@ [sta::thread_count]] {
+      if {[catch {
+        source @PROJECT@/flow/lib/platform.tcl
+        source @PROJECT@/flow/lib/db.tcl
+        set_thread_count @THREADS@
+        read_views
+        read_db @ODB@
+        drt::check_drc -output_file @REPORT@
+      } message]} {
+        puts "full check: $message"
+        exit 1
+      }
+      exit 0
+    }]
+    set openroad [expr {[info exists ::env(LEX_OPENROAD)] ? $::env(LEX_OPENROAD) : "openroad"}]
+    if {[catch {exec $openroad -no_init -exit << $script > $report.log 2>@1} message]} {
+      error "full check of $odb failed, see $report.log: $message"
+    }
+    if {![file exists $report]} {
+      error "full check of $odb wrote no $report"
+    }
+    set file [open $report.key w]
+    puts $file $key
+    close $file
   }
 
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
