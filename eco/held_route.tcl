@@ -75,10 +75,20 @@ proc route_touched {touched routed_odb report_prefix {iterations 40} {earlier {}
   foreach marker $added {
     lassign $marker type sources layer_name x1 y1 x2 y2
     if {$type ne "Corner Spacing"} continue
+    # The line end to extend is that of the net routed in this round, or else
+    # that of the one net that an earlier round routed
     set nets {}
     foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $changed $name]} {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $rerouted $name]} {
         lappend nets $name
+      }
+    }
+    if {[llength $nets] != 1} {
+      set nets {}
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && [dict exists $changed $name]} {
+          lappend nets $name
+        }
       }
     }
     if {[llength $nets] != 1} continue
