@@ -47,7 +47,7 @@ early: place
 # are known stand in signoff/pending.
 # SIGNOFF_FLAGS=--record makes the runs write runs/signoff.csv, for the run of record.
 ECO_FINAL_CHECKS = LEX_BUILD=$(eco_layout) TESTS_NETLIST=$(eco_layout)/final.v TESTS_ODB=$(eco_layout)/final.odb \
-  TESTS_STITCH_LOG=$(eco_layout)/scan_stitch.log TESTS_BUILD=build/scripts-eco
+  TESTS_STITCH_LOG=$(eco_layout)/patch.log TESTS_BUILD=build/scripts-eco
 signoff: final eco-final
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) handoff HANDOFF_OUT=build/handoff-1.0 || status=1; \
