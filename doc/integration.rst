@@ -8,8 +8,44 @@ and the supplies come from bumps on a 50 um grid over the block. These notes giv
 team needs to place, supply, sequence, time and test it. Dojran-LEX interface gives the function
 of every port and register, and Dojran-LEX specification gives the design behind them.
 
-Figures marked *run 16* come from the sign-off run of record, one ``make signoff`` from a clean
-checkout, and from the hand-off views built and read back from its final database.
+Figures marked *run 16* come from the sign-off run of record of release 1.0, one ``make
+signoff`` from a clean checkout, and from the hand-off views built and read back from its final
+database. Release 1.1 is an ECO on that database, described next; where it moved a figure, the
+release 1.1 figure is given with its run.
+
+Release 1.1
+-----------
+
+Release 1.1 fixes one bug of release 1.0 as an ECO on its final database: a counter snapshot
+cut by ``link_rst_n`` or a sudden loss of ``pwr_good`` in the two pclk cycles before the copy left
+zeros in ``COUNT`` with ``IRQ_STATUS.snap_error`` clear (Dojran-LEX interface, Snapshot handshake
+and Release 1.0 erratum). In release 1.1 the registers watch ``STATUS.domain_on`` from the
+request until three pclk edges after the copy, keep ``STATUS.snap_busy`` high until then, and end
+every snapshot over which the clamps closed with ``snap_error``. Software that polls
+``snap_busy`` and then reads ``snap_error`` needs no change, but sees ``snap_busy`` for three
+more pclk cycles.
+
+For the chip team:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 1.1 against release 1.0
+   * - ports, pins, pin order, bumps, outline
+     - unchanged: the LEF, the pin order and the bump map are byte for byte release 1.0's, and
+       signoff's ``frozen`` check holds ports, pins, pin order, outline, placement and clock tree
+   * - cells
+     - 63 cells added and 43 removed, all in the always-on APB registers (``u_csr``); three new
+       pclk flops join scan chain 23, which grows from 588 to 591 flops
+   * - timing arcs
+     - the Liberty files change on the APB and scan ports only: ``paddr[4]`` setup +27.9 ps and
+       ``pready`` clock to output -19.2 ps at SS, the rest within 10 ps, against a 10 ns pclk. The
+       link ports move by about 1 ps
+   * - views to take
+     - the LEF, Liberty, bump map and pin order in ``handoff/`` (release 1.1's), and the GDS,
+       netlists, SPEF and SDC from ``make handoff``, which builds them from the newest release
 
 Supplies and bumps
 ------------------
