@@ -67,6 +67,7 @@ signoff: final eco-final
 	$(MAKE) eco-patch-wires || status=1; \
 	$(MAKE) eco-wires LEX_BUILD=$(eco_layout) || status=1; \
 	$(MAKE) handoff-check LEX_BUILD=$(eco_layout) || status=1; \
+	$(MAKE) eco-erratum || status=1; \
 	exit $$status
 
 # Landing checks
