@@ -10,10 +10,12 @@ eco_layout := $(ECO_BUILD)/lex_engine
 eco_patches := $(sort $(wildcard eco/*.patch))
 eco_rtl := $(eco_src)/rtl/lex_pkg.sv $(addprefix $(eco_src)/,$(filter-out rtl/lex_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 eco_release := build/lex_engine
+# Instances of the modules that eco/rtl.patch changes
+eco_blocks := u_csr
 # flow.mk's lex_env holds release 1.0's folder, so the ECO's stages name their own
 eco_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(eco_layout) LEX_RELEASE=$(eco_release) LEX_ECO=1
 
-.PHONY: eco-src eco-synth eco-patch eco-round eco-final eco-bench eco-patch-wires eco-erratum
+.PHONY: eco-src eco-synth eco-netlist eco-patch eco-round eco-final eco-bench eco-patch-wires eco-erratum
 
 # The patched copy: RTL, bench and design.json
 eco-src: private LEX_BUILD = $(eco_layout)
@@ -34,6 +36,14 @@ eco-synth: private LEX_RTL = $(eco_rtl)
 eco-synth: eco-src
 	$(call lex_stage,synth,$(eco_rtl) $(lex_dir)/synth.tcl $(lex_settings),$(eco_layout)/synth.v,\
 	  TMPDIR=/tmp $(eco_env) LEX_RTL="$(eco_rtl)" $(LEX_YOSYS) -c $(lex_dir)/synth.tcl)
+
+# The ECO's synthesized netlist for signoff: release 1.0's, with the patched
+# blocks' cells from the patched synthesis (eco/synth_netlist.py says why)
+eco-netlist: private LEX_BUILD = $(eco_layout)
+eco-netlist: final eco-synth
+	$(call lex_stage,netlist,$(eco_release)/synth.v $(eco_layout)/synth.v eco/synth_netlist.py,$(eco_layout)/synth_eco.v,\
+	  python3 eco/synth_netlist.py --release $(eco_release)/synth.v --patched $(eco_layout)/synth.v \
+	    --blocks $(eco_blocks) --out $(eco_layout)/synth_eco.v)
 
 # The patch: the changed registers and their cones from the patched netlist
 # (eco/cones.py), copied into release 1.0's final database by register name,
@@ -66,7 +76,7 @@ eco-round: eco-patch
 
 # Fill and the GDS, with release 1.0's scripts
 eco-final: private LEX_BUILD = $(eco_layout)
-eco-final: eco-round
+eco-final: eco-round eco-netlist
 	$(call lex_stage,final,$(eco_layout)/eco.odb $(lex_layout_lib) $(lex_extract) $(lex_settings) $(lex_sdc) \
 	  $(lex_dir)/final.tcl $(lex_dir)/stream.sh,$(eco_layout)/final.gds,\
 	  $(eco_env) $(LEX_OPENROAD) -no_init -exit $(lex_dir)/final.tcl && $(eco_env) $(lex_dir)/stream.sh)

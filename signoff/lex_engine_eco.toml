@@ -4,8 +4,10 @@ include = ["signoff/lex_engine.limits.toml", "signoff/lex_engine.common.toml"]
 design = "build/eco/src/design.json"
 patience = 4
 
+# The synthesized netlist is release 1.0's with u_csr resynthesized from the patched RTL
+# (make eco-netlist); the rtl check compares the final netlist with the patched RTL itself
 [files]
-synth = "build/eco/lex_engine/synth.v"
+synth = "build/eco/lex_engine/synth_eco.v"
 odb = "build/eco/lex_engine/final.odb"
 gds = "build/eco/lex_engine/final.gds"
 
