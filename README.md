@@ -18,66 +18,77 @@ notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-`lex_engine` is **signed off**: one `make signoff` from a clean checkout of commit 9cc611f
-(run 16, `runs/16-signoff.rst`) gave **SIGNOFF PASS**, with 29 checks passed and none failed in all
-three modes (`func`, `domain_off`, `scan_shift`) at SS, TT and FF (not applicable: `frozen`,
-`antenna`, `levels`, `faults`, `record`). The project's own checks passed on the same final
-netlist and database, except the read-back of the UPF, which the only installed UPF reader cannot
-read (a `tool:` row in `signoff/pending`), so `make signoff` as a whole still ends with an error.
-`signoff run --release` on the same final database passed the release bars as well (30 checks,
-the figures compared with `runs/signoff.csv`), so run 16 is **release 1.0**: its final database,
-GDS and the hand-off views in `handoff/`.
-Commits after 9cc611f change the ECO round's routing path (run 17), which run 16 did not take, and
-the documents and records. On a copy of run 16's build folder at commit 15818a3, `make final`
-kept every stage to detailed routing by its key, ran the ECO round again (nothing to repair) and
-wrote a byte-identical ECO database, so the final database and GDS were kept.
+Two releases stand at the head of main. **Release 1.0** is the block as first signed off (run 16,
+commit 9cc611f). **Release 1.1** is an ECO on release 1.0's final database that fixes review
+finding R1b, a counter snapshot cut by a reset that left zeros in `COUNT` with
+`IRQ_STATUS.snap_error` clear (`doc/interface.rst`, Snapshot handshake and Release 1.0 erratum;
+`doc/design_review.rst`). Release 1.0's RTL and build scripts are unchanged, so `make` still
+rebuilds its database. The ECO is a set of scripts on that database, with its RTL and bench
+changes as patches in `eco/` that make applies to a copy, and it has a sign-off configuration of
+its own (`signoff/lex_engine_eco.toml`) with the same locked limits, a `[frozen]` table and its
+own targets.
+
+| release | commit | run | sign-off | what it is |
+|---|---|---|---|---|
+| 1.1 | @COMMIT@ | run 21 (`runs/21-signoff.rst`) | @VERDICT11@ | release 1.0 with the R1b fix, by ECO |
+| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19 and 21 |
+
+@STATUS_TEXT@
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
-finding R1 of the review of the built design (a transfer cut by a reset still took effect), with
-its reason in the commit and in `doc/design_review.rst`. Since freeze CI runs signoff's
-`coverage` check too. The outline is frozen in the floorplan settings: die 221.184 x 138.24 um,
-core 219.024 x 136.08 um.
+finding R1 of the review of the built design, with its reason in the commit and in
+`doc/design_review.rst`. Release 1.1 changes the RTL only through `eco/rtl.patch`. The outline is
+frozen in the floorplan settings: die 221.184 x 138.24 um, core 219.024 x 136.08 um.
 
 Closed:
 
 - The specification, the design review tables and the protocol model check (`make model`; both
   Murphi models pass, run outside CI).
-- The full-size RTL (four threads, 50,381 cells at synthesis in run 16) and its self-checking
-  bench of 12 runs, written from the specification, passing through signoff on the RTL and on the
-  synthesized and final netlists (`gatesim`); mutants and coverage pass.
-- The flow from RTL to GDS in one `make signoff`: synthesis, scan swap and stitching (24 chains),
-  the floorplan with the `VDD_SW` fence and the always-on L, the power grid to M9 with a band of
-  straps over the register files, placement, the clock tree, global route without overflow,
-  detailed route with no marker, the ECO round, fill, the GDS and the hand-off views.
-- Timing, slew and IR, which failed in run 09, pass in every mode and corner: setup +14.5 ps,
-  hold +3.0 ps, no pin over the slew limit, and the worst static drop 2.02% against 2.4%.
-- The project's own checks on the final netlist and database, each seen to fail on a damaged
-  input (`TESTS_FAULT=1`, `HANDOFF_FAULT=1`): scan shift, four-state reset and isolation, SLVT
-  share, utilization, the clock report, the ECO round's wire check, and the read-back of the
+- The full-size RTL (four threads, 50,381 cells at synthesis) and its self-checking bench of 12
+  runs, written from the specification, passing through signoff on the RTL and on the
+  synthesized and final netlists (`gatesim`); mutants and coverage pass, in both releases.
+- The flow from RTL to GDS: synthesis, scan swap and stitching (24 chains), the floorplan with
+  the `VDD_SW` fence and the always-on L, the power grid to M9, placement, the clock tree, global
+  route without overflow, detailed route with no marker, the ECO round, fill, the GDS and the
   hand-off views.
+- The R1b ECO (runs 20 and 21): the specification amended and read by a reader who had no part
+  in the change (twelve findings, two serious, fixed before the patch: design review, Review of
+  the snapshot fix); a bench of 473 cases that cut every clock-crossing transfer with each reset
+  in each pclk cycle, which fails on release 1.0 (`make eco-erratum`: 47 snapshot cases) and
+  passes on release 1.1; the changed registers' cones copied into release 1.0's database by
+  register name (63 cells added, 43 removed, three flops on scan chain 23), routed with every
+  other wire held (437 nets rerouted, no untouched wire changed), no repair needed, and the
+  routing step's corner-spacing markers against held wires found and fixed (runs 18 and 20).
+- Timing, slew and IR pass in every mode and corner in both releases (see the table below).
+- The project's own checks on the newest release's final netlist and database, each seen to
+  fail on a damaged input (`TESTS_FAULT=1`, `HANDOFF_FAULT=1`): scan shift, four-state reset and
+  isolation, SLVT share, utilization, the clock report, the ECO's wire checks, and the
+  read-back of the hand-off views.
 
 Open:
 
 - The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
   8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
-  it `make signoff` end with an error). A plain reading of the file against the final database
-  stands in and passes.
+  it `make signoff` end with an error). Tried again with release 1.1. A plain reading of the file
+  against the final database stands in and passes.
 - `VDD_SW` drops 2.02% at the workload's power, 0.02 points over the 2.0% that the grid was
   designed for (signoff's limit of 2.4% is met; 2.52% at 1.25 times the power, against 3%).
 - The global-route estimate with the project's wire RC, fitted on run 09, misses its own bounds
   on run 15's routed database (`make rc-correlation`: total wire capacitance 9.8% over the
-  extraction, bound 3%; worst slews up to 72.5% low). The repair margins absorbed it.
-- The ECO round (`flow/lex_engine/eco.tcl`) had nothing to repair in runs 15 and 16. Its routing
-  path was run on a copy of run 15's routed database with 157 cells swapped to another threshold
-  (run 17, `runs/17-eco-held-wires.rst`): setup from -23.3 to +1.4 ps, 520 nets rerouted, every
-  other wire held as it was, no router marker. The router's own full check then finds 99 new
-  corner-spacing markers between rerouted and held wires, and neither fill, the GDS nor signoff
-  was run on that database.
-- Review finding R1b stays open: a counter snapshot cut by `link_rst_n` in its first pclk cycles
-  copies zeros without raising `snap_error` (minor, `doc/design_review.rst`).
+  extraction, bound 3%). The repair margins absorbed it.
+- The router's full check (`drt::check_drc`) finds four markers on the ECO's database that
+  release 1.0's does not have, each on one rerouted net alone, of the types and layers of the 266
+  such markers that it finds on release 1.0's routed database (mostly at stacked vias). The
+  router itself ends with none, and signoff's `drc` passes on the GDS. Their cause is not known.
+- The ECO's signoff netlist (`files.synth`) is release 1.0's synthesis with `u_csr` resynthesized
+  from the patched RTL, not a synthesis of the whole patched RTL: the latter remaps the untouched
+  blocks' CRC trees into equal gates that `equiv` left undecided (128 registers, run 20). The
+  `rtl` check compares the final netlist with the patched RTL itself.
+- The release 1.1 bench leaves some cases unchecked: STATUS is polled every third pclk cycle,
+  each cut takes one point in its pclk cycle, a snapshot write that completes at C + 3 and
+  `presetn` with `clk_link` stopped have no case of their own (design review, S5, S8 and S10).
 - Weaknesses of the own checks: the reset simulation applies each reset alone from the known
-  state that the previous step left, not from an unknown state of the logic it resets, and clamp
-  switching with skew is not simulated (zero delay).
+  state that the previous step left, and clamp switching with skew is not simulated.
 
 ## Targets and results
 
@@ -123,7 +134,8 @@ The test command, run by CI on every landing, is
 
 It runs the reference model's self-test, the specification through docutils, `signoff run
 signoff/lex_engine.toml --only lock,design,bench,mutants,coverage` (the self-checking bench on the
-RTL, its mutants and its coverage), the flow through synthesis, scan, floorplan, power grid and
+RTL, its mutants and its coverage), the bench of release 1.1's patched copy (`signoff run
+signoff/lex_engine_eco.toml --only lock,design,bench`), the flow through synthesis, scan, floorplan, power grid and
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the floorplan check against the floorplan and scan
 targets, `signoff run --early` on the placed database, and the project's own scan, reset,
@@ -134,12 +146,16 @@ The whole sign-off is
 
     make signoff
 
-It rebuilds from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global and
-detailed route, the ECO round, fill, GDS), builds the hand-off views, runs `signoff run
-signoff/lex_engine.toml` on the result, then the project's own checks on the final netlist and
-database, the clock report, the ECO round's wire check and the read-back of the hand-off views,
-and fails at the end if any part failed. `SIGNOFF_FLAGS=--record` makes the run write
-`runs/signoff.csv`. Run 16 took 2 hours 11 minutes on this machine, a third of it in detailed routing.
+It rebuilds release 1.0 from a clean checkout to GDS (synthesis, floorplan, placement, clock
+tree, global and detailed route, the ECO round, fill, GDS), then release 1.1 on its final
+database (the patched copy and its synthesis, the cone copy, the routing rounds, extraction, the
+repair round, fill, GDS), builds the hand-off views of both (release 1.0's into
+`build/handoff-1.0/`, release 1.1's into `build/handoff/`), runs `signoff run` on both
+configurations side by side, then the project's own checks on release 1.1's final netlist and
+database, the clock report, the ECO's wire checks, the read-back of the hand-off views and
+`make eco-erratum`, and fails at the end if any part failed. `SIGNOFF_FLAGS=--record` makes the
+runs write `runs/signoff.csv`. Release 1.0 took 1 h 45 min alone (run 19); release 1.1's stages
+take about 50 minutes more, most of it in the routing rounds.
 
 Other targets:
 
@@ -149,7 +165,12 @@ Other targets:
 | `make cts`, `make grt`, `make route`, `make final` | the clock tree, global route, detailed route, and fill with the final views and the GDS |
 | `make eco` | the ECO round on the routed database: repair on the extracted wires, legalization of new and changed cells only, routing of the changed nets only; a clean database goes on unchanged (`make final LEX_ECO=0` skips it) |
 | `make eco-wires` | fails if the ECO round changed the wires of a net that it did not touch |
-| `make handoff`, `make handoff-check`, `make handoff-update` | the hand-off views into `build/handoff/`, their read-back (`HANDOFF_FAULT=1` on a damaged copy), and the copy of the text views into `handoff/` |
+| `make eco-src`, `make eco-bench` | release 1.1's patched copy in `build/eco/src` (`eco/*.patch` on a copy of `rtl/`, `tb/` and `design.json`), and its bench through signoff |
+| `make eco-synth`, `make eco-netlist` | synthesis of the patched copy, and the signoff netlist of release 1.1 (release 1.0's, with `u_csr` resynthesized) |
+| `make eco-patch`, `make eco-round`, `make eco-final` | release 1.1 on release 1.0's final database: the cone copy and routing rounds, extraction and the repair round, fill and the GDS, in `build/eco/lex_engine` |
+| `make eco-patch-wires` | fails if the ECO's routing rounds changed the wires of a net that they did not route |
+| `make eco-erratum` | release 1.0's RTL under release 1.1's bench; fails unless the counter snapshot cases fail there |
+| `make handoff`, `make handoff-check`, `make handoff-update` | the hand-off views into `build/handoff/` (`LEX_BUILD=build/eco/lex_engine` for release 1.1, the default for release 1.0; `HANDOFF_OUT` moves them), their read-back (`HANDOFF_FAULT=1` on a damaged copy), and the copy of the text views into `handoff/`. The committed views are release 1.1's; release 1.0's are rebuilt by `make handoff HANDOFF_OUT=build/handoff-1.0`, and their LEF, bump map and pin order equal release 1.1's |
 | `make port-slack` | worst setup and hold slack of each port interface on the hand-off views at SS and FF |
 | `make clock-report` | skew, insertion delay and clock-pin slew by domain and branch (`LEX_CLOCK_STAGE` picks the database) |
 | `make ir-estimate` | static IR estimate at placement (or on `LEX_IR_ODB`) with the workload's activity from `make ir-activity`, per net and per bump; fails over 2.4% |
@@ -186,6 +207,7 @@ needs Debian's `rumur` and a C compiler.
 | `handoff/` | the hand-off views that integration takes from the repository (LEF, Liberty, bump map, pin order), generated by `make handoff-update` |
 | `tests/` | the project's own checks: scan shift, four-state reset and isolation, SLVT share, utilization, hand-off read-back |
 | `upf/` | the UPF of the two supplies |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0 (`lex_engine.toml`) and 1.1 (`lex_engine_eco.toml`), their shared part, the locked limits and the pending list |
+| `eco/` | release 1.1: the RTL and bench patches, the cone copy, the routing rounds and the held-wire route, and its make file |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | the specification and the review |
