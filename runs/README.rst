@@ -199,6 +199,38 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,141
      - 55.1%
+   * - 19
+     - release 1.0 rebuilt by ``make signoff`` on a clean clone of commit e882254
+     - SIGNOFF PASS (30 checks, record compared); final database byte for byte run 16's
+     - +14.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 59,049
+     - 55.1%
+   * - 20
+     - release 1.1, the R1b ECO on a copy of run 19's build, stages by hand
+     - ECO route in 5 rounds (437 nets rerouted, no untouched wire changed); signoff: equiv
+       undecided on the full resynthesis, rebuilt Liberty differs; the rest passed but ``rtl``
+       (not finished)
+     - +14.5
+     - 0
+     - +2.5 (flow's view)
+     -
+     - 0
+     - 59,069
+     - 55.1%
+   * - 21
+     - release 1.1, ``make signoff`` at commit 2b8f84a on run 19's clone
+     - @RUN21@
+     - @WNS21@
+     - 0
+     - @HOLD21@
+     -
+     - 0
+     - @CELLS21@
+     - 55.1%
 
 Records:
 
@@ -230,6 +262,12 @@ Records:
   corner spacing that the router then leaves against them.
 * `18-held-route.rst`: why the router leaves corner spacing against held wires, and the routing
   step that extends those line ends and checks the result in a separate session.
+* `19-release-1.0-at-head.rst`: release 1.0 rebuilt at the head of main before the ECO, byte
+  for byte run 16's database.
+* `20-eco-r1b.rst`: the R1b ECO stage by stage: the failing case on release 1.0, the cone copy,
+  the routing rounds, and the first sign-off of the ECO.
+* `21-signoff.rst`: release 1.1 and release 1.0 signed off in one ``make signoff``.
 
-`signoff.csv` holds signoff's main figures of run 16 (written by `signoff run --record`), which
-its `record` check compares later runs against.
+`signoff.csv` holds signoff's main figures of both releases from run 21 (written by `signoff run
+--record`, the rows named after each configuration), which its `record` check compares later
+runs against.
