@@ -232,23 +232,23 @@ register nearest that mean as the reference pin.
    * - ``phy_rx_data``, ``phy_rx_sof``
      - ``clk_link``
      - 350 ps input delay
-     - 371.1 ps
-     - 5.3 ps
+     - 370.9 ps
+     - 6.3 ps
    * - ``phy_tx_data``, ``phy_tx_sof``
      - ``clk_link``
      - 350 ps output delay
-     - 32.8 ps
-     - 57.6 ps
+     - 34.2 ps
+     - 56.6 ps
    * - APB inputs
      - ``pclk``
      - 4.5 ns input delay
-     - 3,906.0 ps
-     - 13.0 ps
+     - 3,905.8 ps
+     - 13.6 ps
    * - ``prdata``, ``pready``, ``pslverr``, ``irq``, ``iso_ack``
      - ``pclk``
      - 4.5 ns output delay
-     - 5,052.6 ps
-     - 65.9 ps
+     - 5,072.6 ps
+     - 65.1 ps
    * - ``link_rst_n``, ``presetn``, ``pwr_good``, ``iso_req``
      - none
      - asynchronous, each bounded to 1 ns inside the block
@@ -261,7 +261,9 @@ The mean arrival at the registers is 343 ps after the ``clk_link`` pin at SS, 25
 as clock tree path arcs on the clock pins.
 
 The slacks are the ``func`` constraints of the hand-off read on the hand-off netlist and
-parasitics (``make port-slack``, *run 16*). The minimum input and output delays are 0 from the same reference, so each
+parasitics of release 1.1 (``make port-slack LEX_BUILD=build/eco/lex_engine``, run 21; release
+1.0's differed by at most 20 ps). The minimum input and output delays are 0 from the same
+reference, so each
 side must hold its data until that clock edge, and the hold slacks above are the block's margin on
 it. The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load the PHY ports with
 5 fF and the others with 10 fF.
@@ -449,10 +451,13 @@ rests on them.
 What was signed off
 -------------------
 
-The block is signed off. One ``make signoff`` from a clean checkout of commit 9cc611f (run 16)
-gave SIGNOFF PASS in all three modes at SS, TT and FF, and the hand-off views in ``handoff/`` come
-from its final database. The release bars of sign-off passed on the same database, which makes it
-release 1.0.
+Both releases are signed off. Release 1.0: one ``make signoff`` from a clean checkout of commit
+9cc611f (run 16) gave SIGNOFF PASS in all three modes at SS, TT and FF, and the release bars of
+sign-off passed on the same database. Release 1.1: ``make signoff`` at commit 2b8f84a (run 21)
+gave SIGNOFF PASS on release 1.1's configuration and on release 1.0's again, from stages built
+from that commit's files and kept by their keys, and the hand-off views in ``handoff/`` come from
+release 1.1's final database. The table gives release 1.1's figures; release 1.0's are equal
+where not stated.
 
 .. list-table::
    :header-rows: 1
@@ -463,27 +468,27 @@ release 1.0.
      - run
    * - function, logic, crossings, placement, routing, DRC, LVS, power, clocks, constraints,
        committed views equal to the built ones
-     - pass (29 checks)
-     - run 16
+     - pass (30 checks, ``frozen`` and the ECO's goals among them)
+     - run 21
    * - setup at SS, all modes
      - pass, +14.5 ps
-     - run 16
+     - run 21
    * - hold at SS, TT and FF, all modes
      - pass, +3.0 ps at FF
-     - run 16
+     - run 21
    * - slew and capacitance
      - pass, worst slew 267 ps against 320 ps
-     - run 16
+     - run 21
    * - static IR at the workload's power
      - pass, worst 2.02% (``VDD_SW``) against 2.4%
-     - run 16
+     - run 21
    * - scan shift, four-state reset and isolation simulations, SLVT share, utilization, clock
-       report
+       report, the ECO's wire checks
      - pass
-     - run 16
+     - run 21
    * - read-back of the views
      - pass but the UPF, which OpenROAD's ``read_upf`` cannot read; its plain reading passes
-     - run 16
+     - run 21
    * - a chip-level placement and route of the abstract, DRC with SRAM layouts
      - not run; the kit has no SRAM layout
      -

@@ -85,4 +85,8 @@ Scan shift (24 chains, 631 shift cycles), the four-state reset simulation, the f
 isolation simulation (43,867 ``VDD_SW`` nets forced, 1,584 always-on flops and 285 outputs
 watched), SLVT share (1.81%), utilization (53.40% placed, 55.10% final), the clock report
 (always-on ``clk_link`` flops 25.9 ps at SS, PHY port registers within 23.1 ps of their mean,
-clock-pin slew 44.8 ps at TT) and both wire checks pass. @HANDOFF@
+clock-pin slew 44.8 ps at TT) and both wire checks pass. The read-back of release 1.1's hand-off views
+passes but for the UPF, which OpenROAD's ``read_upf`` still cannot read (tried again; the
+``tool:`` row stands), so ``make signoff`` ended with an error as in run 16; the Liberty models'
+port timing lies within 5.0 ps of the flat timing at SS, TT and FF. ``make eco-erratum`` passes:
+47 counter snapshot cases fail on release 1.0's RTL. The whole invocation took 46 min.

@@ -223,13 +223,13 @@ judges only the rules that stock blocks keep, passed).
      - 55.1%
    * - 21
      - release 1.1, ``make signoff`` at commit 2b8f84a on run 19's clone
-     - @RUN21@
-     - @WNS21@
+     - SIGNOFF PASS on both configurations (29 and 30 checks); own checks pass but the UPF read-back
+     - +14.5
      - 0
-     - @HOLD21@
+     - +3.0
      -
      - 0
-     - @CELLS21@
+     - 59,069
      - 55.1%
 
 Records:

@@ -9,7 +9,7 @@ to its tag and compares read data with PRBS-31. It is one flat ASAP7 block with 
 and two supplies: the always-on VDD (APB registers, script and error-log SRAMs, power sequencer)
 and the switched VDD_SW (the engine), which a board switch cuts between test runs.
 
-![Routed lex_engine, run 16](doc/images/route.png)
+![Routed lex_engine, release 1.1, run 21](doc/images/route.png)
 
 The specification is `doc/plan.rst` (architecture, pipeline, floorplan, budgets) with
 `doc/interface.rst` (ports, frames, link protocol, registers, power and resets), the protocol model
@@ -30,10 +30,21 @@ own targets.
 
 | release | commit | run | sign-off | what it is |
 |---|---|---|---|---|
-| 1.1 | @COMMIT@ | run 21 (`runs/21-signoff.rst`) | @VERDICT11@ | release 1.0 with the R1b fix, by ECO |
+| 1.1 | 2b8f84a | run 21 (`runs/21-signoff.rst`) | @VERDICT11@ | release 1.0 with the R1b fix, by ECO |
 | 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19 and 21 |
 
-@STATUS_TEXT@
+In run 21, `make signoff` at commit 2b8f84a gave **SIGNOFF PASS on both configurations**:
+release 1.0's (29 checks passed) and release 1.1's (30 passed, `frozen`, `equiv` against the
+ECO's netlist, `rtl` against the patched RTL and the ECO's goals among them). The project's own
+checks passed on release 1.1's final netlist and database, except the read-back of the UPF,
+which the only installed UPF reader cannot read (a `tool:` row in `signoff/pending`), so `make
+signoff` as a whole ended with an error, as it did for release 1.0. @RELEASE_TEXT@ The stages
+of run 21 were built from the committed files of commit 2b8f84a, but not in that one
+invocation from an empty folder: release 1.0's were kept by their keys from run 19 (a clean
+clone of e882254, whose release 1.0 inputs are the same) and release 1.1's from `make eco-final`
+in the same clone just before. One `make signoff` from an empty build folder at the head of main
+has not been run for release 1.1. Commits after 2b8f84a change only documents and records,
+`runs/signoff.csv` among them.
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
 finding R1 of the review of the built design, with its reason in the commit and in
@@ -67,6 +78,11 @@ Closed:
 
 Open:
 
+- Release 1.1 has not been through one `make signoff` from an empty build folder: run 21 kept
+  stages built earlier in the same clone from the same committed files (see above). The flow is
+  deterministic at its fixed thread counts (run 19 reproduced run 16's database byte for byte),
+  but the routing rounds differed between the development build (run 20, five rounds) and run 21
+  (three rounds) because the scripts changed in between.
 - The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
   8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
   it `make signoff` end with an error). Tried again with release 1.1. A plain reading of the file
@@ -92,39 +108,45 @@ Open:
 
 ## Targets and results
 
-Figures are signoff's, from run 16 (`runs/16-signoff.rst`: one `make signoff` on a clean clone of
-commit 9cc611f), unless another source is named. `runs/README.rst` has the table of runs.
+Figures are signoff's for release 1.1, from run 21 (`runs/21-signoff.rst`: `make signoff` at
+commit 2b8f84a), unless another source is named; release 1.0's figures are in
+`runs/16-signoff.rst` and, beside release 1.1's, in the run 21 record. `runs/README.rst` has the
+table of runs.
 
-| target | limit | measured | where |
+| target | limit | measured (release 1.1) | where |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, all modes | slack at least 0 | +14.5 ps (`func`, `domain_off`), +3,906 ps (`scan_shift`) | signoff `slack` |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, all modes | slack at least 0 | +14.5 ps (`func`, `domain_off`), +3,906 ps (`scan_shift`); release 1.0's +14.5 ps kept | signoff `slack` |
 | hold, SS, TT and FF, all modes | slack at least 0 | +3.0 ps at FF (+26.5 ps at SS) | signoff `slack` |
-| clocks: PHY port registers from their mean, clock-pin slew at TT | 50 ps; 60 ps | 24.4 ps worst (FF); 44.8 ps | signoff `clocks` |
-| slew, capacitance | Liberty limits (320 ps; 23.04 fF) | 267 ps worst at SS; 10.5 fF; no pin over | signoff `electrical` |
+| clocks: PHY port registers from their mean, clock-pin slew at TT | 50 ps; 60 ps | 24.1 ps worst; 44.8 ps | signoff `clocks` |
+| slew, capacitance | Liberty limits (320 ps; 23.04 fF) | 267 ps worst at SS; 14.1 fF; no pin over | signoff `electrical` |
 | throughput (`bench_tx_rate_pct`, `bench_rx_rate_pct`) | at least 99.9 | 100, 100 | signoff `goals` |
-| NAK on the TX pins after a CRC error | within 12 cycles | 7 cycles worst | bench monitor, signoff `bench` (run 16 record) |
-| tag verdict | within 8 cycles | a closed tag is used again 12 to 13 cycles after its completion's beat 0, limit 15 (8 for the verdict and 7 for the issue path) | bench, signoff `bench` |
+| NAK on the TX pins after a CRC error | within 12 cycles | 7 cycles worst | bench monitor, signoff `bench` (run 21) |
+| tag verdict | within 8 cycles | a closed tag is used again 12 to 13 cycles after its completion's beat 0, limit 15 (8 for the verdict and 7 for the issue path) | bench, signoff `bench` (run 21) |
 | static IR at the workload's power | 2.4% each net | `VDD` 1.23%, `VDD_SW` 2.02%, `VSS` 1.89% | signoff `ir` |
 | static IR at 1.25 times the workload's power | 3% each net | 1.54%, 2.52%, 2.37% (drop scaled with the current) | from signoff `ir` |
-| power in the workload's window | reported | 93.9 mW (71.9 mW SRAMs, an estimate) | signoff `power` |
+| power in the workload's window | reported | 93.8 mW (71.9 mW SRAMs, an estimate) | signoff `power` |
 | die area, aspect | at most 30,900 um2; 1.58 to 1.62 | 30,576 um2; 1.60 | signoff `goals` |
-| SLVT share of cells | at most 32% | 1.82% (985 of 54,257 cells, taps and fill not counted) | `make slvt-share` |
-| utilization of the core | 53%, allowed 52% to 60% | 53.40% placed, 55.09% final (cells, taps and macros) | `make util-check` |
+| ECO: cells added, cells removed, nets rerouted | at most 70, 43 and 600, set from the synthesized patch (`signoff/lex_engine_eco.toml`) | 63, 43, 455 | signoff `frozen`, `goals` |
+| ECO: ports, pins, pin order, outline, placement, clock tree of release 1.0 | unchanged but the 43 swept gates and 3 new registers | pass | signoff `frozen` |
+| ECO: untouched wires | as in release 1.0 | 0 nets changed (437 routed, 43 removed) | `make eco-patch-wires`, `make eco-wires` |
+| SLVT share of cells | at most 32% | 1.81% (985 of 54,277 cells, taps and fill not counted) | `make slvt-share` |
+| utilization of the core | 53%, allowed 52% to 60% | 53.40% placed, 55.10% final (cells, taps and macros) | `make util-check` |
 | DRC, LVS | no class beyond a stock block's; pins on their nets | pass (the kit has no LVS deck: metal traced to pins) | signoff `drc`, `lvs` |
-| cells | about 48,000 planned | 50,381 at synthesis; 54,257 placed without taps (59,049 with the 4,792 taps) | signoff `size`, flow |
+| cells | about 48,000 planned | 50,381 at synthesis (release 1.0; the signoff netlist of release 1.1 has 50,435); 54,277 placed without taps (59,069 with the 4,792 taps) | signoff `size`, flow |
 
-The project's own checks on the final netlist and database of run 16:
+The project's own checks on release 1.1's final netlist and database, in run 21:
 
 | check | what it judges | result |
 |---|---|---|
-| `make scan-sim` | a shift through all 24 chains, every flop in order, outputs through the clamps and the `scan_en` gate | pass (629 shift cycles at 10 ns) |
+| `make scan-sim` | a shift through all 24 chains, every flop in order, outputs through the clamps and the `scan_en` gate | pass (631 shift cycles at 10 ns) |
 | `make xreset-sim` | four-state: no control output unknown after both resets from an unknown start, then through `presetn` alone and `link_rst_n` alone, each cutting a start frame | pass |
-| `make iso-sim` | four-state: every `VDD_SW` net unknown through an ordered power-down, a sudden one and each power-up, every `VDD_SW` flop unknown at power-up; no unknown at an always-on flop or an output, link idle on the TX pins through the off time | pass (43,867 `VDD_SW` nets forced, 1,581 always-on flops and 285 outputs watched) |
-| `make slvt-share` | SLVT at most 32% of cells | pass, 1.82% |
-| `make util-check` | utilization of the core from cells, taps and macros, 52% to 60% | pass, 53.40% placed, 55.09% final |
-| `make clock-report` | skew by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | pass: always-on `clk_link` flops 26.2 ps at SS, engine branch 41.4 ps, slew 44.8 ps |
-| `make eco-wires` | wires of the nets that the ECO round did not touch are as routed | pass (nothing repaired, 0 nets rerouted) |
-| `make handoff-check` | each hand-off view read back in the tool that takes it | fail on the UPF only (tool row); Liberty port timing within 3.0 ps of the flat timing, every other view passes |
+| `make iso-sim` | four-state: every `VDD_SW` net unknown through an ordered power-down, a sudden one and each power-up, every `VDD_SW` flop unknown at power-up; no unknown at an always-on flop or an output, link idle on the TX pins through the off time | pass (43,867 `VDD_SW` nets forced, 1,584 always-on flops and 285 outputs watched) |
+| `make slvt-share` | SLVT at most 32% of cells | pass, 1.81% |
+| `make util-check` | utilization of the core from cells, taps and macros, 52% to 60% | pass, 53.40% placed, 55.10% final |
+| `make clock-report` | skew by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | pass: always-on `clk_link` flops 25.9 ps at SS, engine branch 41.4 ps, slew 44.8 ps |
+| `make eco-wires`, `make eco-patch-wires` | wires of the nets that release 1.0's ECO round, the patch's routing rounds and release 1.1's repair round did not route are as they were | pass (0, 437 and 0 nets rerouted, no other wire changed) |
+| `make handoff-check` | each hand-off view of release 1.1 read back in the tool that takes it | fail on the UPF only (tool row, tried again); Liberty port timing within 5.0 ps of the flat timing at SS, TT and FF, every other view passes |
+| `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 47 snapshot cases fail on release 1.0 (run 21) |
 
 ## Building and testing
 
@@ -139,8 +161,10 @@ signoff/lex_engine_eco.toml --only lock,design,bench`), the flow through synthes
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the floorplan check against the floorplan and scan
 targets, `signoff run --early` on the placed database, and the project's own scan, reset,
-isolation and SLVT checks on the placed netlist. A clean run took about 18 minutes on this
-machine (clean clone of commit 92f7a71, beside other work).
+isolation and SLVT checks on the placed netlist. A clean run took 28 minutes on this machine
+(clean clone of commit 9e7c6fb, beside two signoff runs); it took 18 minutes before release
+1.1's bench was added (commit 92f7a71, a quieter machine), and that bench takes about 2.5
+minutes of it.
 
 The whole sign-off is
 
@@ -184,8 +208,8 @@ Other targets:
 
 Each flow stage keeps a key, a hash of its inputs, and runs again only when the key changes.
 `build/` is a folder of its own (a link to a cache folder on the development machines); CI and a
-release start from an empty one. The picture above is the final database of run 16, drawn by
-OpenROAD's `save_image` without the supply nets.
+release start from an empty one. The picture above is release 1.1's final database from run 21,
+drawn by OpenROAD's `save_image` without the supply nets.
 
 ## Tools
 
