@@ -455,8 +455,8 @@ Both releases are signed off. Release 1.0: one ``make signoff`` from a clean che
 9cc611f (run 16) gave SIGNOFF PASS in all three modes at SS, TT and FF, and the release bars of
 sign-off passed on the same database. Release 1.1: ``make signoff`` at commit 2b8f84a (run 21)
 gave SIGNOFF PASS on release 1.1's configuration and on release 1.0's again, from stages built
-from that commit's files and kept by their keys, and the hand-off views in ``handoff/`` come from
-release 1.1's final database. The table gives release 1.1's figures; release 1.0's are equal
+from that commit's files and kept by their keys, and the release bars passed on release 1.1's
+database. The hand-off views in ``handoff/`` come from that database. The table gives release 1.1's figures; release 1.0's are equal
 where not stated.
 
 .. list-table::

@@ -90,3 +90,14 @@ passes but for the UPF, which OpenROAD's ``read_upf`` still cannot read (tried a
 ``tool:`` row stands), so ``make signoff`` ended with an error as in run 16; the Liberty models'
 port timing lies within 5.0 ps of the flat timing at SS, TT and FF. ``make eco-erratum`` passes:
 47 counter snapshot cases fail on release 1.0's RTL. The whole invocation took 46 min.
+
+Release
+-------
+
+``signoff run signoff/lex_engine_eco.toml --release`` on the same build then passed the release
+bars, with the figures compared against the ``runs/signoff.csv`` that this run wrote::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lex_engine_eco: 31 passed; not applicable: antenna, levels, faults
+
+It took 29 min. Run 21's release 1.1 database is release 1.1.

@@ -30,7 +30,7 @@ own targets.
 
 | release | commit | run | sign-off | what it is |
 |---|---|---|---|---|
-| 1.1 | 2b8f84a | run 21 (`runs/21-signoff.rst`) | @VERDICT11@ | release 1.0 with the R1b fix, by ECO |
+| 1.1 | 2b8f84a | run 21 (`runs/21-signoff.rst`) | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO |
 | 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19 and 21 |
 
 In run 21, `make signoff` at commit 2b8f84a gave **SIGNOFF PASS on both configurations**:
@@ -38,7 +38,7 @@ release 1.0's (29 checks passed) and release 1.1's (30 passed, `frozen`, `equiv`
 ECO's netlist, `rtl` against the patched RTL and the ECO's goals among them). The project's own
 checks passed on release 1.1's final netlist and database, except the read-back of the UPF,
 which the only installed UPF reader cannot read (a `tool:` row in `signoff/pending`), so `make
-signoff` as a whole ended with an error, as it did for release 1.0. @RELEASE_TEXT@ The stages
+signoff` as a whole ended with an error, as it did for release 1.0. `signoff run --release` on release 1.1's configuration and final database then passed the release bars (31 checks, the figures compared with `runs/signoff.csv`), so run 21's release 1.1 database, GDS and the hand-off views in `handoff/` are **release 1.1**. No git tag was made. The stages
 of run 21 were built from the committed files of commit 2b8f84a, but not in that one
 invocation from an empty folder: release 1.0's were kept by their keys from run 19 (a clean
 clone of e882254, whose release 1.0 inputs are the same) and release 1.1's from `make eco-final`
