@@ -161,9 +161,9 @@ signoff/lex_engine_eco.toml --only lock,design,bench`), the flow through synthes
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the floorplan check against the floorplan and scan
 targets, `signoff run --early` on the placed database, and the project's own scan, reset,
-isolation and SLVT checks on the placed netlist. A clean run took 28 minutes on this machine
-(clean clone of commit 9e7c6fb, beside two signoff runs); it took 18 minutes before release
-1.1's bench was added (commit 92f7a71, a quieter machine), and that bench takes about 2.5
+isolation and SLVT checks on the placed netlist. A clean run took 24 minutes on this machine
+(clean clone of commit f511cfd, beside a signoff run; 28 minutes at commit 9e7c6fb beside two),
+against 18 minutes before release 1.1's bench was added (commit 92f7a71), which takes about 2.5
 minutes of it.
 
 The whole sign-off is
