@@ -454,9 +454,11 @@ What was signed off
 Both releases are signed off. Release 1.0: one ``make signoff`` from a clean checkout of commit
 9cc611f (run 16) gave SIGNOFF PASS in all three modes at SS, TT and FF, and the release bars of
 sign-off passed on the same database. Release 1.1: ``make signoff`` at commit 2b8f84a (run 21)
-gave SIGNOFF PASS on release 1.1's configuration and on release 1.0's again, from stages built
-from that commit's files and kept by their keys, and the release bars passed on release 1.1's
-database. The hand-off views in ``handoff/`` come from that database. The table gives release 1.1's figures; release 1.0's are equal
+gave SIGNOFF PASS on release 1.1's configuration and on release 1.0's again, and the release
+bars passed on release 1.1's database. One ``make signoff`` from an empty build folder at commit
+b8488f3 (run 22) rebuilt both databases byte for byte, gave SIGNOFF PASS on both
+configurations, and the release bars passed again. The hand-off views in ``handoff/`` come from
+that database. The table gives release 1.1's figures; release 1.0's are equal
 where not stated.
 
 .. list-table::
@@ -469,26 +471,26 @@ where not stated.
    * - function, logic, crossings, placement, routing, DRC, LVS, power, clocks, constraints,
        committed views equal to the built ones
      - pass (30 checks, ``frozen`` and the ECO's goals among them)
-     - run 21
+     - runs 21 and 22
    * - setup at SS, all modes
      - pass, +14.5 ps
-     - run 21
+     - runs 21 and 22
    * - hold at SS, TT and FF, all modes
      - pass, +3.0 ps at FF
-     - run 21
+     - runs 21 and 22
    * - slew and capacitance
      - pass, worst slew 267 ps against 320 ps
-     - run 21
+     - runs 21 and 22
    * - static IR at the workload's power
      - pass, worst 2.02% (``VDD_SW``) against 2.4%
-     - run 21
+     - runs 21 and 22
    * - scan shift, four-state reset and isolation simulations, SLVT share, utilization, clock
        report, the ECO's wire checks
      - pass
-     - run 21
+     - runs 21 and 22
    * - read-back of the views
      - pass but the UPF, which OpenROAD's ``read_upf`` cannot read; its plain reading passes
-     - run 21
+     - runs 21 and 22
    * - a chip-level placement and route of the abstract, DRC with SRAM layouts
      - not run; the kit has no SRAM layout
      -

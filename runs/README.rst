@@ -231,6 +231,16 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,069
      - 55.1%
+   * - 22
+     - both releases, ``make signoff`` on a clean clone of b8488f3 from an empty build folder
+     - SIGNOFF PASS on both configurations; databases byte-identical to run 21's; own checks pass but the UPF read-back
+     - +14.5
+     - 0
+     - +3.0
+     -
+     - 0
+     - 59,069
+     - 55.1%
 
 Records:
 
@@ -267,7 +277,9 @@ Records:
 * `20-eco-r1b.rst`: the R1b ECO stage by stage: the failing case on release 1.0, the cone copy,
   the routing rounds, and the first sign-off of the ECO.
 * `21-signoff.rst`: release 1.1 and release 1.0 signed off in one ``make signoff``.
+* `22-signoff-clean.rst`: both releases rebuilt and signed off in one ``make signoff`` from an
+  empty build folder, 2 h 55 min, byte for byte as run 21.
 
-`signoff.csv` holds signoff's main figures of both releases from run 21 (written by `signoff run
---record`, the rows named after each configuration), which its `record` check compares later
-runs against.
+`signoff.csv` holds signoff's main figures of both releases from run 21, written again unchanged
+by run 22 (by `signoff run --record`, the rows named after each configuration), which its
+`record` check compares later runs against.

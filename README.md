@@ -30,21 +30,21 @@ own targets.
 
 | release | commit | run | sign-off | what it is |
 |---|---|---|---|---|
-| 1.1 | 2b8f84a | run 21 (`runs/21-signoff.rst`) | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO |
-| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19 and 21 |
+| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte |
+| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21 and 22, byte for byte |
 
-In run 21, `make signoff` at commit 2b8f84a gave **SIGNOFF PASS on both configurations**:
-release 1.0's (29 checks passed) and release 1.1's (30 passed, `frozen`, `equiv` against the
-ECO's netlist, `rtl` against the patched RTL and the ECO's goals among them). The project's own
-checks passed on release 1.1's final netlist and database, except the read-back of the UPF,
-which the only installed UPF reader cannot read (a `tool:` row in `signoff/pending`), so `make
-signoff` as a whole ended with an error, as it did for release 1.0. `signoff run --release` on release 1.1's configuration and final database then passed the release bars (31 checks, the figures compared with `runs/signoff.csv`), so run 21's release 1.1 database, GDS and the hand-off views in `handoff/` are **release 1.1**. No git tag was made. The stages
-of run 21 were built from the committed files of commit 2b8f84a, but not in that one
-invocation from an empty folder: release 1.0's were kept by their keys from run 19 (a clean
-clone of e882254, whose release 1.0 inputs are the same) and release 1.1's from `make eco-final`
-in the same clone just before. One `make signoff` from an empty build folder at the head of main
-has not been run for release 1.1. Commits after 2b8f84a change only documents and records,
-`runs/signoff.csv` among them.
+In run 22, `make signoff` on a clean clone of commit b8488f3 with an empty build folder
+rebuilt both releases and gave **SIGNOFF PASS on both configurations**: release 1.0's (29 checks
+passed) and release 1.1's (30 passed, `frozen`, `equiv` against the ECO's netlist, `rtl` against
+the patched RTL and the ECO's goals among them). Both final databases came out byte-identical
+to run 21's, in which release 1.1 was first signed off and released, and the hand-off views
+equal the committed ones. The project's own checks passed on release 1.1's final netlist and
+database, except the read-back of the UPF, which the only installed UPF reader cannot read (a
+`tool:` row in `signoff/pending`), so `make signoff` as a whole ended with an error, as it did
+for release 1.0. `signoff run --release` on release 1.1's configuration and run 22's build then
+passed the release bars (31 checks, the figures compared with `runs/signoff.csv`), as it had on
+run 21's. So release 1.1's database, GDS and the hand-off views in `handoff/` are **release
+1.1**. No git tag was made. Commits after b8488f3 change only documents and records.
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
 finding R1 of the review of the built design, with its reason in the commit and in
@@ -78,14 +78,9 @@ Closed:
 
 Open:
 
-- Release 1.1 has not been through one `make signoff` from an empty build folder: run 21 kept
-  stages built earlier in the same clone from the same committed files (see above). The flow is
-  deterministic at its fixed thread counts (run 19 reproduced run 16's database byte for byte),
-  but the routing rounds differed between the development build (run 20, five rounds) and run 21
-  (three rounds) because the scripts changed in between.
 - The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
   8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
-  it `make signoff` end with an error). Tried again with release 1.1. A plain reading of the file
+  it `make signoff` end with an error). Tried again in runs 21 and 22 (OpenROAD 26Q2). A plain reading of the file
   against the final database stands in and passes.
 - `VDD_SW` drops 2.02% at the workload's power, 0.02 points over the 2.0% that the grid was
   designed for (signoff's limit of 2.4% is met; 2.52% at 1.25 times the power, against 3%).
@@ -108,9 +103,10 @@ Open:
 
 ## Targets and results
 
-Figures are signoff's for release 1.1, from run 21 (`runs/21-signoff.rst`: `make signoff` at
-commit 2b8f84a), unless another source is named; release 1.0's figures are in
-`runs/16-signoff.rst` and, beside release 1.1's, in the run 21 record. `runs/README.rst` has the
+Figures are signoff's for release 1.1, from run 22 (`runs/22-signoff-clean.rst`: `make signoff`
+at commit b8488f3 from an empty build folder), unless another source is named; run 21 gave the
+same figures on the same databases. Release 1.0's figures are in `runs/16-signoff.rst` and,
+beside release 1.1's, in the run 21 record. `runs/README.rst` has the
 table of runs.
 
 | target | limit | measured (release 1.1) | where |
@@ -120,8 +116,8 @@ table of runs.
 | clocks: PHY port registers from their mean, clock-pin slew at TT | 50 ps; 60 ps | 24.1 ps worst; 44.8 ps | signoff `clocks` |
 | slew, capacitance | Liberty limits (320 ps; 23.04 fF) | 267 ps worst at SS; 14.1 fF; no pin over | signoff `electrical` |
 | throughput (`bench_tx_rate_pct`, `bench_rx_rate_pct`) | at least 99.9 | 100, 100 | signoff `goals` |
-| NAK on the TX pins after a CRC error | within 12 cycles | 7 cycles worst | bench monitor, signoff `bench` (run 21) |
-| tag verdict | within 8 cycles | a closed tag is used again 12 to 13 cycles after its completion's beat 0, limit 15 (8 for the verdict and 7 for the issue path) | bench, signoff `bench` (run 21) |
+| NAK on the TX pins after a CRC error | within 12 cycles | 7 cycles worst | bench monitor, signoff `bench` (run 22) |
+| tag verdict | within 8 cycles | a closed tag is used again 12 to 13 cycles after its completion's beat 0, limit 15 (8 for the verdict and 7 for the issue path) | bench, signoff `bench` (run 22) |
 | static IR at the workload's power | 2.4% each net | `VDD` 1.23%, `VDD_SW` 2.02%, `VSS` 1.89% | signoff `ir` |
 | static IR at 1.25 times the workload's power | 3% each net | 1.54%, 2.52%, 2.37% (drop scaled with the current) | from signoff `ir` |
 | power in the workload's window | reported | 93.8 mW (71.9 mW SRAMs, an estimate) | signoff `power` |
@@ -134,7 +130,7 @@ table of runs.
 | DRC, LVS | no class beyond a stock block's; pins on their nets | pass (the kit has no LVS deck: metal traced to pins) | signoff `drc`, `lvs` |
 | cells | about 48,000 planned | 50,381 at synthesis (release 1.0; the signoff netlist of release 1.1 has 50,435); 54,277 placed without taps (59,069 with the 4,792 taps) | signoff `size`, flow |
 
-The project's own checks on release 1.1's final netlist and database, in run 21:
+The project's own checks on release 1.1's final netlist and database, in run 22:
 
 | check | what it judges | result |
 |---|---|---|
@@ -146,7 +142,7 @@ The project's own checks on release 1.1's final netlist and database, in run 21:
 | `make clock-report` | skew by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | pass: always-on `clk_link` flops 25.9 ps at SS, engine branch 41.4 ps, slew 44.8 ps |
 | `make eco-wires`, `make eco-patch-wires` | wires of the nets that release 1.0's ECO round, the patch's routing rounds and release 1.1's repair round did not route are as they were | pass (0, 437 and 0 nets rerouted, no other wire changed) |
 | `make handoff-check` | each hand-off view of release 1.1 read back in the tool that takes it | fail on the UPF only (tool row, tried again); Liberty port timing within 5.0 ps of the flat timing at SS, TT and FF, every other view passes |
-| `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 47 snapshot cases fail on release 1.0 (run 21) |
+| `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 47 snapshot cases fail on release 1.0 (run 22) |
 
 ## Building and testing
 
@@ -178,8 +174,9 @@ repair round, fill, GDS), builds the hand-off views of both (release 1.0's into
 configurations side by side, then the project's own checks on release 1.1's final netlist and
 database, the clock report, the ECO's wire checks, the read-back of the hand-off views and
 `make eco-erratum`, and fails at the end if any part failed. `SIGNOFF_FLAGS=--record` makes the
-runs write `runs/signoff.csv`. Release 1.0 took 1 h 45 min alone (run 19); release 1.1's stages
-take about 50 minutes more, most of it in the routing rounds.
+runs write `runs/signoff.csv`. From an empty build folder the whole of it took 2 h 55 min on
+this machine (run 22): 69 minutes for release 1.0's stages, 42 for release 1.1's (most of it in
+the routing rounds), 12 for the views, 36 for the two signoff runs and 19 for the own checks.
 
 Other targets:
 
