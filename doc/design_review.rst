@@ -293,7 +293,8 @@ below.
      - minor
      - A write that completes while ``snap_busy`` is 1, C + 3 included, is ignored, and software
        writes only after reading ``snap_busy`` 0.
-     - not covered by a case of its own
+     - ``test=reset_edges``, a second write at each edge from W + 2 to C + 5 and one right after
+       ``snap_busy`` reads 0; ``test=clocks``, a second write at W + 63 to W + 65 of a timeout
    * - S6. "A ``CNT_SNAP`` write in the first transfer after the reset starts a new snapshot"
        read as if it covered a write that ``presetn`` cut.
      - minor
@@ -307,7 +308,8 @@ below.
        clear meeting the set had no stated priority.
      - minor
      - Software clears ``snap_error`` before the write, and a set wins over a clear.
-     - not covered by a case of its own
+     - ``test=clocks``, a good snapshot after a timeout with and without a clear between them, and
+       clears at W + 63 to W + 65 of a timeout
    * - S9. The rewritten text gave the timeout only for closures, not for ``clk_link`` stopped
        with the clamps open.
      - minor
@@ -319,7 +321,8 @@ below.
      - minor
      - A new request waits until the acknowledge of a cut handshake is seen low, and a write in
        between is held and dropped with ``snap_error`` after 64 cycles.
-     - not covered by a case of its own
+     - ``test=clocks``, ``presetn`` before C and after the end of a snapshot with ``clk_link``
+       stopped from W + 2, then a write with the clock still stopped and one held while it starts
    * - S11. With VDD_SW failing before ``pwr_good`` falls, the holding register is corrupted
        while the clamps are still open, and the check cannot see it.
      - minor

@@ -95,9 +95,10 @@ Open:
   from the patched RTL, not a synthesis of the whole patched RTL: the latter remaps the untouched
   blocks' CRC trees into equal gates that `equiv` left undecided (128 registers, run 20). The
   `rtl` check compares the final netlist with the patched RTL itself.
-- The release 1.1 bench leaves some cases unchecked: STATUS is polled every third pclk cycle,
-  each cut takes one point in its pclk cycle, a snapshot write that completes at C + 3 and
-  `presetn` with `clk_link` stopped have no case of their own (design review, S5, S8 and S10).
+- The release 1.1 bench sees `snap_busy` at every second pclk edge at most, since an APB read
+  takes a setup and an access cycle. Reads back to back at even and odd edges and the `irq` pin
+  place its fall and the set of `snap_error` to the edge, but no single snapshot is seen at every
+  edge, and each cut still takes one point in its pclk cycle.
 - Weaknesses of the own checks: the reset simulation applies each reset alone from the known
   state that the previous step left, and clamp switching with skew is not simulated.
 
