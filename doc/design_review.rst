@@ -334,3 +334,24 @@ below.
      - minor
      - The snapshot check is not specified in test mode.
      - documentation only
+   * - S13. ``presetn`` with ``clk_link`` stopped: Resets said that the sequencer returns to
+       isolated with VDD_SW in reset, but after the release ``STATUS`` reads ``domain_on`` 1 and
+       ``iso_ack`` 0 while the clock stays stopped. Both releases start an ordered power-down
+       on ``presetn``, which needs ``clk_link`` to drain the engine.
+     - minor
+     - No design change: the clamps of a stopped engine pass static levels, and the drain
+       timeout closes them 256 pclk cycles after the release, as for an ``iso_req`` with the
+       clock stopped. Resets and the snapshot table now state it.
+     - ``test=clocks``, the ``presetn`` cases with ``clk_link`` stopped
+   * - S14. ``TIMEOUTS`` kept counting after ``CTRL.run`` fell, with frames left unacknowledged.
+     - minor
+     - No design change: the replay timer runs while the link is down and nothing is sent, and
+       training empties the ring. The Replay timer section now says so.
+     - ``test=clocks`` sets ``REPLAY_TIMEOUT`` to its maximum around its snapshots; not judged
+   * - S15. The text gives neither the pclk edge whose registers an APB read returns nor the
+       start of the 64-cycle timeout of a held ``CNT_SNAP`` write once its request is raised.
+     - minor
+     - No change: software polls ``STATUS`` and needs neither. The bench measures the read
+       edge in each run from two timed-out snapshots, whose end at W + 64 is specified.
+     - ``test=reset_edges``, ``test=clocks`` (read edge measured); the held write's timeout is
+       not judged

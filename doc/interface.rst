@@ -255,7 +255,9 @@ Replay timer
 
 While frames are unacknowledged, a timer counts cycles since the oldest unacknowledged frame
 changed (or since the last rewind). When it reaches ``REPLAY_TIMEOUT`` the sender resends from
-the oldest unacknowledged frame and the timer starts again.
+the oldest unacknowledged frame and the timer starts again. The timer also runs while the link
+is down, where nothing is sent, so ``TIMEOUTS`` can go on counting after ``CTRL.run`` falls
+until the next training empties the ring.
 
 Receiving
 ~~~~~~~~~
@@ -713,8 +715,10 @@ What a reset or a power loss does to a snapshot in progress:
        as soon as the acknowledge of the cut one is seen low; until then it is held, and it
        ends with ``snap_error`` if the acknowledge is still high 64 cycles after the write (with
        ``clk_link`` stopped). Since ``presetn`` power-cycles the engine, a snapshot started
-       before the clamps are open again sees ``domain_on`` at 0 and ends with ``snap_error``.
-       A write that ``presetn`` cut has no effect (see `Resets`_)
+       while the clamps are closed sees ``domain_on`` at 0 and ends with ``snap_error``. With
+       ``clk_link`` stopped the clamps stay open until the drain timeout (see `Resets`_), and a
+       snapshot started in that time ends with ``snap_error`` at W + 64, since the engine cannot
+       answer. A write that ``presetn`` cut has no effect
    * - a ``CNT_SNAP`` write after C + 3 while the engine's acknowledge is still high
      - the write is held (``snap_busy`` reads 1 again) and the new request is raised once the
        acknowledge has fallen; if it has not fallen 64 pclk cycles after the write, the held
@@ -848,9 +852,14 @@ power state kept in the pclk domain are unchanged. When the reset ends with the 
 opened at link idle) and starts a new run.
 
 ``presetn`` resets the pclk logic: the registers return to their reset values (so ``CTRL.run``
-is 0) and the power sequencer returns to its safe state, isolated with VDD_SW in reset. A
-``presetn`` alone therefore power-cycles the engine, and the sequencer then powers VDD_SW up
-again if ``pwr_good`` is high and ``iso_req`` low. ``COUNT`` values are lost.
+is 0) and the power sequencer starts an ordered power-down, as for ``iso_req``, which leaves it
+isolated with VDD_SW in reset. With ``clk_link`` running the clamps close once the transmitter
+shows link idle, a few pclk cycles after the release. With ``clk_link`` stopped the engine
+cannot drain, so the clamps stay open, ``STATUS.domain_on`` reads 1 and ``iso_ack`` stays low
+until the drain timeout, 256 pclk cycles after the release, closes them and sets
+``IRQ_STATUS.forced``. A ``presetn`` alone therefore power-cycles the engine, and the sequencer
+then powers VDD_SW up again once ``clk_link`` runs, ``pwr_good`` is high and ``iso_req`` low.
+``COUNT`` values are lost.
 
 The VDD_SW reset from the sequencer resets only the engine.
 
