@@ -68,6 +68,7 @@ signoff: final eco-final
 	$(MAKE) eco-wires LEX_BUILD=$(eco_layout) || status=1; \
 	$(MAKE) handoff-check LEX_BUILD=$(eco_layout) || status=1; \
 	$(MAKE) eco-erratum || status=1; \
+	$(MAKE) eco-misses || status=1; \
 	exit $$status
 
 # Landing checks

@@ -342,12 +342,19 @@ below.
      - No design change: the clamps of a stopped engine pass static levels, and the drain
        timeout closes them 256 pclk cycles after the release, as for an ``iso_req`` with the
        clock stopped. Resets and the snapshot table now state it.
-     - ``test=clocks``, the ``presetn`` cases with ``clk_link`` stopped
+     - ``test=presetn_power`` (``make eco-misses``, outside the bench that signoff judges,
+       since it fails on S16): with ``clk_link`` stopped, ``domain_on`` 1 and ``iso_ack`` 0 up
+       to the drain timeout, the closure with ``forced`` set from R + 256 to R + 261 (R is the
+       first pclk edge that sees the pin high), no power-up while the clock stays stopped and
+       one once it runs. ``test=clocks``: with ``clk_link`` running in mid-traffic,
+       ``domain_on`` 0 by R + 9 after whole frames only, ``forced`` 0
    * - S14. ``TIMEOUTS`` kept counting after ``CTRL.run`` fell, with frames left unacknowledged.
      - minor
      - No design change: the replay timer runs while the link is down and nothing is sent, and
        training empties the ring. The Replay timer section now says so.
-     - ``test=clocks`` sets ``REPLAY_TIMEOUT`` to its maximum around its snapshots; not judged
+     - ``test=clocks``, the TX pins at link idle for 1,200 cycles after the clock run stops with
+       frames unacknowledged and ``REPLAY_TIMEOUT`` at 1024, whatever ``TIMEOUTS`` does (its
+       values are printed, not judged)
    * - S15. The text gives neither the pclk edge whose registers an APB read returns nor the
        start of the 64-cycle timeout of a held ``CNT_SNAP`` write once its request is raised.
      - minor
@@ -355,3 +362,18 @@ below.
        edge in each run from two timed-out snapshots, whose end at W + 64 is specified.
      - ``test=reset_edges``, ``test=clocks`` (read edge measured); the held write's timeout is
        not judged
+   * - S16. ``iso_ack`` rises for the first two pclk cycles of ``presetn`` while the clamps are
+       still open, in both releases (with ``clk_link`` stopped: high from R - 5 to R - 3 for a
+       ``presetn`` of five cycles). The pin resets the pclk synchronizers of ``pwr_good`` and
+       ``iso_req`` at once, while the sequencer's synchronous reset arrives two edges later, so
+       for those two edges the sequencer sees ``pwr_good`` low and moves to off. A board that
+       has raised ``iso_req`` and cuts VDD_SW on ``iso_ack`` can then cut it with the clamps
+       open.
+     - serious
+     - Open. The fix is an RTL change in the sequencer (its input synchronizers released with
+       its own synchronous reset, or ``iso_ack`` held during it), so an ECO on release 1.1.
+       Until then the board must ignore ``iso_ack`` while ``presetn`` is low; the erratum in
+       the interface's Resets section says so.
+     - ``test=presetn_power`` fails on both releases (``make eco-misses``); the
+       ``iso_ack`` check of ``test=clocks`` in mid-traffic passes on the pulse itself, so it
+       does not see it

@@ -156,6 +156,11 @@ an ordered power-down and for power-up.
 and stays high until the clamps open in the next power-up. A new power-up waits for ``iso_req``
 to fall. The exact rules are in Dojran-LEX interface, section Power.
 
+In both releases ``iso_ack`` also rises for the first two ``pclk`` cycles of ``presetn``, while
+the clamps may still be open (Dojran-LEX interface, section Resets, erratum). The chip's power
+switch control must therefore ignore ``iso_ack`` while ``presetn`` is low, or hold ``iso_req``
+low across a ``presetn``.
+
 While the domain is off
 -----------------------
 

@@ -863,6 +863,10 @@ then powers VDD_SW up again once ``clk_link`` runs, ``pwr_good`` is high and ``i
 
 The VDD_SW reset from the sequencer resets only the engine.
 
+Both releases have an erratum here: ``iso_ack`` rises for the first two pclk cycles of
+``presetn``, while the clamps may still be open, and falls again before the sequencer's own
+reset takes over. The board must ignore ``iso_ack`` while ``presetn`` is low.
+
 Each reset is asserted asynchronously and released synchronously. Inside, it is passed through
 two further flip-flops of its clock, so that every flip-flop with a synchronous reset sees it
 assert and release on a clock edge.
