@@ -241,6 +241,16 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,069
      - 55.1%
+   * - 23
+     - release 1.1's bench at commit 077158d (function checks only, on run 22's build)
+     - bench, coverage, gatesim, mutants pass; ``test=presetn_power`` fails (S16, listed miss)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -279,6 +289,8 @@ Records:
 * `21-signoff.rst`: release 1.1 and release 1.0 signed off in one ``make signoff``.
 * `22-signoff-clean.rst`: both releases rebuilt and signed off in one ``make signoff`` from an
   empty build folder, 2 h 55 min, byte for byte as run 21.
+* `23-bench-cases.rst`: release 1.1's bench with the open cases of the snapshot review, and the
+  fault it found at ``presetn`` (``iso_ack``, design review S16).
 
 `signoff.csv` holds signoff's main figures of both releases from run 21, written again unchanged
 by run 22 (by `signoff run --record`, the rows named after each configuration), which its

@@ -44,7 +44,14 @@ database, except the read-back of the UPF, which the only installed UPF reader c
 for release 1.0. `signoff run --release` on release 1.1's configuration and run 22's build then
 passed the release bars (31 checks, the figures compared with `runs/signoff.csv`), as it had on
 run 21's. So release 1.1's database, GDS and the hand-off views in `handoff/` are **release
-1.1**. No git tag was made. Commits after b8488f3 change only documents and records.
+1.1**. No git tag was made. Release 1.0's and release 1.1's RTL and build scripts are unchanged
+since b8488f3. Commit 077158d added bench cases to release 1.1's bench (`eco/tb.patch`) and the
+target `make eco-misses`. One of the new runs, `test=presetn_power`, fails on both releases: it
+found a fault, `iso_ack` high in the first two pclk cycles of `presetn` (design review S16, an
+erratum in the interface's Resets section), which is open. That run is kept out of the bench
+that signoff judges and runs as a listed miss in `make eco-misses`. The bench that signoff
+judges, gate simulation, mutants and coverage of release 1.1 were run again at that commit
+(run 23, `runs/23-bench-cases.rst`).
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
 finding R1 of the review of the built design, with its reason in the commit and in
@@ -70,6 +77,11 @@ Closed:
   register name (63 cells added, 43 removed, three flops on scan chain 23), routed with every
   other wire held (437 nets rerouted, no untouched wire changed), no repair needed, and the
   routing step's corner-spacing markers against held wires found and fixed (runs 18 and 20).
+- Release 1.1's bench with the cases that the review of the snapshot fix had left without a
+  test (S5, S8, S10), reads of `STATUS` back to back, and the `presetn` power-down (S13, S14):
+  554 judged cases in 12 runs pass on release 1.1 with gate simulation, coverage and mutants (50
+  caught, none surviving), and 116 fail on release 1.0 (run 23). One more run fails on both
+  releases and stands open (S16, below).
 - Timing, slew and IR pass in every mode and corner in both releases (see the table below).
 - The project's own checks on the newest release's final netlist and database, each seen to
   fail on a damaged input (`TESTS_FAULT=1`, `HANDOFF_FAULT=1`): scan shift, four-state reset and
@@ -78,6 +90,14 @@ Closed:
 
 Open:
 
+- Design review S16, found by the bench after release 1.1: `iso_ack` rises for the first two
+  pclk cycles of `presetn` while the clamps may still be open, in both releases (the pclk
+  synchronizers of `pwr_good` and `iso_req` are reset at once by the pin and the sequencer's
+  synchronous reset follows two edges later). A board that has raised `iso_req` and cuts
+  `VDD_SW` on `iso_ack` could cut it with the clamps open. The fix is an RTL change in the
+  sequencer and needs a further ECO; until then the erratum tells the board to ignore `iso_ack`
+  while `presetn` is low. `make eco-misses` runs the failing case (`test=presetn_power`, two
+  checks fail) and fails, so `make signoff` fails on it too.
 - The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
   8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
   it `make signoff` end with an error). Tried again in runs 21 and 22 (OpenROAD 26Q2). A plain reading of the file
@@ -98,7 +118,9 @@ Open:
 - The release 1.1 bench sees `snap_busy` at every second pclk edge at most, since an APB read
   takes a setup and an access cycle. Reads back to back at even and odd edges and the `irq` pin
   place its fall and the set of `snap_error` to the edge, but no single snapshot is seen at every
-  edge, and each cut still takes one point in its pclk cycle.
+  edge, and each cut still takes one point in its pclk cycle. The `presetn` case in mid-traffic
+  (`test=clocks`) asks `iso_ack` to rise and fall again, which the S16 pulse alone satisfies, so
+  it does not show that the ordered power-down raised it.
 - Weaknesses of the own checks: the reset simulation applies each reset alone from the known
   state that the previous step left, and clamp switching with skew is not simulated.
 
@@ -143,7 +165,8 @@ The project's own checks on release 1.1's final netlist and database, in run 22:
 | `make clock-report` | skew by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | pass: always-on `clk_link` flops 25.9 ps at SS, engine branch 41.4 ps, slew 44.8 ps |
 | `make eco-wires`, `make eco-patch-wires` | wires of the nets that release 1.0's ECO round, the patch's routing rounds and release 1.1's repair round did not route are as they were | pass (0, 437 and 0 nets rerouted, no other wire changed) |
 | `make handoff-check` | each hand-off view of release 1.1 read back in the tool that takes it | fail on the UPF only (tool row, tried again); Liberty port timing within 5.0 ps of the flat timing at SS, TT and FF, every other view passes |
-| `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 47 snapshot cases fail on release 1.0 (run 22) |
+| `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 47 snapshot cases fail on release 1.0 (run 22); 109 and 7 more in `test=clocks` with the bench of commit 077158d (run 23) |
+| `make eco-misses` | the bench runs listed as misses, on release 1.1's patched copy | fail, as listed: `test=presetn_power`, two `iso_ack` checks (design review S16; run 23) |
 
 ## Building and testing
 
@@ -158,10 +181,10 @@ signoff/lex_engine_eco.toml --only lock,design,bench`), the flow through synthes
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the floorplan check against the floorplan and scan
 targets, `signoff run --early` on the placed database, and the project's own scan, reset,
-isolation and SLVT checks on the placed netlist. A clean run took 24 minutes on this machine
-(clean clone of commit f511cfd, beside a signoff run; 28 minutes at commit 9e7c6fb beside two),
-against 18 minutes before release 1.1's bench was added (commit 92f7a71), which takes about 2.5
-minutes of it.
+isolation and SLVT checks on the placed netlist. A clean run took 32 minutes on this machine
+(clean clone of commit 077158d, beside other signoff and simulation runs; 24 minutes at commit
+f511cfd beside one signoff run), against 18 minutes before release 1.1's bench was added
+(commit 92f7a71).
 
 The whole sign-off is
 
@@ -173,8 +196,8 @@ database (the patched copy and its synthesis, the cone copy, the routing rounds,
 repair round, fill, GDS), builds the hand-off views of both (release 1.0's into
 `build/handoff-1.0/`, release 1.1's into `build/handoff/`), runs `signoff run` on both
 configurations side by side, then the project's own checks on release 1.1's final netlist and
-database, the clock report, the ECO's wire checks, the read-back of the hand-off views and
-`make eco-erratum`, and fails at the end if any part failed. `SIGNOFF_FLAGS=--record` makes the
+database, the clock report, the ECO's wire checks, the read-back of the hand-off views,
+`make eco-erratum` and `make eco-misses`, and fails at the end if any part failed. `SIGNOFF_FLAGS=--record` makes the
 runs write `runs/signoff.csv`. From an empty build folder the whole of it took 2 h 55 min on
 this machine (run 22): 69 minutes for release 1.0's stages, 42 for release 1.1's (most of it in
 the routing rounds), 12 for the views, 36 for the two signoff runs and 19 for the own checks.
@@ -192,6 +215,7 @@ Other targets:
 | `make eco-patch`, `make eco-round`, `make eco-final` | release 1.1 on release 1.0's final database: the cone copy and routing rounds, extraction and the repair round, fill and the GDS, in `build/eco/lex_engine` |
 | `make eco-patch-wires` | fails if the ECO's routing rounds changed the wires of a net that they did not route |
 | `make eco-erratum` | release 1.0's RTL under release 1.1's bench; fails unless the counter snapshot cases fail there |
+| `make eco-misses` | the bench runs that fail on release 1.1 and stand as open items (`test=presetn_power`, design review S16), through signoff's bench on the patched copy; fails while any of them fails |
 | `make handoff`, `make handoff-check`, `make handoff-update` | the hand-off views into `build/handoff/` (`LEX_BUILD=build/eco/lex_engine` for release 1.1, the default for release 1.0; `HANDOFF_OUT` moves them), their read-back (`HANDOFF_FAULT=1` on a damaged copy), and the copy of the text views into `handoff/`. The committed views are release 1.1's; release 1.0's are rebuilt by `make handoff HANDOFF_OUT=build/handoff-1.0`, and their LEF, bump map and pin order equal release 1.1's |
 | `make port-slack` | worst setup and hold slack of each port interface on the hand-off views at SS and FF |
 | `make clock-report` | skew, insertion delay and clock-pin slew by domain and branch (`LEX_CLOCK_STAGE` picks the database) |
