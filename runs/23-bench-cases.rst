@@ -40,8 +40,9 @@ returns the cut snapshot's counts with ``snap_error`` clear::
 A fault found: ``iso_ack`` at ``presetn``
 ------------------------------------------
 
-The new run ``test=presetn_power`` fails on release 1.1 (and, with the same sequencer, on
-release 1.0)::
+The new run ``test=presetn_power`` fails on release 1.1, and with the same two lines on release
+1.0's RTL (``make eco-erratum``'s copy, run through signoff's bench with a scratch
+configuration)::
 
    FAIL presetn with clk_link stopped, up to the drain timeout: iso_ack rose at R-5, before the drain timeout
    PASS presetn with clk_link stopped, drain timeout: forced set at R+260, iso_ack 1 from R-5, domain_on 0 from R+261, TX at link idle
