@@ -181,10 +181,10 @@ signoff/lex_engine_eco.toml --only lock,design,bench`), the flow through synthes
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the floorplan check against the floorplan and scan
 targets, `signoff run --early` on the placed database, and the project's own scan, reset,
-isolation and SLVT checks on the placed netlist. A clean run took 32 minutes on this machine
-(clean clone of commit 077158d, beside other signoff and simulation runs; 24 minutes at commit
-f511cfd beside one signoff run), against 18 minutes before release 1.1's bench was added
-(commit 92f7a71).
+isolation and SLVT checks on the placed netlist. A clean run took 28 minutes on this machine
+(clean clone of commit 7f5a33e, 1,663 s; 32 minutes at commit 077158d beside other signoff and
+simulation runs), against 18 minutes before release 1.1's bench was added (commit 92f7a71) and
+24 minutes before its cases of run 23 (commit f511cfd).
 
 The whole sign-off is
 
