@@ -86,5 +86,6 @@ ci:
 include flow/handoff.mk
 include tests/tests.mk
 include eco/eco.mk
+include eco/1.2/eco.mk
 
 .PHONY: help model-test vectors model bench mutants early ci signoff

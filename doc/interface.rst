@@ -837,7 +837,8 @@ forces it to 0 while the clamps are closed.
      - follows the power sequence: rises once the sequence has closed the clamps and asserted
        the VDD_SW reset (a ``link_rst_n`` closes the clamps without raising it), and stays high
        until the clamps open in the next power-up (so also while the reset is released with
-       the clamps still closed)
+       the clamps still closed, and when ``iso_req`` or ``presetn`` ends a power-up before
+       they open)
 
 ``iso_req`` and ``pwr_good`` are asynchronous. A new power-up waits for ``iso_req`` to fall.
 
@@ -863,9 +864,13 @@ then powers VDD_SW up again once ``clk_link`` runs, ``pwr_good`` is high and ``i
 
 The VDD_SW reset from the sequencer resets only the engine.
 
-Both releases have an erratum here: ``iso_ack`` rises for the first two pclk cycles of
-``presetn``, while the clamps may still be open, and falls again before the sequencer's own
-reset takes over. The board must ignore ``iso_ack`` while ``presetn`` is low.
+The pclk synchronizers of the sequencer and of the registers are not reset by ``presetn``.
+They go on following their inputs, so the logic behind them sees true levels until its own
+synchronous reset arrives, and a level that is already high when the reset ends is not taken
+as a new event: after the release ``IRQ_STATUS.done`` and ``IRQ_STATUS.error`` are set only by
+a rise of ``STATUS.done`` or a new error event, and ``STATUS.link_clock`` reads 1 only if
+``clk_link`` toggles after the release. An error event that the ``clk_link`` side raised before
+the release counts as seen, and its records stay in the log.
 
 Each reset is asserted asynchronously and released synchronously. Inside, it is passed through
 two further flip-flops of its clock, so that every flip-flop with a synchronous reset sees it
@@ -895,6 +900,80 @@ interrupt clear or run start. The one exception is a window write that has passe
 access cycle, whose request may already be with the memory port. It may still land, and
 software must treat its word as unknown. While the ``clk_link`` side is in reset the receiver
 ignores its pins and window accesses end with ``pslverr``.
+
+Power handshake during ``presetn``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges here are pclk rising edges, counted from edge 1, the first that sees ``presetn`` low. R
+is the first edge that sees it high again, edge 6 for a ``presetn`` of the minimum length. The
+sequencer works normally at edges 1 and 2, is held in its reset from edge 3 to edge R + 3, and
+runs again from edge R + 4. While it is held it asks the ``clk_link`` side to power the domain
+down, its drain count stays at 0, and ``iso_ack`` is high only while the domain is down or
+forced off, or while it was high already and the clamps have not opened. So ``iso_ack`` never
+rises while the clamps are open and never falls while they stay closed, and the board can act
+on it during ``presetn`` as at any other time.
+
+.. list-table:: ``presetn`` during the power handshake
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - when ``presetn`` falls
+     - with ``clk_link`` running
+     - with ``clk_link`` stopped
+   * - domain on, ``iso_req`` low
+     - an ordered power-down from edge 3: the transmitter finishes its frame and shows link
+       idle, the clamps close, ``STATUS.domain_on`` falls, and ``iso_ack`` rises after the
+       VDD_SW reset, all by edge R + 9
+     - the clamps stay open and the TX pins hold their levels; ``iso_ack`` stays low until the
+       drain timeout, 256 cycles after edge R + 3, closes the clamps, sets ``IRQ_STATUS.forced``
+       and raises it
+   * - ``iso_req`` high, drain not finished (``iso_ack`` low)
+     - as above; ``iso_ack`` rises after the closure
+     - as above: the drain timeout starts again at edge R + 3, so the clamps close 256 cycles
+       after it rather than 256 after ``iso_req``
+   * - ``pwr_good`` low, before or during ``presetn``
+     - the clamps close at once and the VDD_SW reset is asserted by the forced clamp flop;
+       ``iso_ack`` rises within three edges of the fall and stays high
+     - the same
+   * - settle count (domain off, ``iso_ack`` high)
+     - ``iso_ack`` stays high; the settle count starts again after edge R + 3
+     - ``iso_ack`` stays high; no power-up starts until ``clk_link`` runs
+   * - power-up, clamps not yet open (``iso_ack`` high)
+     - ``iso_ack`` stays high; the ``clk_link`` side abandons the power-up with the clamps
+       closed, and a new power-up follows the settle count after the release
+     - ``iso_ack`` stays high and the clamps stay closed; after the release the drain timeout
+       forces the domain off, without ``IRQ_STATUS.forced`` since the clamps never opened
+   * - power-up, clamps just opened (``iso_ack`` still high)
+     - ``iso_ack`` falls once the sequencer sees the clamps open, as in any power-up, and the
+       power-down of the first row follows
+     - as in the first row
+
+The TX pins show link idle whenever the clamps are closed. With ``clk_link`` running they change
+from link idle to link idle only after a whole frame, as in any ordered power-down.
+
+Release 1.0 and 1.1 errata
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In releases 1.0 and 1.1 ``presetn`` resets the pclk synchronizers at once, two edges before the
+logic behind them, with these effects:
+
+- At edges 1 and 2 the sequencer sees ``pwr_good`` low and moves to off, so ``iso_ack`` is high
+  from edge 1 to edge 3 while the clamps may still be open (in the first two rows of the table
+  above). The board must ignore ``iso_ack`` while ``presetn`` is low.
+- At edge 3 ``iso_ack`` takes the down status of the ``clk_link`` side, so it falls with the
+  clamps closed when ``presetn`` meets a power-up before the clamps open, or a forced closure
+  with ``clk_link`` stopped. It rises again once that side is seen down, which with the clock
+  stopped is after the drain timeout.
+- ``iso_req`` raised in a power-up before the clamps open makes ``iso_ack`` fall until the drain
+  ends, although the clamps never opened.
+- ``IRQ_STATUS.done`` is set at the release when ``STATUS.done`` was 1 across ``presetn`` (for
+  example a finished run with ``clk_link`` stopped), ``IRQ_STATUS.error`` is set again for an
+  error event that the pclk side had already taken, and ``STATUS.link_clock`` reads 1 for 16
+  cycles after the release with ``clk_link`` stopped when the clock stopped with the top bit of
+  its activity counter at 1.
+- A ``presetn`` whose edge 1 meets the last cycle of a snapshot's 64-cycle timeout while the
+  engine's acknowledge is high sets ``IRQ_STATUS.snap_error``, and ``irq`` is high from edge 2
+  to edge 3 when that bit is enabled.
 
 Test mode
 ---------
