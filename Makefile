@@ -87,5 +87,6 @@ include flow/handoff.mk
 include tests/tests.mk
 include eco/eco.mk
 include eco/1.2/eco.mk
+-include eco/1.2/bench.mk
 
 .PHONY: help model-test vectors model bench mutants early ci signoff
