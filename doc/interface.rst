@@ -520,9 +520,9 @@ nothing. A write to ``CTRL`` while running is refused only when it would change 
      - ``IRQ_STATUS``
      - W1C
      - bit 0 ``error`` (a record was logged); bit 1 ``done`` (``STATUS.done`` rose); bit 2
-       ``forced`` (the clamps were closed by a drain timeout, or by a loss of ``pwr_good`` from
-       the power-up request until an ordered power-down has finished; ``link_rst_n`` does not
-       set it); bit 3 ``snap_error`` (a counter snapshot timed out or its copy was cut by a
+       ``forced`` (a drain timeout or a loss of ``pwr_good`` forced the domain off while it was
+       exposed: from the power-up request, or after ``presetn`` from the clamps seen open, until
+       an ordered power-down has finished; ``link_rst_n`` does not set it); bit 3 ``snap_error`` (a counter snapshot timed out or its copy was cut by a
        closure of the clamps)
    * - 0x0010
      - ``IRQ_ENABLE``
@@ -830,17 +830,22 @@ forces it to 0 while the clamps are closed.
        with ``clk_link`` stopped), the clamps close at once and ``IRQ_STATUS.forced`` is set
    * - sudden loss
      - ``pwr_good`` low closes the clamps at once, asynchronously, asserts the VDD_SW reset and
-       sets ``IRQ_STATUS.forced``. The board must drop ``pwr_good`` before VDD_SW leaves its
-       operating range, so that nothing the engine drives while its supply fails passes the
-       clamps
+       sets ``IRQ_STATUS.forced``, also for a pulse too short for any pclk edge to see. The
+       board must drop ``pwr_good`` before VDD_SW leaves its operating range, so that nothing
+       the engine drives while its supply fails passes the clamps
    * - ``iso_ack``
      - follows the power sequence: rises once the sequence has closed the clamps and asserted
        the VDD_SW reset (a ``link_rst_n`` closes the clamps without raising it), and stays high
        until the clamps open in the next power-up (so also while the reset is released with
-       the clamps still closed, and when ``iso_req`` or ``presetn`` ends a power-up before
-       they open)
+       the clamps still closed, and through a ``presetn`` that ends a power-up before they
+       open). It sees the clamps through a synchronizer, so in a power-up it falls two to three
+       pclk cycles after they open
 
 ``iso_req`` and ``pwr_good`` are asynchronous. A new power-up waits for ``iso_req`` to fall.
+The sequencer answers ``iso_req`` three pclk edges after it rises, so the board takes
+``iso_ack`` as the answer only after three pclk edges. An ``iso_req`` seen while the domain is on
+or powering up lowers ``iso_ack`` until the drain ends, so the answer is then a new rise; with
+the domain already off ``iso_ack`` stays high.
 
 Resets
 ------
@@ -867,10 +872,13 @@ The VDD_SW reset from the sequencer resets only the engine.
 The pclk synchronizers of the sequencer and of the registers are not reset by ``presetn``.
 They go on following their inputs, so the logic behind them sees true levels until its own
 synchronous reset arrives, and a level that is already high when the reset ends is not taken
-as a new event: after the release ``IRQ_STATUS.done`` and ``IRQ_STATUS.error`` are set only by
-a rise of ``STATUS.done`` or a new error event, and ``STATUS.link_clock`` reads 1 only if
-``clk_link`` toggles after the release. An error event that the ``clk_link`` side raised before
-the release counts as seen, and its records stay in the log.
+as a new event. After the release ``IRQ_STATUS.done`` is set only by a rise of ``STATUS.done``,
+``IRQ_STATUS.error`` only by an error event that the pclk side first sees after edge R + 3 (one
+seen earlier counts as taken, records committed during ``presetn`` included, and its records
+stay in the log), and ``IRQ_STATUS.forced`` not by a forced closure that the sequencer saw
+before the release. ``presetn`` also clears the history of ``STATUS.link_clock``, which reads 1
+once a toggle of ``clk_link`` is seen after the release, so a read decoded at edge R + 4 can
+return 0 with the clock running.
 
 Each reset is asserted asynchronously and released synchronously. Inside, it is passed through
 two further flip-flops of its clock, so that every flip-flop with a synchronous reset sees it
@@ -908,16 +916,22 @@ Edges here are pclk rising edges, counted from edge 1, the first that sees ``pre
 is the first edge that sees it high again, edge 6 for a ``presetn`` of the minimum length. The
 sequencer works normally at edges 1 and 2, is held in its reset from edge 3 to edge R + 3, and
 runs again from edge R + 4. While it is held it asks the ``clk_link`` side to power the domain
-down, its drain count stays at 0, and ``iso_ack`` is high only while the domain is down or
-forced off, or while it was high already and the clamps have not opened. So ``iso_ack`` never
-rises while the clamps are open and never falls while they stay closed, and the board can act
-on it during ``presetn`` as at any other time.
+down, its drain count stays at 0, and ``iso_ack`` stays high if the domain is down or forced
+off, or if it was high already and the clamps are not seen open. So ``iso_ack`` never rises
+while the clamps are open, it falls only two to three cycles after they open (as in any
+power-up), and it does not fall while they stay closed until the board raises ``iso_req``.
+The board can act on it during ``presetn`` as at any other time.
+
+The rows of the table give the sequencer's state at edge 3, when its reset arrives. A drain
+timeout or a supply loss at edge 1 or 2 therefore falls in the row of a forced closure, and a
+power-up whose clamps open before the ``clk_link`` side sees the request fall falls in the last
+row.
 
 .. list-table:: ``presetn`` during the power handshake
    :header-rows: 1
    :widths: 24 38 38
 
-   * - when ``presetn`` falls
+   * - state at edge 3
      - with ``clk_link`` running
      - with ``clk_link`` stopped
    * - domain on, ``iso_req`` low
@@ -931,49 +945,59 @@ on it during ``presetn`` as at any other time.
      - as above; ``iso_ack`` rises after the closure
      - as above: the drain timeout starts again at edge R + 3, so the clamps close 256 cycles
        after it rather than 256 after ``iso_req``
-   * - ``pwr_good`` low, before or during ``presetn``
-     - the clamps close at once and the VDD_SW reset is asserted by the forced clamp flop;
-       ``iso_ack`` rises within three edges of the fall and stays high
+   * - forced off by a loss of ``pwr_good`` or a drain timeout, before or during ``presetn``
+     - the clamps are closed and the VDD_SW reset asserted by the forced clamp flop; ``iso_ack``
+       is high from the third edge after the closure at the latest and stays high;
+       ``IRQ_STATUS.forced`` reads 0 after the release
      - the same
    * - settle count (domain off, ``iso_ack`` high)
      - ``iso_ack`` stays high; the settle count starts again after edge R + 3
-     - ``iso_ack`` stays high; no power-up starts until ``clk_link`` runs
-   * - power-up, clamps not yet open (``iso_ack`` high)
+     - ``iso_ack`` stays high; no power-up reaches the clamps until ``clk_link`` runs
+   * - power-up, clamps not seen open (``iso_ack`` high)
      - ``iso_ack`` stays high; the ``clk_link`` side abandons the power-up with the clamps
        closed, and a new power-up follows the settle count after the release
      - ``iso_ack`` stays high and the clamps stay closed; after the release the drain timeout
        forces the domain off, without ``IRQ_STATUS.forced`` since the clamps never opened
-   * - power-up, clamps just opened (``iso_ack`` still high)
-     - ``iso_ack`` falls once the sequencer sees the clamps open, as in any power-up, and the
-       power-down of the first row follows
+   * - power-up, clamps open or opening (``iso_ack`` still high)
+     - ``iso_ack`` falls once the sequencer sees the clamps open, and the power-down of the
+       first row follows
      - as in the first row
 
 The TX pins show link idle whenever the clamps are closed. With ``clk_link`` running they change
 from link idle to link idle only after a whole frame, as in any ordered power-down.
 
+``irq`` and ``IRQ_STATUS`` also go on working at edges 1 and 2, so an event taken there can
+raise ``irq`` until edge 3, when the reset clears it, in every release.
+
 Release 1.0 and 1.1 errata
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 In releases 1.0 and 1.1 ``presetn`` resets the pclk synchronizers at once, two edges before the
-logic behind them, with these effects:
+logic behind them, and the sequencer's reset takes ``iso_ack`` from the down status of the
+``clk_link`` side alone. With these effects:
 
 - At edges 1 and 2 the sequencer sees ``pwr_good`` low and moves to off, so ``iso_ack`` is high
-  from edge 1 to edge 3 while the clamps may still be open (in the first two rows of the table
-  above). The board must ignore ``iso_ack`` while ``presetn`` is low.
-- At edge 3 ``iso_ack`` takes the down status of the ``clk_link`` side, so it falls with the
-  clamps closed when ``presetn`` meets a power-up before the clamps open, or a forced closure
-  with ``clk_link`` stopped. It rises again once that side is seen down, which with the clock
-  stopped is after the drain timeout.
-- ``iso_req`` raised in a power-up before the clamps open makes ``iso_ack`` fall until the drain
-  ends, although the clamps never opened.
+  from edge 1 to edge 3 while the clamps may still be open (first two rows of the table). The
+  board must ignore ``iso_ack`` while ``presetn`` is low.
+- At edge 3 ``iso_ack`` falls with the clamps closed whenever the ``clk_link`` side is not yet
+  seen down: after the pulse above when the ordered power-down has closed the clamps by edge 3
+  (it rises again one or two edges later), when ``presetn`` meets a power-up before the clamps
+  open (it rises once that side is down, with ``clk_link`` stopped after the drain timeout), and
+  after a forced closure with ``clk_link`` stopped (it rises at edge R + 4).
 - ``IRQ_STATUS.done`` is set at the release when ``STATUS.done`` was 1 across ``presetn`` (for
   example a finished run with ``clk_link`` stopped), ``IRQ_STATUS.error`` is set again for an
-  error event that the pclk side had already taken, and ``STATUS.link_clock`` reads 1 for 16
-  cycles after the release with ``clk_link`` stopped when the clock stopped with the top bit of
-  its activity counter at 1.
+  error event that the pclk side had already taken, ``IRQ_STATUS.forced`` is set again at edge
+  R + 5 for a forced closure before ``presetn`` with ``clk_link`` stopped, and
+  ``STATUS.link_clock`` reads 1 for 16 cycles after the release with ``clk_link`` stopped when
+  the clock stopped with the top bit of its activity counter at 1.
 - A ``presetn`` whose edge 1 meets the last cycle of a snapshot's 64-cycle timeout while the
-  engine's acknowledge is high sets ``IRQ_STATUS.snap_error``, and ``irq`` is high from edge 2
-  to edge 3 when that bit is enabled.
+  engine's acknowledge is high sets ``IRQ_STATUS.snap_error`` although the snapshot ended, and
+  ``irq`` is high from edge 2 to edge 3 when that bit is enabled.
+
+Releases 1.0 and 1.1 also miss a ``pwr_good`` pulse that no pclk edge sees: the forced clamp flop
+closes the clamps and resets the engine, but the sequencer stays on, so the domain stays off with
+``iso_ack`` low, ``STATUS.domain_on`` 0 and ``IRQ_STATUS.forced`` clear until ``iso_req`` or
+``presetn``.
 
 Test mode
 ---------

@@ -101,7 +101,7 @@ index 0739368..f9cd369 100644
      .pwr_good(pwr_good),
      .iso_req(iso_req),
 diff --git a/rtl/lex_pwr.sv b/rtl/lex_pwr.sv
-index beea623..3d7e153 100644
+index beea623..5d7a8c2 100644
 --- a/rtl/lex_pwr.sv
 +++ b/rtl/lex_pwr.sv
 @@ -7,7 +7,6 @@
@@ -112,7 +112,15 @@ index beea623..3d7e153 100644
    input  logic apb_srst,
    input  logic pwr_good,
    input  logic iso_req,
-@@ -76,24 +75,25 @@ module lex_pwr (
+@@ -62,6 +61,7 @@ module lex_pwr (
+   logic [3:0] settle_count;
+   logic [7:0] drain_count;
+   logic drain_timeout;
++  logic [1:0] timeout_recent;
+   logic want_on;
+   logic exposed;
+   logic clamp_forced;
+@@ -76,24 +76,25 @@ module lex_pwr (
    logic link_down;
    logic [3:0] activity_count;
  
@@ -142,28 +150,70 @@ index beea623..3d7e153 100644
      .d(clamp_forced),
      .q(forced_sync)
    );
-@@ -161,8 +161,9 @@ module lex_pwr (
+@@ -132,8 +133,10 @@ module lex_pwr (
+           power_state_next = P_POWER_UP;
+         end
+       end
++      // A pwr_good pulse too short for the synchronizer still sets the forced flop, so its
++      // synchronized copy ends the power-up or the run as well
+       P_POWER_UP: begin
+-        if (!pwr_good_sync) begin
++        if (!pwr_good_sync || forced_sync) begin
+           power_state_next = P_OFF;
+         end else if (iso_req_sync) begin
+           power_state_next = P_DRAIN;
+@@ -142,7 +145,7 @@ module lex_pwr (
+         end
+       end
+       P_ON: begin
+-        if (!pwr_good_sync) begin
++        if (!pwr_good_sync || forced_sync) begin
+           power_state_next = P_OFF;
+         end else if (iso_req_sync) begin
+           power_state_next = P_DRAIN;
+@@ -161,8 +164,11 @@ module lex_pwr (
        drain_count <= '0;
        want_on <= 1'b0;
  
 -      // A domain that is already down stays acknowledged through presetn
 -      iso_ack <= link_down_sync;
-+      // A domain that is already down or forced off stays acknowledged through presetn, and
-+      // so does a power-up that presetn cuts before the clamps open
-+      iso_ack <= link_down_sync || forced_sync || (iso_ack && closed_ordered_sync);
++      // A domain that is down or forced off stays acknowledged through presetn, and so does
++      // a power-up that presetn cuts before the clamps open. The forced copy lags a drain
++      // timeout by two edges, which timeout_recent covers.
++      iso_ack <= link_down_sync || forced_sync
++                 || (iso_ack && (closed_ordered_sync || (timeout_recent != 2'd0)));
      end else begin
        power_state <= power_state_next;
  
-@@ -181,9 +182,10 @@ module lex_pwr (
+@@ -181,12 +187,20 @@ module lex_pwr (
        want_on <= (power_state_next == P_POWER_UP) || (power_state_next == P_ON);
  
        // The power-up leaves P_POWER_UP only once the clamps are seen open, so iso_ack
 -      // stays high for as long as clk_link has not opened them
-+      // stays high for as long as clk_link has not opened them. A drain that starts before
-+      // they open keeps it high too.
++      // stays high for as long as clk_link has not opened them. The drain that presetn
++      // starts keeps it high while they stay closed; one that iso_req starts lowers it, so
++      // the board always sees a new rise.
        iso_ack <= (power_state_next == P_OFF) || (power_state_next == P_SETTLE)
 -                 || (power_state_next == P_POWER_UP);
-+                 || (power_state_next == P_POWER_UP) || (iso_ack && closed_ordered_sync);
++                 || (power_state_next == P_POWER_UP)
++                 || (iso_ack && closed_ordered_sync && !iso_req_sync);
      end
    end
  
++  // Drain timeouts of the last two edges, kept through presetn
++  always_ff @(posedge pclk) begin
++    timeout_recent <= {timeout_recent[0], drain_timeout};
++  end
++
+   // Forced clamp flop. The asynchronous set needs no clock, so a supply loss isolates the
+   // domain at once. When pwr_good rises again the flop holds 1, because its clear waits for
+   // the synchronized pwr_good, so the release of the set never meets a changing input.
+@@ -209,7 +223,7 @@ module lex_pwr (
+   // shows it. A supply loss after an ordered power-down is the normal end and no event.
+   always_ff @(posedge pclk) begin
+     if (apb_srst) begin
+-      exposed <= !closed_ordered_sync;
++      exposed <= !closed_ordered_sync && !forced_sync;
+       forced_event <= 1'b0;
+     end else begin
+       if (power_state_next == P_POWER_UP) begin
