@@ -9,10 +9,10 @@ synth = "build/lex_engine/synth.v"
 odb = "build/lex_engine/final.odb"
 gds = "build/lex_engine/final.gds"
 
-# Hand-off views kept in the repository (release 1.1's), against the ones built from release 1.0's
-# final database. The ECO kept the abstract, the bumps and the pin order, so those must equal
-# release 1.0's. Its Liberty files differ (port arcs moved by up to 28 ps), so they are not
-# compared here; make handoff HANDOFF_OUT=build/handoff-1.0 rebuilds release 1.0's.
+# Hand-off views kept in the repository (release 1.2's), against the ones built from release 1.0's
+# final database. The ECOs kept the abstract, the bumps and the pin order, so those must equal
+# release 1.0's. Their Liberty files differ (port arcs moved by up to 28 ps in release 1.1), so
+# they are not compared here; make handoff HANDOFF_OUT=build/handoff-1.0 rebuilds release 1.0's.
 [[rebuilt]]
 committed = "handoff/lex_engine.lef"
 built = "build/handoff-1.0/lex_engine.lef"

@@ -83,19 +83,19 @@ max = 43
 figure = "nets_rerouted"
 max = 600
 
-# Hand-off views kept in the repository, against the ones built from this release's final database
+# Hand-off views kept in the repository (release 1.2's), against the ones built from this
+# release's final database. Release 1.2's ECO kept the abstract, the bumps and the pin order, so
+# those must equal this release's. Its Liberty files differ in their port arcs, so they are not
+# compared here; make handoff LEX_BUILD=build/eco/lex_engine HANDOFF_OUT=build/handoff-1.1
+# rebuilds this release's.
 [[rebuilt]]
 committed = "handoff/lex_engine.lef"
-built = "build/handoff/lex_engine.lef"
-
-[[rebuilt]]
-committed = "handoff/lex_engine_*.lib"
-built = "build/handoff/lex_engine_*.lib"
+built = "build/handoff-1.1/lex_engine.lef"
 
 [[rebuilt]]
 committed = "handoff/lex_engine_bumps.csv"
-built = "build/handoff/lex_engine_bumps.csv"
+built = "build/handoff-1.1/lex_engine_bumps.csv"
 
 [[rebuilt]]
 committed = "handoff/lex_engine_pins.csv"
-built = "build/handoff/lex_engine_pins.csv"
+built = "build/handoff-1.1/lex_engine_pins.csv"
