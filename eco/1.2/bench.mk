@@ -1,6 +1,7 @@
-# Release 1.2's bench on release 1.1's RTL, included by the top Makefile. The cases of presetn
-# during the power handshake and of the errata of releases 1.0 and 1.1 test the fix, so the ones
-# listed here must fail there; the target fails if any of them passes or the log is missing.
+# Release 1.2's bench on release 1.1's RTL, included by the top Makefile. The cases listed here
+# test the fix of design review S16 and its class, so each must fail on release 1.1; the target
+# fails if one of them passes or is missing, or if the log is missing. The other cases of presetn
+# during the power handshake judge behaviour that release 1.1 already has.
 
 r12_erratum := $(R12_BUILD)/erratum
 r12_erratum_log := build/signoff/r12-erratum/bench/run.test=clocks.log
@@ -8,18 +9,47 @@ r12_erratum_cases := \
   "presetn in mid-traffic with clk_link running" \
   "presetn with clk_link stopped, up to the drain timeout" \
   "presetn with clk_link stopped, after the drain timeout" \
-  "of an iso_req power-down, clk_link running" \
-  "of an iso_req power-down, clk_link stopped" \
-  "of a pwr_good loss at P, clk_link running" \
-  "of a pwr_good loss at P, clk_link stopped" \
-  "of a power-up from iso_req falling at P, clk_link running" \
-  "of the settle count from iso_req falling at P, clk_link stopped" \
-  "presetn in a power-up with clk_link stopped" \
-  "presetn after a drain timeout with clk_link stopped" \
-  "iso_req raised again in pclk cycle" \
-  "STATUS.link_clock after presetn" \
-  "IRQ_STATUS.done after presetn" \
-  "IRQ_STATUS.error after presetn"
+  "presetn in pclk cycle P+0 of an iso_req power-down, clk_link running" \
+  "presetn in pclk cycle P+1 of an iso_req power-down, clk_link running" \
+  "presetn in pclk cycle P+2 of an iso_req power-down, clk_link running" \
+  "presetn in pclk cycle P+3 of an iso_req power-down, clk_link running" \
+  "presetn in pclk cycle P+4 of an iso_req power-down, clk_link running" \
+  "presetn in pclk cycle P+0 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+1 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+2 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+3 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+4 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+128 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+248 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+250 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P-4 of a pwr_good loss at P, clk_link running" \
+  "presetn in pclk cycle P-3 of a pwr_good loss at P, clk_link running" \
+  "presetn in pclk cycle P-2 of a pwr_good loss at P, clk_link running" \
+  "presetn in pclk cycle P-1 of a pwr_good loss at P, clk_link running" \
+  "presetn in pclk cycle P+0 of a pwr_good loss at P, clk_link running" \
+  "presetn in pclk cycle P+1 of a pwr_good loss at P, clk_link running" \
+  "presetn in pclk cycle P+2 of a pwr_good loss at P, clk_link running" \
+  "presetn in pclk cycle P+3 of a pwr_good loss at P, clk_link running" \
+  "presetn in pclk cycle P-4 of a pwr_good loss at P, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P-2 of a pwr_good loss at P, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+0 of a pwr_good loss at P, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+1 of a pwr_good loss at P, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+2 of a pwr_good loss at P, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+3 of a pwr_good loss at P, clk_link stopped with a beat on the TX pins" \
+  "presetn in pclk cycle P+20 of a power-up from iso_req falling at P, clk_link running" \
+  "presetn in pclk cycle P+21 of a power-up from iso_req falling at P, clk_link running" \
+  "presetn in pclk cycle P+25 of a power-up from iso_req falling at P, clk_link running" \
+  "presetn in pclk cycle P+26 of a power-up from iso_req falling at P, clk_link running" \
+  "presetn in a power-up with clk_link stopped 205 link edges after iso_req fell, clamps not yet open" \
+  "presetn in a power-up with clk_link stopped 218 link edges after iso_req fell, clamps not yet open" \
+  "presetn after a drain timeout with clk_link stopped and iso_req high" \
+  "iso_req raised again in pclk cycle P+17 of a power-up from iso_req falling at P, clk_link running" \
+  "iso_req raised again in pclk cycle P+18 of a power-up from iso_req falling at P, clk_link running" \
+  "iso_req raised again in pclk cycle P+19 of a power-up from iso_req falling at P, clk_link running" \
+  "iso_req raised again in pclk cycle P+20 of a power-up from iso_req falling at P, clk_link running" \
+  "STATUS.link_clock after presetn with clk_link stopped, eight stops" \
+  "IRQ_STATUS.done after presetn with STATUS.done 1 and clk_link stopped" \
+  "IRQ_STATUS.error after presetn with an error event taken before it and clk_link stopped"
 
 r12-erratum:
 	rm -rf $(r12_erratum) build/signoff/r12-erratum && mkdir -p $(r12_erratum)
@@ -33,13 +63,13 @@ r12-erratum:
 	@log=$(r12_erratum_log); \
 	  test -f $$log || { echo "r12-erratum: no bench log $$log"; exit 1; }; \
 	  total=$$(grep -c "^FAIL" $$log || true); \
-	  passing=0; \
+	  listed=0; failed=0; \
 	  for name in $(r12_erratum_cases); do \
-	    fails=$$(grep "^FAIL" $$log | grep -c -F "$$name" || true); \
-	    passes=$$(grep "^PASS" $$log | grep -c -F "$$name" || true); \
-	    echo "r12-erratum: $$fails failed, $$passes passed: $$name"; \
-	    if [ "$$fails" -eq 0 ]; then passing=1; fi; \
+	    listed=$$((listed + 1)); \
+	    if grep -q -F "FAIL $$name:" $$log; then failed=$$((failed + 1)); \
+	    else echo "r12-erratum: passes or missing on release 1.1: $$name"; fi; \
 	  done; \
+	  grep "^FAIL" $$log | cut -c1-200 | head -8; \
+	  echo "r12-erratum: $$failed of $$listed listed cases fail on release 1.1, $$total FAIL lines in all"; \
 	  if [ "$$total" -eq 0 ]; then echo "r12-erratum: no case fails on release 1.1"; exit 1; fi; \
-	  if [ $$passing -ne 0 ]; then echo "r12-erratum: a listed case passes on release 1.1"; exit 1; fi; \
-	  echo "r12-erratum: $$total cases fail on release 1.1, as the errata say"
+	  if [ $$failed -ne $$listed ]; then exit 1; fi
