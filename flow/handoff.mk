@@ -9,7 +9,8 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_THREADS ?= 2
 handoff_corners := SS TT FF
 handoff_modes := func domain_off scan_shift
-handoff_text := lex_engine.lef $(foreach corner,$(handoff_corners),lex_engine_$(corner).lib) lex_engine_bumps.csv lex_engine_pins.csv
+handoff_libs := $(foreach corner,$(handoff_corners),lex_engine_$(corner).lib lex_engine_$(corner)_early.lib)
+handoff_text := lex_engine.lef $(handoff_libs) lex_engine_bumps.csv lex_engine_pins.csv
 handoff_final := $(LEX_BUILD)/final.odb $(LEX_BUILD)/final.spef $(LEX_BUILD)/final.gds
 handoff_tcl := flow/lib/platform.tcl flow/lib/db.tcl $(lex_dir)/setup.tcl
 handoff_env = QT_QPA_PLATFORM=offscreen LEX_BUILD=$(LEX_BUILD) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT)
@@ -32,10 +33,14 @@ $(HANDOFF_OUT)/lex_engine_pins.csv $(HANDOFF_OUT)/lex_engine_bumps.csv &: \
     $(LEX_BUILD)/final.odb $(handoff_tcl) $(lex_dir)/handoff_views.tcl $(lex_dir)/lane_map.csv $(lex_dir)/bumps.csv
 	$(call handoff_run,$(handoff_env) $(handoff_openroad) $(lex_dir)/handoff_views.tcl,$(HANDOFF_OUT)/logs/views.log)
 
-# Liberty, one session for each corner
-$(HANDOFF_OUT)/lex_engine_%.lib: $(LEX_BUILD)/final.odb $(LEX_BUILD)/final.spef $(handoff_tcl) \
-    $(lex_dir)/handoff_liberty.tcl constraints/clocks.sdc
-	$(call handoff_run,$(handoff_env) HANDOFF_CORNER=$* $(handoff_openroad) $(lex_dir)/handoff_liberty.tcl,$(HANDOFF_OUT)/logs/liberty_$*.log)
+# Liberty, one session for each corner, which writes the late view and the
+# early one
+define handoff_liberty
+$(HANDOFF_OUT)/lex_engine_$(1).lib $(HANDOFF_OUT)/lex_engine_$(1)_early.lib &: $(LEX_BUILD)/final.odb $(LEX_BUILD)/final.spef \
+    $(handoff_tcl) $(lex_dir)/handoff_liberty.tcl constraints/clocks.sdc
+	$$(call handoff_run,$$(handoff_env) HANDOFF_CORNER=$(1) $$(handoff_openroad) $$(lex_dir)/handoff_liberty.tcl,$$(HANDOFF_OUT)/logs/liberty_$(1).log)
+endef
+$(foreach corner,$(handoff_corners),$(eval $(call handoff_liberty,$(corner))))
 
 # Constraints of each mode, written flat
 $(HANDOFF_OUT)/lex_engine_%.sdc: $(LEX_BUILD)/final.odb $(LEX_BUILD)/final.spef $(handoff_tcl) \
@@ -57,7 +62,7 @@ $(HANDOFF_OUT)/lex_engine.upf: upf/lex_engine.upf
 	cp $< $@
 
 handoff: $(addprefix $(HANDOFF_OUT)/,lex_engine.lef lex_engine.v lex_engine_pg.v lex_engine_pins.csv lex_engine_bumps.csv \
-    $(foreach corner,$(handoff_corners),lex_engine_$(corner).lib) $(foreach mode,$(handoff_modes),lex_engine_$(mode).sdc) \
+    $(handoff_libs) $(foreach mode,$(handoff_modes),lex_engine_$(mode).sdc) \
     lex_engine.spef.gz lex_engine.gds lex_engine.upf)
 	@echo "handoff: views of $(LEX_BUILD)/final.odb in $(HANDOFF_OUT)"
 
