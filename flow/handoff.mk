@@ -73,10 +73,13 @@ handoff-update: handoff
 # Read-back of every view in the tool that takes it, with its results beside
 # the views' folder. Every part runs, and the target fails at the end if any
 # part failed. HANDOFF_FAULT=1 reads back a damaged copy of the views instead,
-# where every part must fail (tests/handoff/damage.sh).
+# where every part must fail, and HANDOFF_FAULT=early a copy without the
+# early arc of one output, where the model timing must fail at every corner
+# (tests/handoff/damage.sh).
 HANDOFF_CHECK_OUT ?= $(HANDOFF_OUT)-check
-handoff_check_views = $(if $(HANDOFF_FAULT),$(HANDOFF_CHECK_OUT)/damaged,$(HANDOFF_OUT))
-handoff_results = $(HANDOFF_CHECK_OUT)/results$(if $(HANDOFF_FAULT),_fault)
+handoff_fault_name = $(if $(HANDOFF_FAULT),_fault$(if $(filter early,$(HANDOFF_FAULT)),_early))
+handoff_check_views = $(if $(HANDOFF_FAULT),$(HANDOFF_CHECK_OUT)/damaged$(handoff_fault_name),$(HANDOFF_OUT))
+handoff_results = $(HANDOFF_CHECK_OUT)/results$(handoff_fault_name)
 handoff_check_env = $(handoff_env) HANDOFF_OUT=$(handoff_check_views) HANDOFF_RESULTS=$(handoff_results)
 handoff_step = echo "handoff-check: $(1)"; ( $(2) ) > $(handoff_results)/$(1).log 2>&1 \
   && grep -h "^Check\|^Port timing\|^Hand-off" $(handoff_results)/$(1).log \
@@ -84,7 +87,7 @@ handoff_step = echo "handoff-check: $(1)"; ( $(2) ) > $(handoff_results)/$(1).lo
 
 handoff-check: handoff
 	@mkdir -p $(handoff_results)
-	$(if $(HANDOFF_FAULT),bash tests/handoff/damage.sh $(HANDOFF_OUT) $(handoff_check_views))
+	$(if $(HANDOFF_FAULT),bash tests/handoff/damage.sh $(HANDOFF_OUT) $(handoff_check_views) $(HANDOFF_FAULT))
 	@status=0; \
 	for corner in $(handoff_corners); do \
 	  $(call handoff_step,flat_$$corner,$(handoff_check_env) HANDOFF_SIDE=flat HANDOFF_CORNER=$$corner $(handoff_openroad) tests/handoff/port_timing.tcl); \

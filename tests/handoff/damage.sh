@@ -1,19 +1,22 @@
 #!/usr/bin/env bash
-# Damaged copy of the hand-off views, on which every part of make handoff-check must fail
+# Damaged copy of the hand-off views, on which every part of make handoff-check must fail,
+# or with mode early only the timing of the views
 set -euo pipefail
 views=$1
 out=$2
+mode=${3:-1}
 rm -rf "$out"
 mkdir -p "$out"
 cp -a "$views"/lex_engine* "$out"/
 
-python3 - "$out" <<'PYTHON'
+python3 - "$out" "$mode" <<'PYTHON'
 import gzip
 import os
 import re
 import sys
 
 out = sys.argv[1]
+fault = sys.argv[2]
 
 def edit(name, change, count=1):
     path = os.path.join(out, name)
@@ -25,6 +28,17 @@ def edit(name, change, count=1):
     os.remove(path)
     with open(path, "w") as file:
         file.write(new)
+
+# Early arc of phy_tx_data[32] from clk_link
+# A tool that misses an arc in the min library times min paths with the
+# late one, so the earliest arrival goes back to the latest.
+if fault == "early":
+    def drop_early(text):
+        return re.subn(r'(pin\("phy_tx_data\[32\]"\) \{.*?)      timing\(\) \{\n        related_pin : "clk_link";.*?\n      \}\n',
+                       r"\1", text, count=1, flags=re.S)
+    for corner in ("SS", "TT", "FF"):
+        edit(f"lex_engine_{corner}_early.lib", drop_early)
+    sys.exit(0)
 
 # Parasitics of the port net phy_rx_data[0]
 source = os.path.join(out, "lex_engine.spef.gz")
@@ -72,6 +86,10 @@ edit("lex_engine.upf", lambda text: re.subn(r"-isolation_sense low", "-isolation
 for mode in ("func", "domain_off", "scan_shift"):
     edit(f"lex_engine_{mode}.sdc", lambda text: re.subn(r"(create_clock -name clk_link -period )[\d.]+", r"\g<1>1100.0000", text, count=1))
 PYTHON
+if [ "$mode" = early ]; then
+  echo "damage: early arc of phy_tx_data[32] from clk_link removed, views in $out"
+  exit 0
+fi
 
 # Layout
 $PYTHON_EXE - "$out/lex_engine.gds" <<'PYTHON'
