@@ -44,8 +44,9 @@ For the chip team:
        ``pready`` clock to output -19.2 ps at SS, the rest within 10 ps, against a 10 ns pclk. The
        link ports move by about 1 ps
    * - views to take
-     - the LEF, Liberty, bump map and pin order in ``handoff/`` (release 1.1's), and the GDS,
-       netlists, SPEF and SDC from ``make handoff``, which builds them from the newest release
+     - the LEF, the late and early Liberty views, the bump map and the pin order in ``handoff/``
+       (release 1.1's), and the GDS, netlists, SPEF and SDC from ``make handoff``, which builds
+       them from the newest release
 
 Supplies and bumps
 ------------------
@@ -357,11 +358,13 @@ that they equal the ones just built.
        and obstructions over M1 to M9. The M5 obstruction stops at the pin bands along the south
        and north edges.
    * - Liberty
-     - ``handoff/lex_engine_SS.lib``, ``_TT``, ``_FF``
-     - setup and hold of every input and clock to output of every output, from the extracted
-       timing at each corner, with ``pg_pin`` groups for ``VDD``, ``VDD_SW`` and ``VSS``. Every port
-       is on ``VDD`` and ``VSS``, as the UPF puts it in the always-on domain. The unread inputs
-       (``paddr[1:0]``, ``penable``) and the static ``test_mode`` have no arcs.
+     - ``handoff/lex_engine_SS.lib``, ``_TT``, ``_FF`` (late) and ``handoff/lex_engine_SS_early.lib``,
+       ``_TT_early``, ``_FF_early`` (early)
+     - setup and hold of every input, and the arrival of every output from each clock and from
+       ``scan_en``, the latest in the late view and the earliest in the early one, from the
+       extracted timing at each corner, with ``pg_pin`` groups for ``VDD``, ``VDD_SW`` and ``VSS``.
+       Every port is on ``VDD`` and ``VSS``, as the UPF puts it in the always-on domain. The unread
+       inputs (``paddr[1:0]``, ``penable``) and the static ``test_mode`` have no arcs.
    * - SPEF
      - ``lex_engine_SS.spef.gz``, ``_TT``, ``_FF``
      - the extracted parasitics. The kit has one extraction rule set, so the three are the same file.
@@ -375,11 +378,30 @@ that they equal the ones just built.
      - ``handoff/lex_engine_pins.csv``
      - every port with its edge, layer and centre, in the lane order
 
-The Liberty views need care in two places. They carry no on-chip variation, so the chip applies
-its own derates to the block's arcs. They also give each output one clock-to-output arc, the
-latest, and the earliest arrival comes up to 148 ps sooner on the PHY outputs and 179 ps on the
-APB outputs (*run 16*, SS), so hold at the chip
-must not be taken from them. The block is signed off against a hold requirement of 0 ps at its outputs.
+Each corner has two Liberty views of the one cell ``lex_engine``, with the same pins, arcs and
+input constraints. The late view gives every output arc its latest arrival and the early view
+(library ``lex_engine_SS_early`` and so on) its earliest. The chip's STA must read the late view
+as the corner's max library and the early view as its min library, so that setup and every max
+path take the late arcs, and hold and every min path the early ones. In OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -max handoff/lex_engine_SS.lib
+   read_liberty -min handoff/lex_engine_SS_early.lib
+
+A tool with early and late library sets per corner takes them the same way. The late view read
+alone gives output hold the latest arrival, which at SS is up to 347 ps late on the PHY outputs
+(``phy_tx_data[75]``, from ``clk_link``) and 175 ps on the APB outputs (``pready``). The block
+is signed off against a hold requirement of 0 ps at its outputs.
+
+The early tables are the late ones moved by the spread between the earliest and the latest
+arrival of the arc, which the flow measures on the extracted timing at the views' own loads (5 fF
+on the PHY outputs, 10 fF on the others). Both arrivals end in the same port driver, so the early
+view keeps the late transition tables. We write the early arcs into views of their own, not as
+second arcs with ``min_delay_flag`` beside the late ones, because OpenSTA ignores that attribute
+and times two arcs of one related pin and type both with the first one's tables.
+
+The views carry no on-chip variation, so the chip applies its own derates to the block's arcs.
 The clock pins carry the insertion delay of the block's tree as clock tree path arcs, which count
 only with propagated clocks.
 
@@ -398,7 +420,15 @@ Read-back
 ---------
 
 ``make handoff-check`` reads every view in the tool that will take it, and fails at the end if
-any part failed. ``HANDOFF_FAULT=1`` runs it on a damaged copy, where every part must fail.
+any part failed. ``HANDOFF_FAULT=1`` runs it on a damaged copy, where every part must fail, and
+``HANDOFF_FAULT=early`` on a copy whose early views lack the arc from ``clk_link`` to
+``phy_tx_data[32]``, where the model timing must fail at every corner.
+
+The timing parts give every port two figures for each clock that both launches and captures a
+path through it. For an output they are its latest and earliest arrival, and for an input the
+latest and earliest arrival at the port that still meets setup and hold, which are its required
+times. Every model figure must lie within 5 ps of the flat one (half a percent of the link
+period), and a figure on one side only fails.
 
 .. list-table::
    :header-rows: 1
@@ -409,13 +439,16 @@ any part failed. ``HANDOFF_FAULT=1`` runs it on a damaged copy, where every part
      - result (*run 16*)
    * - timing, flat
      - OpenSTA in OpenROAD on the plain netlist and SPEF at each corner, every loaded net
-       annotated, each port at zero delay from its clock at the port
+       annotated, every port at zero delay from each clock at the port, the two clocks
+       asynchronous
      - pass
    * - timing, model
-     - LEF and Liberty loaded as a macro in OpenROAD beside ``tests/cases/handoff_wrapper.v``, the
-       same constraints, against the flat figures for 63 ports of every interface
-     - pass: setup and hold of inputs and clock to output within 3.0 ps, against a tolerance of
-       5 ps
+     - the LEF and both Liberty views (late as max and early as min library) loaded as a macro in
+       OpenROAD beside ``tests/cases/handoff_wrapper.v``, the same constraints, against the flat
+       figures
+     - pass on release 1.1's views: 1,866 figures of 654 ports at each corner, the largest
+       difference 3.06 ps at SS, 2.58 ps at TT and 2.60 ps at FF (all at ``pready``). Without
+       the early arc of ``phy_tx_data[32]`` it fails at every corner, by 322.1 ps at SS
    * - abstract
      - the LEF beside the final database in OpenROAD: size, each signal pin's shape, supply shapes
        on their straps under their bumps, obstructions clear of the pins; the pin order and bump
@@ -444,6 +477,10 @@ any part failed. ``HANDOFF_FAULT=1`` runs it on a damaged copy, where every part
      - fail: ``read_upf`` stops at ``upf_version`` and lacks 8 of the file's 11 commands (the
        supply ports, nets and sets and the power states). The plain reading passes: 36,252
        instances of ``u_core`` on ``VDD_SW``, 719 clamps on ``clamp_open``
+
+The early views, and the timing figures of every port with both sides judged, came after run 22.
+The model timing results above are from ``make handoff-check`` on release 1.1's final database
+of run 22, outside a sign-off run. Every other part gave the same results there as in run 22.
 
 Estimates
 ---------
