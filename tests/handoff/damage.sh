@@ -70,7 +70,7 @@ for corner in ("SS", "TT", "FF"):
 # Abstract, pin order and bump map
 edit("lex_engine.lef", lambda text: re.subn(r"(PIN phy_tx_data\[0\]\n(?:.*\n){4}\s*RECT )([\d.]+)", lambda m: m.group(1) + f"{float(m.group(2)) + 0.864:.3f}", text, count=1))
 edit("lex_engine_pins.csv", lambda text: re.subn(r"^1,(phy_tx_data\[0\].*)\n2,(phy_tx_data\[1\].*)$", r"1,\2\n2,\1", text, count=1, flags=re.M))
-edit("lex_engine_bumps.csv", lambda text: re.subn(r"^A3,VDD_SW,", "A3,VSS,", text, count=1, flags=re.M))
+edit("lex_engine_bumps.csv", lambda text: re.subn(r"^(\w+),VDD_SW,", r"\1,VSS,", text, count=1, flags=re.M))
 
 # Power-aware netlist
 edit("lex_engine_pg.v", lambda text: re.subn(r"(\\u_core\.u_tx\.\S+\s+\((?:[^;]*?))\.VDD\(VDD_SW\)", r"\1.VDD(VDD)", text, count=1))
