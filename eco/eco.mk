@@ -15,7 +15,7 @@ eco_blocks := u_csr
 # flow.mk's lex_env holds release 1.0's folder, so the ECO's stages name their own
 eco_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(eco_layout) LEX_RELEASE=$(eco_release) LEX_ECO=1
 
-.PHONY: eco-src eco-synth eco-netlist eco-patch eco-round eco-final eco-bench eco-patch-wires eco-erratum eco-misses
+.PHONY: eco-src eco-synth eco-netlist eco-patch eco-round eco-final eco-bench eco-patch-wires eco-erratum
 
 # The patched copy: RTL, bench and design.json
 eco-src: private LEX_BUILD = $(eco_layout)
@@ -105,22 +105,3 @@ eco-erratum:
 	  count=$$(grep -c "^FAIL counter snapshot" $$log || true); \
 	  if [ "$$count" -eq 0 ]; then echo "eco-erratum: the snapshot cases pass on release 1.0"; exit 1; fi; \
 	  echo "eco-erratum: $$count counter snapshot cases fail on release 1.0, as the erratum says"
-
-# Listed misses: bench runs that fail on release 1.1, kept out of the bench that signoff
-# judges and run here instead, each with its open item in the README. The target fails
-# while any of them fails.
-eco_misses := $(ECO_BUILD)/misses
-eco_miss_runs := presetn_power
-eco-misses: eco-src
-	rm -rf $(eco_misses) build/signoff/misses && mkdir -p $(eco_misses)
-	python3 eco/design_json.py design.json $(eco_misses)/design.json $(eco_src) $(eco_miss_runs)
-	@status=0; \
-	  signoff run signoff/lex_engine_misses.toml --only bench --out build/signoff/misses -j 4 \
-	    > $(eco_misses)/signoff.out 2>&1 || status=1; \
-	  for run in $(eco_miss_runs); do \
-	    log=build/signoff/misses/bench/run.test=$$run.log; \
-	    test -f $$log || { echo "eco-misses: no bench log $$log"; exit 1; }; \
-	    grep "^PASS\|^FAIL\|^BENCH" $$log; \
-	  done; \
-	  if [ $$status -ne 0 ]; then echo "eco-misses: listed misses still fail on release 1.1"; fi; \
-	  exit $$status

@@ -11,11 +11,11 @@ r12_patches := eco/rtl.patch eco/tb.patch $(sort $(wildcard eco/1.2/*.patch))
 r12_rtl := $(r12_src)/rtl/lex_pkg.sv $(addprefix $(r12_src)/,$(filter-out rtl/lex_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 r12_release := $(eco_layout)
 # Instances of the modules that the two RTL patches change
-r12_blocks := u_csr u_pwr
+r12_blocks := u_csr,u_pwr
 r12_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(r12_layout) LEX_RELEASE=$(r12_release) LEX_ECO=1
 R12_CONFIG := signoff/lex_engine_1.2.toml
 
-.PHONY: r12-src r12-bench r12-synth r12-netlist r12-patch r12-round r12-final r12-patch-wires r12-erratum
+.PHONY: r12-src r12-bench r12-synth r12-netlist r12-patch r12-round r12-final r12-patch-wires r12-erratum eco-misses
 
 # The patched copy: RTL, bench and design.json
 r12-src: private LEX_BUILD = $(r12_layout)
@@ -83,3 +83,23 @@ r12-patch-wires:
 	  grep -v '^changed ' $$report; \
 	  if [ -z "$$count" ]; then echo "r12-patch-wires: no count in $$report"; exit 1; fi; \
 	  if [ "$$count" != "0" ]; then echo "r12-patch-wires: $$count untouched nets changed, listed in $$report"; exit 1; fi
+
+# Listed misses: bench runs that fail on the newest release, kept out of the bench that
+# signoff judges and run here instead, each with its open item in the README. The target fails
+# while any of them fails. None is open on release 1.2.
+r12_misses := $(R12_BUILD)/misses
+r12_miss_runs :=
+eco-misses: r12-src
+	@if [ -z "$(strip $(r12_miss_runs))" ]; then echo "eco-misses: no listed misses on release 1.2"; exit 0; fi; \
+	  rm -rf $(r12_misses) build/signoff/misses && mkdir -p $(r12_misses) && \
+	  python3 eco/design_json.py design.json $(r12_misses)/design.json $(r12_src) $(r12_miss_runs) && \
+	  status=0; \
+	  signoff run signoff/lex_engine_misses.toml --only bench --out build/signoff/misses -j 4 \
+	    > $(r12_misses)/signoff.out 2>&1 || status=1; \
+	  for run in $(r12_miss_runs); do \
+	    log=build/signoff/misses/bench/run.test=$$run.log; \
+	    test -f $$log || { echo "eco-misses: no bench log $$log"; exit 1; }; \
+	    grep "^PASS\|^FAIL\|^BENCH" $$log; \
+	  done; \
+	  if [ $$status -ne 0 ]; then echo "eco-misses: listed misses still fail on release 1.2"; fi; \
+	  exit $$status
