@@ -15,7 +15,7 @@ eco_blocks := u_csr
 # flow.mk's lex_env holds release 1.0's folder, so the ECO's stages name their own
 eco_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(eco_layout) LEX_RELEASE=$(eco_release) LEX_ECO=1
 
-.PHONY: eco-src eco-synth eco-netlist eco-patch eco-round eco-final eco-bench eco-patch-wires eco-erratum eco-misses
+.PHONY: eco-src eco-synth eco-netlist eco-patch eco-round eco-final eco-bench eco-patch-wires eco-erratum eco-misses eco-full-check
 
 # The patched copy: RTL, bench and design.json
 eco-src: private LEX_BUILD = $(eco_layout)
@@ -123,4 +123,17 @@ eco-misses: eco-src
 	    grep "^PASS\|^FAIL\|^BENCH" $$log; \
 	  done; \
 	  if [ $$status -ne 0 ]; then echo "eco-misses: listed misses still fail on release 1.1"; fi; \
+	  exit $$status
+
+# The router's full check of one database as the held route runs it, in
+# two tilings (eco/held_route.tcl says why); fails on any marker that both
+# find. LEX_CHECK_ODB names the database.
+LEX_CHECK_ODB ?= $(eco_layout)/route.odb
+LEX_CHECK_REPORT ?= $(ECO_BUILD)/full_check/$(notdir $(basename $(LEX_CHECK_ODB))).rpt
+eco-full-check:
+	@mkdir -p $(dir $(LEX_CHECK_REPORT))
+	@status=0; LEX_CHECK_ODB=$(LEX_CHECK_ODB) LEX_CHECK_REPORT=$(LEX_CHECK_REPORT) \
+	  $(LEX_OPENROAD) -no_init -exit eco/full_check.tcl > $(LEX_CHECK_REPORT).session.log 2>&1 || status=$$?; \
+	  grep "^Full check\|^Error\|full check" $(LEX_CHECK_REPORT).session.log; \
+	  if [ $$status -ne 0 ]; then echo "eco-full-check: markers or a failed check, see $(LEX_CHECK_REPORT)"; fi; \
 	  exit $$status

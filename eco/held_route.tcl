@@ -12,14 +12,19 @@ source [file dirname [info script]]/../flow/lib/wires.tcl
 # it, on the next track. Each such line end is extended one grid
 # step past the held one, which makes the corner a parallel run at the
 # minimum spacing.
+#
+# full_check_tilings picks the full check (full_check_markers): 2 by
+# default, or 1 for the single tiling with which release 1.1 was routed.
 proc route_touched {touched routed_odb report_prefix {iterations 40} {earlier {}}} {
+  global full_check_tilings
+  set tilings [expr {[info exists full_check_tilings] ? $full_check_tilings : 2}]
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set start [clock seconds]
 
   # Markers of the routed database, kept between rounds while it is unchanged
   set markers_before [full_check_markers $routed_odb \
-    [file dirname $report_prefix]/full_check_[file tail [file rootname $routed_odb]].rpt 1]
+    [file dirname $report_prefix]/full_check_[file tail [file rootname $routed_odb]].rpt 1 $tilings]
 
   # Hold
   set rerouted {}
@@ -63,7 +68,7 @@ proc route_touched {touched routed_odb report_prefix {iterations 40} {earlier {}
   # Full check of the result
   set check_odb ${report_prefix}_check.odb
   write_db $check_odb
-  set markers [full_check_markers $check_odb ${report_prefix}_check_route.rpt]
+  set markers [full_check_markers $check_odb ${report_prefix}_check_route.rpt 0 $tilings]
   set added [added_markers $markers_before $markers]
   utl::report "Held route: full check finds [llength $added] markers that the routed database does not have"
 
@@ -176,31 +181,34 @@ proc route_touched {touched routed_odb report_prefix {iterations 40} {earlier {}
   # Full check after the patches
   if {$patches > 0} {
     write_db $check_odb
-    set markers [full_check_markers $check_odb ${report_prefix}_check_patched.rpt]
+    set markers [full_check_markers $check_odb ${report_prefix}_check_patched.rpt 0 $tilings]
     set added [added_markers $markers_before $markers]
   }
   file delete $check_odb
 
-  # The full check also flags single nets, mostly at stacked vias on M3,
-  # and the routed database has such markers too. One on a rerouted
-  # net alone cannot come from the held wires, so it passes where the
+  # A single tiling also reports its margin markers (full_check_markers),
+  # which the routed database has as well, mostly on single nets at
+  # stacked vias. There a marker on a rerouted net alone passes where the
   # routed database has one of the same type on the same layer.
-  set single_net_kinds {}
-  foreach marker $markers_before {
-    lassign $marker type sources layer_name
-    if {[llength $sources] == 1} {
-      dict set single_net_kinds $type,$layer_name 1
-    }
-  }
   set single_net {}
-  set failed {}
-  foreach marker $added {
-    lassign $marker type sources layer_name
-    if {[llength $sources] == 1 && [regexp {^net:(.+)$} [lindex $sources 0] -> name]
-        && [dict exists $changed $name] && [dict exists $single_net_kinds $type,$layer_name]} {
-      lappend single_net $marker
-    } else {
-      lappend failed $marker
+  set failed $added
+  if {$tilings == 1} {
+    set single_net_kinds {}
+    foreach marker $markers_before {
+      lassign $marker type sources layer_name
+      if {[llength $sources] == 1} {
+        dict set single_net_kinds $type,$layer_name 1
+      }
+    }
+    set failed {}
+    foreach marker $added {
+      lassign $marker type sources layer_name
+      if {[llength $sources] == 1 && [regexp {^net:(.+)$} [lindex $sources 0] -> name]
+          && [dict exists $changed $name] && [dict exists $single_net_kinds $type,$layer_name]} {
+        lappend single_net $marker
+      } else {
+        lappend failed $marker
+      }
     }
   }
   utl::report "Held route: $patches line ends extended, [llength $added] markers added\
@@ -234,9 +242,22 @@ proc route_touched {touched routed_odb report_prefix {iterations 40} {earlier {}
 # check the router's copy of the design, where the held wires are still
 # special, and find nothing. Run ahead of the route, it would leave the
 # router the check's copy of the design, without the held wires.
-proc full_check_markers {odb report {reuse 0}} {
+#
+# The checker works in tiles of 7 gcells, each loading the shapes within
+# 2 um of it, and it reports what it finds in that margin as well. A via
+# whose pad on the next layer reaches into the margin is loaded whole,
+# while the wire between it and a stacked via is not, so a tile sees a
+# gap or a corner there that the layout does not have. With tilings 2
+# the check runs again with the gcells moved by half a tile in the
+# session's copy, and only the markers that both runs report are kept.
+proc full_check_markers {odb report {reuse 0} {tilings 2}} {
   global project_dir
   set key "[file normalize $odb] [file size $odb] [file mtime $odb]"
+  if {$tilings == 2} {
+    append key " two tilings"
+  } elseif {$tilings != 1} {
+    error "full check: $tilings tilings, 1 or 2 expected"
+  }
   set kept 0
   if {$reuse && [file exists $report] && [file exists $report.key]} {
     set file [open $report.key]
@@ -244,15 +265,31 @@ proc full_check_markers {odb report {reuse 0}} {
     close $file
   }
   if {!$kept} {
-    file delete $report $report.key
-    set script [string map [list @PROJECT@ $project_dir @ODB@ $odb @REPORT@ $report @THREADS@ [sta::thread_count]] {
+    file delete $report $report.key $report.first $report.second
+    set script [string map [list @PROJECT@ $project_dir @ODB@ $odb @REPORT@ $report @THREADS@ [sta::thread_count] \
+      @TILINGS@ $tilings] {
       if {[catch {
         source @PROJECT@/flow/lib/platform.tcl
         source @PROJECT@/flow/lib/db.tcl
         set_thread_count @THREADS@
         read_views
         read_db @ODB@
-        drt::check_drc -output_file @REPORT@
+        drt::check_drc -output_file @REPORT@.first
+
+        # Tiles moved by half a tile
+        if {@TILINGS@ == 2} {
+          set block [ord::get_db_block]
+          set grid [$block getGCellGrid]
+          set die [$block getDieArea]
+          lassign [$grid getGridPatternX 0] x_origin x_count x_step
+          lassign [$grid getGridPatternY 0] y_origin y_count y_step
+          set x_origin [expr {$x_origin - 7 * $x_step / 2}]
+          set y_origin [expr {$y_origin - 7 * $y_step / 2}]
+          $grid resetGrid
+          $grid addGridPatternX $x_origin [expr {([$die xMax] - $x_origin + $x_step - 1) / $x_step}] $x_step
+          $grid addGridPatternY $y_origin [expr {([$die yMax] - $y_origin + $y_step - 1) / $y_step}] $y_step
+          drt::check_drc -output_file @REPORT@.second
+        }
       } message]} {
         puts "full check: $message"
         exit 1
@@ -263,8 +300,31 @@ proc full_check_markers {odb report {reuse 0}} {
     if {[catch {exec $openroad -no_init -exit << $script > $report.log 2>@1} message]} {
       error "full check of $odb failed, see $report.log: $message"
     }
-    if {![file exists $report]} {
-      error "full check of $odb wrote no $report"
+    set passes [lrange {first second} 0 [expr {$tilings - 1}]]
+    foreach pass $passes {
+      if {![file exists $report.$pass]} {
+        error "full check of $odb wrote no $report.$pass"
+      }
+    }
+
+    # Markers of both runs
+    if {$tilings == 1} {
+      file rename $report.first $report
+    } else {
+      set second {}
+      foreach block [check_report_blocks $report.second] {
+        dict incr second [marker_match [lindex $block 0]]
+      }
+      set file [open $report w]
+      foreach block [check_report_blocks $report.first] {
+        lassign $block marker text
+        set marker [marker_match $marker]
+        if {[dict exists $second $marker] && [dict get $second $marker] > 0} {
+          dict incr second $marker -1
+          puts -nonewline $file $text
+        }
+      }
+      close $file
     }
     set file [open $report.key w]
     puts $file $key
@@ -273,19 +333,39 @@ proc full_check_markers {odb report {reuse 0}} {
 
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set markers {}
+  foreach block [check_report_blocks $report] {
+    lassign [lindex $block 0] type sources layer x1 y1 x2 y2
+    lappend markers [list $type $sources $layer \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  }
+  return $markers
+}
+
+# Markers of a check report, each as {{type sources layer x1 y1 x2 y2}
+# text} with the box in um as written. Sources keep the report's order;
+# compare with marker_match.
+proc check_report_blocks {report} {
+  set blocks {}
+  set text {}
   set file [open $report]
   while {[gets $file line] >= 0} {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set sources {}
-    } elseif {[regexp {^\s*srcs: (.*)$} $line -> text]} {
-      set sources [split [string trim $text] " "]
-    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      lappend markers [list $type $sources $layer \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+      set text {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> names]} {
+      set sources [split [string trim $names] " "]
+    }
+    append text $line\n
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend blocks [list [list $type $sources $layer $x1 $y1 $x2 $y2] $text]
     }
   }
   close $file
-  return $markers
+  return $blocks
+}
+
+proc marker_match {marker} {
+  return [lreplace $marker 1 1 [lsort [lindex $marker 1]]]
 }
 
 # Markers of after that before does not have, each counted as often as it

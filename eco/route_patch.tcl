@@ -13,6 +13,11 @@ source $project_dir/flow/lib/reports.tcl
 source $project_dir/eco/held_route.tcl
 set_thread_count $layout_threads
 
+# Release 1.1 was routed with the full check in one tiling, whose margin
+# markers sent four nets to round 2 (run 24). The rounds keep it, so that
+# the release rebuilds byte for byte.
+set full_check_tilings 1
+
 set release_dir [file normalize $::env(LEX_RELEASE)]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
 set last_round 5
