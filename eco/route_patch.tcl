@@ -14,9 +14,9 @@ source $project_dir/eco/held_route.tcl
 set_thread_count $layout_threads
 
 # Release 1.1 was routed with the full check in one tiling, whose margin
-# markers sent four nets to round 2 (run 24). The rounds keep it, so that
-# the release rebuilds byte for byte.
-set full_check_tilings 1
+# markers sent four nets to round 2 (run 24). Its rounds keep it, so that
+# the release rebuilds byte for byte; later releases set ECO_FULL_CHECK_TILINGS=2.
+set full_check_tilings [expr {[info exists ::env(ECO_FULL_CHECK_TILINGS)] ? $::env(ECO_FULL_CHECK_TILINGS) : 1}]
 
 set release_dir [file normalize $::env(LEX_RELEASE)]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]

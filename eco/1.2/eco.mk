@@ -12,7 +12,7 @@ r12_rtl := $(r12_src)/rtl/lex_pkg.sv $(addprefix $(r12_src)/,$(filter-out rtl/le
 r12_release := $(eco_layout)
 # Instances of the modules that the two RTL patches change
 r12_blocks := u_csr,u_pwr
-r12_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(r12_layout) LEX_RELEASE=$(r12_release) LEX_ECO=1
+r12_env := QT_QPA_PLATFORM=offscreen LEX_BUILD=$(r12_layout) LEX_RELEASE=$(r12_release) LEX_ECO=1 ECO_FULL_CHECK_TILINGS=2
 R12_CONFIG := signoff/lex_engine_1.2.toml
 
 .PHONY: r12-src r12-bench r12-synth r12-netlist r12-patch r12-round r12-final r12-patch-wires r12-erratum eco-misses
