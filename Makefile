@@ -6,6 +6,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 CONFIG := signoff/lex_engine.toml
 ECO_CONFIG := signoff/lex_engine_eco.toml
+SIGNOFF_JOBS ?= 8
 
 help:
 	@echo "make ci          checks run on every landing (lock, design, bench, flow to placement, early sign-off, floorplan check)"
@@ -30,14 +31,14 @@ model:
 
 # Function
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j 8
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j 8
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
 
 # Constraints and taps on the placed database
 early: place
-	signoff run $(CONFIG) --early $(LEX_BUILD)/place.odb --out build/signoff/early -j 8
+	signoff run $(CONFIG) --early $(LEX_BUILD)/place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # The whole sign-off: release 1.0 from a clean checkout to GDS, the ECO of release 1.1 on its
 # final database, the hand-off views of both, the command on both configurations in every

@@ -28,7 +28,7 @@ eco-src:
 
 # The bench of the patched copy, through signoff
 eco-bench: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-bench -j 8
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-bench -j $(SIGNOFF_JOBS)
 
 # Synthesis of the patched copy with release 1.0's script and settings
 eco-synth: private LEX_BUILD = $(eco_layout)
