@@ -9,7 +9,7 @@ ECO_CONFIG := signoff/lex_engine_eco.toml
 SIGNOFF_JOBS ?= 8
 
 help:
-	@echo "make ci          checks run on every landing (lock, design, bench, flow to placement, early sign-off, floorplan check)"
+	@echo "make ci          checks run on every landing, in three parts side by side: function, patched benches, flow to placement and its checks"
 	@echo "make bench       the testbench on the RTL, through signoff"
 	@echo "make vectors     regenerate tests/cases from the reference model"
 	@echo "make model       protocol model check (rumur, outside CI)"
@@ -73,19 +73,74 @@ signoff: final eco-final
 	exit $$status
 
 # Landing checks
+# Three parts run side by side, each a make of its own with its log in build/ci, and the
+# logs are printed in this order once all have ended. The target fails if any part failed.
+ci_parts := ci-function ci-patched ci-flow
+
+# Patched copies whose bench CI runs, one entry each: the configuration, then the target that
+# makes its copy. The benches run one after another in ci-patched.
+ci_patched := lex_engine_eco:eco-src
+
+# Threads. The flow's synthesis maps with one ABC process, and its floorplan and placement set
+# 8 threads themselves; its checks after placement take 8 too (1 for the floorplan check, 3
+# for the early run, 1 for each own check). With the other two parts that is 15, the machine's
+# cores.
+ci_jobs_function := 4
+ci_jobs_patched := 3
+ci_jobs_early := 3
+
 ci:
+	@mkdir -p build/ci; rm -f build/ci/*.log; \
+	parts=($(ci_parts)); pids=(); declare -A part_of status seconds; start=$$(date +%s); \
+	trap 'kill -TERM -- $${pids[*]/#/-} 2>/dev/null; exit 130' INT TERM; \
+	for part in $${parts[@]}; do \
+	  setsid --wait $(MAKE) --no-print-directory $$part > build/ci/$$part.log 2>&1 & \
+	  pids+=($$!); part_of[$$!]=$$part; \
+	done; \
+	for pid in $${pids[@]}; do \
+	  result=0; wait -n -p ended || result=$$?; \
+	  status[$${part_of[$$ended]}]=$$result; seconds[$${part_of[$$ended]}]=$$(( $$(date +%s) - start )); \
+	done; \
+	failed=0; \
+	for part in $${parts[@]}; do \
+	  echo "==== $$part: exit $${status[$$part]} after $${seconds[$$part]} s"; \
+	  cat build/ci/$$part.log || status[$$part]=1; \
+	  [ "$${status[$$part]}" = 0 ] || failed=$$((failed + 1)); \
+	done; \
+	for part in $${parts[@]}; do \
+	  if [ "$${status[$$part]}" = 0 ]; then echo "ci: $$part passed in $${seconds[$$part]} s"; \
+	  else echo "ci: $$part FAILED (exit $${status[$$part]}), log above and in build/ci/$$part.log"; fi; \
+	done; \
+	echo "ci: $$(( $${#parts[@]} - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Release 1.0's function: model self-test, specification, bench, mutants and coverage
+ci-function:
 	python3 -m model.selftest
 	python3 -m docutils --halt=warning doc/plan.rst /dev/null
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
-	$(MAKE) eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco -j 8
-	$(MAKE) place flow-check
-	$(MAKE) early
-	$(MAKE) scan-sim xreset-sim iso-sim slvt-share
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j $(ci_jobs_function)
+
+# The bench of each patched copy; every one runs, and the part fails if any failed
+ci-patched:
+	@status=0; \
+	for entry in $(ci_patched); do \
+	  config=$${entry%%:*}; target=$${entry#*:}; \
+	  echo "ci-patched: $$target, then signoff/$$config.toml"; \
+	  $(MAKE) --no-print-directory $$target && \
+	  signoff run signoff/$$config.toml --only lock,design,bench --out build/signoff/ci-$$config -j $(ci_jobs_patched) \
+	  || { echo "ci-patched: $$config FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# The flow to placement, then its checks side by side, each target's output kept together
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory -j 6 --output-sync=target flow-check early scan-sim xreset-sim iso-sim slvt-share \
+	  SIGNOFF_JOBS=$(ci_jobs_early) TESTS_THREADS=1
 
 -include flow/flow.mk
 include flow/handoff.mk
 include tests/tests.mk
 include eco/eco.mk
 
-.PHONY: help model-test vectors model bench mutants early ci signoff
+.PHONY: help model-test vectors model bench mutants early ci ci-function ci-patched ci-flow signoff
