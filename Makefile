@@ -82,12 +82,12 @@ ci_parts := ci-function ci-patched ci-flow
 ci_patched := lex_engine_eco:eco-src
 
 # Threads. The flow's synthesis maps with one ABC process, and its floorplan and placement set
-# 8 threads themselves; its checks after placement take 8 too (1 for the floorplan check, 3
-# for the early run, 1 for each own check). With the other two parts that is 15, the machine's
-# cores.
-ci_jobs_function := 4
+# 8 threads themselves. Its checks after placement take 9 (4 for the early run, 1 for the
+# floorplan check and for each own check). With the other two parts that is 15, the machine's
+# cores, however the parts overlap in time.
+ci_jobs_function := 3
 ci_jobs_patched := 3
-ci_jobs_early := 3
+ci_jobs_early := 4
 
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*.log; \
