@@ -132,10 +132,11 @@ ci-patched:
 	done; \
 	exit $$status
 
-# The flow to placement, then its checks side by side, each target's output kept together
+# The flow to placement, then its checks side by side. Every check runs whatever the others
+# give, and the output of each is kept together.
 ci-flow:
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory -j 6 --output-sync=target flow-check early scan-sim xreset-sim iso-sim slvt-share \
+	$(MAKE) --no-print-directory -j 6 --keep-going --output-sync=target flow-check early scan-sim xreset-sim iso-sim slvt-share \
 	  SIGNOFF_JOBS=$(ci_jobs_early) TESTS_THREADS=1
 
 -include flow/flow.mk
