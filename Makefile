@@ -86,7 +86,7 @@ ci_parts := ci-function ci-patched ci-flow
 
 # Patched copies whose bench CI runs, one entry each: the configuration, then the target that
 # makes its copy. The benches run one after another in ci-patched.
-ci_patched := lex_engine_eco:eco-src
+ci_patched := lex_engine_eco:eco-src lex_engine_1.2:r12-src
 
 # Threads. The flow's synthesis maps with one ABC process, and its floorplan and placement set
 # 8 threads themselves. Its checks after placement take 9 (4 for the early run, 1 for the
@@ -124,7 +124,7 @@ ci:
 # Release 1.0's function: model self-test, specification, bench, mutants and coverage
 ci-function:
 	python3 -m model.selftest
-	python3 -m docutils --halt=warning doc/plan.rst /dev/null
+	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc /dev/null || exit 1; done
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j $(ci_jobs_function)
 
 # The bench of each patched copy; every one runs, and the part fails if any failed

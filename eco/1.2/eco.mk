@@ -27,7 +27,7 @@ r12-src:
 	  python3 eco/design_json.py $(r12_src)/design.json $(r12_src)/design.json $(r12_src))
 
 r12-bench: r12-src
-	signoff run $(R12_CONFIG) --only lock,design,bench --out build/signoff/r12-bench -j 8
+	signoff run $(R12_CONFIG) --only lock,design,bench --out build/signoff/r12-bench -j $(SIGNOFF_JOBS)
 
 # Synthesis of the patched copy with release 1.0's script and settings
 r12-synth: private LEX_BUILD = $(r12_layout)
