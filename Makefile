@@ -73,6 +73,7 @@ signoff: final eco-final r12-final
 	$(MAKE) eco-wires LEX_BUILD=$(eco_layout) || status=1; \
 	$(MAKE) r12-patch-wires || status=1; \
 	$(MAKE) eco-wires LEX_BUILD=$(r12_layout) || status=1; \
+	$(MAKE) eco-full-check LEX_CHECK_ODB=$(r12_layout)/final.odb LEX_CHECK_REPORT=$(R12_BUILD)/full_check/final.rpt || status=1; \
 	$(MAKE) handoff-check LEX_BUILD=$(r12_layout) || status=1; \
 	$(MAKE) eco-erratum || status=1; \
 	$(MAKE) r12-erratum || status=1; \

@@ -10,8 +10,56 @@ of every port and register, and Dojran-LEX specification gives the design behind
 
 Figures marked *run 16* come from the sign-off run of record of release 1.0, one ``make
 signoff`` from a clean checkout, and from the hand-off views built and read back from its final
-database. Release 1.1 is an ECO on that database, described next; where it moved a figure, the
-release 1.1 figure is given with its run.
+database. Releases 1.1 and 1.2 are ECOs on that database and then on release 1.1's, described
+next; where they moved a figure, the newer figure is given with its run.
+
+Release 1.2
+-----------
+
+Release 1.2 fixes the power sequencer and the APB registers at ``presetn`` as an ECO on release
+1.1's final database. In releases 1.0 and 1.1 ``iso_ack`` rose for the first two pclk cycles of
+``presetn`` while the clamps could still be open, and a few register bits showed events from
+before the reset after it (Dojran-LEX interface, Resets, and its Release 1.0 and 1.1 errata).
+Release 1.2 also ends a run when a ``pwr_good`` pulse too short for the pclk synchronizer closes
+the clamps, where the older releases left the domain off without ``IRQ_STATUS.forced``.
+
+For the chip team:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 1.2 against release 1.1
+   * - power control
+     - ``iso_ack`` can be used during ``presetn``: it never rises while the clamps are open, and
+       the board no longer has to ignore it while ``presetn`` is low. It answers ``iso_req``
+       three pclk edges after ``iso_req`` rises, as before, and the board takes it as the answer
+       only after those three edges (in a power-up it still shows the power-up for two to three
+       cycles after the clamps open). ``presetn`` in each step of the handshake is tabled in
+       Dojran-LEX interface, Resets
+   * - registers after ``presetn``
+     - ``IRQ_STATUS`` reports only events after the release: a ``STATUS.done`` or an error event
+       already high, or a forced closure the sequencer saw before the release, sets no bit, and
+       ``STATUS.link_clock`` reads 1 once ``clk_link`` is seen to toggle after the release
+   * - ports, pins, pin order, bumps, outline
+     - unchanged: the LEF, the pin order and the bump map are byte for byte release 1.1's, and
+       signoff's ``frozen`` check holds ports, pins, pin order, outline, placement and clock tree
+   * - cells
+     - 46 cells added and 32 removed, all in the always-on APB registers (``u_csr``) and power
+       sequencer (``u_pwr``); the 22 pclk synchronizer flops that lose their reset keep their
+       cells with the reset pin tied off; two new pclk flops join scan chain 23, which grows
+       from 591 to 593 flops
+   * - timing arcs
+     - the Liberty views now give each output its earliest arrival as well (see Hand-off views).
+       Against release 1.1 the arcs of the clamp enable move: the PHY outputs' ``pclk`` arcs
+       through the clamps are up to 8 ps later at SS, since the forced clamp flop drives one more
+       gate, and ``pready``, ``iso_ack`` and ``irq`` move by up to 54 ps against a 10 ns pclk.
+       The link ports' ``clk_link`` arcs move by about 1 ps
+   * - views to take
+     - the LEF, the late and early Liberty views, the bump map and the pin order in ``handoff/``
+       (release 1.2's), and the GDS, netlists, SPEF and SDC from ``make handoff``, which builds
+       them from the newest release
 
 Release 1.1
 -----------
@@ -44,9 +92,7 @@ For the chip team:
        ``pready`` clock to output -19.2 ps at SS, the rest within 10 ps, against a 10 ns pclk. The
        link ports move by about 1 ps
    * - views to take
-     - the LEF, the late and early Liberty views, the bump map and the pin order in ``handoff/``
-       (release 1.1's), and the GDS, netlists, SPEF and SDC from ``make handoff``, which builds
-       them from the newest release
+     - superseded by release 1.2's
 
 Supplies and bumps
 ------------------
@@ -154,13 +200,15 @@ an ordered power-down and for power-up.
        ``IRQ_STATUS.forced``
 
 ``iso_ack`` therefore rises at most 256 ``pclk`` cycles after ``iso_req``, plus the synchronizers,
-and stays high until the clamps open in the next power-up. A new power-up waits for ``iso_req``
-to fall. The exact rules are in Dojran-LEX interface, section Power.
+and stays high until the clamps open in the next power-up, which it shows two to three ``pclk``
+cycles late. The chip takes ``iso_ack`` as the answer to its ``iso_req`` only three ``pclk``
+edges after raising it. A new power-up waits for ``iso_req`` to fall. The exact rules are in
+Dojran-LEX interface, section Power.
 
-In both releases ``iso_ack`` also rises for the first two ``pclk`` cycles of ``presetn``, while
-the clamps may still be open (Dojran-LEX interface, section Resets, erratum). The chip's power
-switch control must therefore ignore ``iso_ack`` while ``presetn`` is low, or hold ``iso_req``
-low across a ``presetn``.
+In releases 1.0 and 1.1 ``iso_ack`` also rises for the first two ``pclk`` cycles of ``presetn``,
+while the clamps may still be open (Dojran-LEX interface, Resets, Release 1.0 and 1.1 errata).
+With those releases the chip's power switch control must ignore ``iso_ack`` while ``presetn`` is
+low, or hold ``iso_req`` low across a ``presetn``. Release 1.2 needs neither.
 
 While the domain is off
 -----------------------
@@ -196,8 +244,9 @@ Resets
    * - ``presetn``
      - 5 ``pclk`` cycles (50 ns)
      - resets the ``pclk`` logic: the registers return to their reset values and the power
-       sequencer to its safe state, isolated with ``VDD_SW`` in reset. It therefore power-cycles
-       the engine, which comes back up if ``pwr_good`` is high and ``iso_req`` low.
+       sequencer starts an ordered power-down, which leaves it isolated with ``VDD_SW`` in reset
+       (with ``clk_link`` stopped, through the drain timeout). It therefore power-cycles the
+       engine, which comes back up if ``pwr_good`` is high and ``iso_req`` low.
 
 Both are active low, asserted asynchronously and released through synchronizers, so the chip
 may release them at any time. No port accepts a transfer while the logic behind it is in reset.

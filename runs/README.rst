@@ -251,6 +251,17 @@ judges only the rules that stock blocks keep, passed).
      -
      -
      -
+   * - 24
+     - router's full check on run 22's databases in two tilings (``eco/held_route.tcl``), by hand
+     - full check 0 markers on both releases (325 and 312 in one tiling); release 1.1's rounds 1
+       and 2 byte for byte
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Records:
 
@@ -291,6 +302,8 @@ Records:
   empty build folder, 2 h 55 min, byte for byte as run 21.
 * `23-bench-cases.rst`: release 1.1's bench with the open cases of the snapshot review, and the
   fault it found at ``presetn`` (``iso_ack``, design review S16).
+* `24-router-check.rst`: why the router's full check disagreed with the router (markers at its
+  tile margins), and the check in two tilings.
 
 `signoff.csv` holds signoff's main figures of both releases from run 21, written again unchanged
 by run 22 (by `signoff run --record`, the rows named after each configuration), which its
