@@ -262,6 +262,17 @@ judges only the rules that stock blocks keep, passed).
      - 0
      -
      -
+   * - 25
+     - release 1.2, the S16 ECO on a copy of run 22's build, make stages
+     - ECO route in 1 round (372 nets, no untouched wire changed), no repair; signoff's physical
+       checks pass; function checks fail on four cases of the first 1.2 bench
+     - +14.5
+     - 0
+     - +3.0
+     -
+     - 0
+     - 59,083
+     - 55.1%
 
 Records:
 
@@ -304,6 +315,8 @@ Records:
   fault it found at ``presetn`` (``iso_ack``, design review S16).
 * `24-router-check.rst`: why the router's full check disagreed with the router (markers at its
   tile margins), and the check in two tilings.
+* `25-eco-release-1.2.rst`: release 1.2's ECO developed stage by stage, the cone copy for two
+  blocks and for flops that lose their reset, and its routing under the corrected check.
 
 `signoff.csv` holds signoff's main figures of both releases from run 21, written again unchanged
 by run 22 (by `signoff run --record`, the rows named after each configuration), which its
