@@ -22,6 +22,10 @@ r12_erratum_cases := \
   "presetn in pclk cycle P+128 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
   "presetn in pclk cycle P+248 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
   "presetn in pclk cycle P+250 of an iso_req power-down, clk_link stopped with a beat on the TX pins" \
+  "presetn with the drain timeout at its edge 0, clk_link stopped with a beat on the TX pins" \
+  "presetn with the drain timeout at its edge 1, clk_link stopped with a beat on the TX pins" \
+  "presetn with the drain timeout at its edge 2, clk_link stopped with a beat on the TX pins" \
+  "presetn with the drain timeout at its edge 3, clk_link stopped with a beat on the TX pins" \
   "presetn in pclk cycle P-4 of a pwr_good loss at P, clk_link running" \
   "presetn in pclk cycle P-3 of a pwr_good loss at P, clk_link running" \
   "presetn in pclk cycle P-2 of a pwr_good loss at P, clk_link running" \
@@ -36,18 +40,23 @@ r12_erratum_cases := \
   "presetn in pclk cycle P+1 of a pwr_good loss at P, clk_link stopped with a beat on the TX pins" \
   "presetn in pclk cycle P+2 of a pwr_good loss at P, clk_link stopped with a beat on the TX pins" \
   "presetn in pclk cycle P+3 of a pwr_good loss at P, clk_link stopped with a beat on the TX pins" \
+  "pwr_good low for 2 ns between two pclk edges, domain on in mid-traffic" \
+  "pwr_good low for 6 ns between two pclk edges, domain on in mid-traffic" \
   "presetn in pclk cycle P+20 of a power-up from iso_req falling at P, clk_link running" \
   "presetn in pclk cycle P+21 of a power-up from iso_req falling at P, clk_link running" \
   "presetn in pclk cycle P+25 of a power-up from iso_req falling at P, clk_link running" \
   "presetn in pclk cycle P+26 of a power-up from iso_req falling at P, clk_link running" \
   "presetn in a power-up with clk_link stopped 205 link edges after iso_req fell, clamps not yet open" \
   "presetn in a power-up with clk_link stopped 218 link edges after iso_req fell, clamps not yet open" \
+  "presetn with edge 1 at E-2, E the first pclk edge after clk_link stopped in a power-up as the clamps opened, clamps open or opening" \
+  "presetn with edge 1 at E-1, E the first pclk edge after clk_link stopped in a power-up as the clamps opened, clamps open or opening" \
+  "presetn with edge 1 at E+4, E the first pclk edge after clk_link stopped in a power-up 3 link edges after the clamps opened, clamps open or opening" \
+  "pwr_good low for 2 ns between two pclk edges, in a power-up from iso_req falling at P" \
+  "pwr_good low for 6 ns between two pclk edges, in a power-up from iso_req falling at P" \
   "presetn after a drain timeout with clk_link stopped and iso_req high" \
-  "iso_req raised again in pclk cycle P+17 of a power-up from iso_req falling at P, clk_link running" \
-  "iso_req raised again in pclk cycle P+18 of a power-up from iso_req falling at P, clk_link running" \
-  "iso_req raised again in pclk cycle P+19 of a power-up from iso_req falling at P, clk_link running" \
-  "iso_req raised again in pclk cycle P+20 of a power-up from iso_req falling at P, clk_link running" \
   "STATUS.link_clock after presetn with clk_link stopped, eight stops" \
+  "STATUS.link_clock after presetn with clk_link running, eight phases" \
+  "presetn with edge 1 at W+64 of a snapshot whose acknowledge is first seen at W+64" \
   "IRQ_STATUS.done after presetn with STATUS.done 1 and clk_link stopped" \
   "IRQ_STATUS.error after presetn with an error event taken before it and clk_link stopped"
 
