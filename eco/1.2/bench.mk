@@ -78,7 +78,7 @@ r12-erratum:
 	    if grep -q -F "FAIL $$name:" $$log; then failed=$$((failed + 1)); \
 	    else echo "r12-erratum: passes or missing on release 1.1: $$name"; fi; \
 	  done; \
-	  grep "^FAIL" $$log | cut -c1-200 | head -8; \
+	  awk '/^FAIL/ && shown++ < 8 { print substr($$0, 1, 200) }' $$log; \
 	  echo "r12-erratum: $$failed of $$listed listed cases fail on release 1.1, $$total FAIL lines in all"; \
 	  if [ "$$total" -eq 0 ]; then echo "r12-erratum: no case fails on release 1.1"; exit 1; fi; \
 	  if [ $$failed -ne $$listed ]; then exit 1; fi
