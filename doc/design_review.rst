@@ -370,10 +370,188 @@ below.
        has raised ``iso_req`` and cuts VDD_SW on ``iso_ack`` can then cut it with the clamps
        open.
      - serious
-     - Open. The fix is an RTL change in the sequencer (its input synchronizers released with
-       its own synchronous reset, or ``iso_ack`` held during it), so an ECO on release 1.1.
-       Until then the board must ignore ``iso_ack`` while ``presetn`` is low; the erratum in
-       the interface's Resets section says so.
+     - Fixed in release 1.2 (row C1 of the review of the reset class, below). For releases 1.0
+       and 1.1 the board must ignore ``iso_ack`` while ``presetn`` is low, as their errata say.
      - ``test=presetn_power`` fails on both releases (``make eco-misses``); the
        ``iso_ack`` check of ``test=clocks`` in mid-traffic passes on the pulse itself, so it
        does not see it
+
+Review of the reset class
+-------------------------
+
+S16 and R1 are two faults of one class: a flip-flop that a reset pin clears at once, read by
+logic that the same reset clears through its synchronizer some edges later, or the other way
+round. Every flip-flop, synchronizer and handshake of release 1.1's RTL that ``presetn`` or
+``link_rst_n`` reaches by both paths was read, in both clock domains and on both sides of the
+clamps, and each cycle between the two resets was worked with the other clock running and
+stopped. Edge numbers are those of the interface's section on the power handshake during
+``presetn``: edges 1 and 2 see the pin low before the synchronous reset, and the synchronizers
+are released two edges before it at the end. Release 1.2 fixes the faults below in one RTL
+patch: the pclk synchronizers of the sequencer and of the registers have no reset, the edge
+detectors behind them load the synchronized level at reset, and the sequencer's reset keeps
+``iso_ack`` high while the clamps are not seen open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1. Sequencer inputs ``pwr_good`` and ``iso_req``, reset by ``presetn`` at once: at edges
+       1 and 2 the sequencer sees a supply loss and raises ``iso_ack`` with the clamps open
+       (S16).
+     - serious
+     - Synchronizers without reset, so the sequencer sees the true inputs until its reset.
+     - ``test=clocks`` (release 1.2 bench): ``presetn`` in mid-traffic, in each pclk cycle P+0 to P+4 of an ``iso_req`` power-down with ``clk_link`` running and at P+0 to P+250 with it stopped, at P-4 to P+0 of a ``pwr_good`` loss, and with the clamps opening; fails on release 1.1 (``make r12-erratum``)
+   * - C2. Forced clamp synchronizer, reset by ``presetn``: ``STATUS.domain_on`` reads 1 through
+       ``presetn`` while a forced closure holds the clamps closed, and the move to off at edge 1
+       raises a forced event at edge 2.
+     - none
+     - Harmless: ``STATUS`` cannot be read while ``pready`` is low, the snapshot check is in
+       reset, and the event's ``IRQ_STATUS.forced`` bit is cleared at edge 3, before ``irq``
+       can show it. The synchronizer loses its reset with C1's.
+     - ``test=clocks``, the ``pwr_good`` loss cases P-4 to P+3 and the drain timeout at edges 0 to 2, by ``IRQ_STATUS.forced`` 0 after the release; ``irq`` at edges 1 and 2 is not judged
+   * - C3. ``iso_ack`` at the sequencer's reset took the ``clk_link`` side's down status alone,
+       so it fell at edge 3 with the clamps closed when the ordered power-down had closed them
+       by then, when ``presetn`` met a power-up before the clamps open, and after a forced
+       closure with ``clk_link`` stopped.
+     - minor
+     - The reset also keeps ``iso_ack`` high on the forced status and while it is high and the
+       clamps are not seen open; after the release a drain that ``presetn`` started keeps it so
+       until ``iso_req`` rises. A low ``iso_ack`` never lets the board cut the supply, so the
+       fault only delayed it.
+     - ``test=clocks``: after a drain timeout and a loss with ``clk_link`` stopped, a power-up cut at P+20 to P+26 and with the clock stopped before the clamps open; fails on release 1.1
+   * - C4. Snapshot acknowledge synchronizer, reset by ``presetn``: if edge 1 is the last cycle
+       of a snapshot's timeout while the acknowledge is high, ``snap_error`` is set and ``irq``
+       is high from edge 2 to edge 3.
+     - minor
+     - Synchronizers without reset.
+     - ``test=clocks``, ``presetn`` with edge 1 at W+64 of a snapshot whose acknowledge is first seen at W+64 (W+63 and W+65 as bounds); fails on release 1.1
+   * - C5. ``done`` synchronizer released two edges before the edge detector behind it, which
+       resets to 0: with ``STATUS.done`` 1 across ``presetn`` (``clk_link`` stopped after a
+       finished run), ``IRQ_STATUS.done`` is set at the release.
+     - minor
+     - The detector loads the synchronized level at reset.
+     - ``test=clocks``, ``IRQ_STATUS.done`` after ``presetn`` with ``STATUS.done`` 1 and ``clk_link`` stopped; fails on release 1.1
+   * - C6. ``clk_link`` activity synchronizer and its detector: with ``clk_link`` stopped and the
+       top bit of the activity counter at 1, ``STATUS.link_clock`` reads 1 for 16 cycles after
+       the release.
+     - minor
+     - As C5.
+     - ``test=clocks``, ``STATUS.link_clock`` after ``presetn`` with ``clk_link`` stopped at eight phases; fails on release 1.1
+   * - C7. Error event handshake: ``presetn`` clears the pclk acknowledge while the ``clk_link``
+       side still holds an event that the pclk side had taken, so ``IRQ_STATUS.error`` is set
+       again after the release.
+     - minor
+     - The acknowledge loads the synchronized event at reset, so an event seen by edge R + 3
+       counts as taken; its records stay in the log.
+     - ``test=clocks``, ``IRQ_STATUS.error`` after ``presetn`` with an error event taken before it and ``clk_link`` stopped; fails on release 1.1
+   * - C8. Window acknowledge, log clear acknowledge, ``link_reset`` and ``link_up``
+       synchronizers, zero at edges 1 and 2.
+     - none
+     - Harmless: every request into ``clk_link`` and the start of a transfer are gated by the
+       pin's reset (R1), ``pready`` is low, and the window fields move only while no request
+       is held. The synchronizers lose their reset with the others.
+     - ``test=reset_edges``, ``presetn`` in each cycle of a window access and a log clear
+   * - C9. Registers into ``clk_link`` that ``presetn`` resets at edge 3 (``run`` and the
+       configuration, the window, log clear and snapshot requests, the sequencer's request
+       for the domain).
+     - none
+     - Harmless: the engine copies the configuration at the start of a run, and each request
+       is a level that the ``clk_link`` side ends by its four-phase rules; the sequencer's
+       request falling starts the ordered power-down that Resets specifies.
+     - ``test=reset_edges``, ``test=clocks``
+   * - C10. ``clk_link`` synchronizers of the window request, log clear and error acknowledge,
+       reset by ``link_rst_n`` two edges before the memory port: the window acknowledge falls
+       two edges early, a pending clear waits, and an error event may rise for two cycles.
+     - none
+     - Harmless: each ends as the reset itself would end it. The pclk side ends a cut window
+       access with ``pslverr`` or takes data captured before the reset, clears ``LOG_PTR``
+       again, and cannot set ``IRQ_STATUS.error`` for the two-cycle event because its
+       acknowledge is still high in that phase.
+     - ``test=reset_edges``, ``link_rst_n`` in each cycle of each handshake
+   * - C11. The sequencer's ``clk_link`` request synchronizer, reset by ``link_rst_n``: the
+       link side starts an ordered stop at edge 1.
+     - none
+     - Harmless: the pin sets the ordered clamp, the VDD_SW reset, the down status and the
+       forced synchronizer at once, so the clamps are closed before the stop matters.
+     - ``test=resets``, ``test=reset_edges``
+   * - C12. The engine's own reset, taken from the VDD_SW reset through two plain flip-flops.
+     - none
+     - Harmless: the clamps close with the same pin or forced flop that asserts the reset, so
+       the two edges of engine activity never reach a port.
+     - ``iso-sim`` (four-state isolation simulation on the final netlist)
+
+Reading of the release 1.2 change
+---------------------------------
+
+The first version of the release 1.2 specification and patch was read by a reader who had no
+part in it and was given only the specification and the change. Cases were worked edge by edge
+and most were simulated on both releases' RTL, about 2,600 runs of ``presetn`` and
+``link_rst_n`` at each step of the power handshake with the clocks at four phases. The patch
+and the specification were then fixed as below, and the reader's sweep was run again on the
+fixed RTL with no case of ``iso_ack`` rising with the clamps open or falling while they stayed
+closed (2,356 runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1. A drain timeout at edge 1 or 2 with ``clk_link`` stopped: the forced copy shows the
+       closure two edges later, so the first patch let ``iso_ack`` fall at edge 3 for one or
+       two cycles with the clamps closed.
+     - serious
+     - The sequencer keeps the drain timeouts of the last two edges, and its reset holds
+       ``iso_ack`` on them.
+     - ``test=clocks``, ``presetn`` with the drain timeout at its edge 1 and edge 2 (edges 0 and 3 as bounds), ``clk_link`` stopped; fails on release 1.1
+   * - P2. ``IRQ_STATUS.forced`` was set again after ``presetn`` for a forced closure before it
+       with ``clk_link`` stopped (both releases).
+     - minor
+     - At reset the domain counts as exposed only if it is seen open and not forced off.
+     - ``test=clocks``, forced closures before ``presetn`` by a drain timeout and by a ``pwr_good`` loss, ``clk_link`` stopped and running again; the stopped cases fail on release 1.1
+   * - P3. The rows of the ``presetn`` table were chosen by the state when the pin falls, but a
+       power-up whose clamps open up to about 26 ns after it opens them for 11 to 24 ns.
+     - minor
+     - The rows are now the sequencer's state at edge 3.
+     - documentation only
+   * - P4. In every power-up ``iso_ack`` stays high two to three pclk cycles after the clamps
+       open, so a board that raises ``iso_req`` then and acts at once on the stale level could
+       cut the supply with the clamps open (all releases).
+     - minor
+     - The power sequence now states the lag and that the board takes ``iso_ack`` as the
+       answer only three pclk edges after raising ``iso_req``. The first patch had kept
+       ``iso_ack`` high through an ``iso_req`` in a power-up; it now falls as in release 1.1,
+       so the answer is always a new rise.
+     - ``test=clocks``, ``iso_req`` raised again at P+14 to P+25 of a power-up, judged from the third edge after it (both releases), and ``presetn`` with the clamps opening and ``clk_link`` stopped
+   * - P5, P6. The errata said that after a forced closure with ``clk_link`` stopped
+       ``iso_ack`` rises after the drain timeout (it rises at R + 4), and left out the fall at
+       edge 3 after the pulse with ``clk_link`` running.
+     - minor
+     - Errata corrected.
+     - ``make r12-erratum``
+   * - P7. The errata listed ``iso_req`` in a power-up as a ``presetn`` effect, and implied that
+       ``irq`` pulses at edges 2 to 3 only in the old releases, although any event taken at
+       edge 1 or 2 can raise it in every release.
+     - minor
+     - The ``iso_req`` row is gone (both releases behave alike), and the ``irq`` behaviour at
+       edges 1 to 3 is stated for every release.
+     - documentation only
+   * - P8. The first ``STATUS`` read decoded at edge R + 4 returns ``link_clock`` 0 with
+       ``clk_link`` running (all releases; in release 1.1 the bench found the second read at 0
+       as well).
+     - minor
+     - No design change: ``presetn`` clears the bit's history, and Resets now says so.
+     - ``test=clocks``, ``STATUS.link_clock`` after ``presetn`` with ``clk_link`` running at eight phases, from the second read; it fails on release 1.1, where the second read also returns 0
+   * - P9. A ``pwr_good`` pulse that no pclk edge sees set the forced clamp flop, but the
+       sequencer stayed on, so the domain stayed off with ``iso_ack`` low and
+       ``IRQ_STATUS.forced`` clear until ``iso_req`` or ``presetn`` (both releases).
+     - serious
+     - The forced copy also ends a power-up or a run, which sets ``IRQ_STATUS.forced`` and
+       powers the domain up again.
+     - ``test=clocks``, ``pwr_good`` low for 2 ns and 6 ns between two pclk edges in mid-traffic and in a power-up; fails on release 1.1

@@ -989,7 +989,8 @@ logic behind them, and the sequencer's reset takes ``iso_ack`` from the down sta
   error event that the pclk side had already taken, ``IRQ_STATUS.forced`` is set again at edge
   R + 5 for a forced closure before ``presetn`` with ``clk_link`` stopped, and
   ``STATUS.link_clock`` reads 1 for 16 cycles after the release with ``clk_link`` stopped when
-  the clock stopped with the top bit of its activity counter at 1.
+  the clock stopped with the top bit of its activity counter at 1, and with ``clk_link`` running
+  it can still read 0 in the second read after the release.
 - A ``presetn`` whose edge 1 meets the last cycle of a snapshot's 64-cycle timeout while the
   engine's acknowledge is high sets ``IRQ_STATUS.snap_error`` although the snapshot ended, and
   ``irq`` is high from edge 2 to edge 3 when that bit is enabled.
