@@ -71,9 +71,9 @@ changed. Extraction found nothing to repair.
    * - hold at FF / TT / SS
      - +3.0 / +12.5 / +26.5 ps
      - +3.0 / +12.5 / +26.5 ps
-   * - worst static IR (``VDD_SW``)
+   * - worst static IR (``VDD_SW``, 2.015% in both)
      - 2.02%
-     - 2.01%
+     - 2.02%
    * - nets rerouted as signoff counts them
      - 455
      - 381
