@@ -485,7 +485,7 @@ period), and a figure on one side only fails.
 
    * - part
      - how
-     - result (*run 16*)
+     - result (release 1.2, run 26)
    * - timing, flat
      - OpenSTA in OpenROAD on the plain netlist and SPEF at each corner, every loaded net
        annotated, every port at zero delay from each clock at the port, the two clocks
@@ -495,9 +495,9 @@ period), and a figure on one side only fails.
      - the LEF and both Liberty views (late as max and early as min library) loaded as a macro in
        OpenROAD beside ``tests/cases/handoff_wrapper.v``, the same constraints, against the flat
        figures
-     - pass on release 1.1's views: 1,866 figures of 654 ports at each corner, the largest
-       difference 3.06 ps at SS, 2.58 ps at TT and 2.60 ps at FF (all at ``pready``). Without
-       the early arc of ``phy_tx_data[32]`` it fails at every corner, by 322.1 ps at SS
+     - pass: 1,866 figures of 654 ports at each corner, the largest difference 3.03 ps at SS
+       2.57 ps at TT and 2.59 ps at FF (at the APB outputs). On release 1.1's views without the early arc of
+       ``phy_tx_data[32]`` it fails at every corner, by 322.1 ps at SS
    * - abstract
      - the LEF beside the final database in OpenROAD: size, each signal pin's shape, supply shapes
        on their straps under their bumps, obstructions clear of the pins; the pin order and bump
@@ -507,10 +507,10 @@ period), and a figure on one side only fails.
      - the power-aware netlist linked in OpenROAD against the kit's and the macros' LEF: every
        instance on the database's supplies, ``u_core`` on ``VDD_SW`` and the always-on units on
        ``VDD``, every ``VDD_SW`` signal into an always-on cell at a clamp on ``clamp_open``
-     - pass: 102,643 instances on ``VDD_SW``, 32,920 on ``VDD``, 739 signals clamped
+     - pass: 102,643 instances on ``VDD_SW``, 32,989 on ``VDD``, 739 signals clamped
    * - netlist
      - Yosys links the plain netlist against the kit's Liberty and the macros
-     - pass: 54,266 cells, nine of them macros
+     - pass: 54,300 cells, nine of them macros
    * - SDC
      - each mode's file read on the hand-off netlist and SPEF, against the slacks and
        ``check_setup`` findings recorded when it was written
@@ -519,7 +519,7 @@ period), and a figure on one side only fails.
        endpoints, which sign-off times.
    * - GDS
      - KLayout: one top cell inside the die, the netlist's instances, only the SRAM macros empty
-     - pass: 135,563 instances
+     - pass: 135,632 instances
    * - UPF
      - OpenROAD's ``read_upf``, the only UPF reader installed, then a plain reading of the file
        that compares its supply ports, domains, isolation and power states with the final database
@@ -527,9 +527,9 @@ period), and a figure on one side only fails.
        supply ports, nets and sets and the power states). The plain reading passes: 36,252
        instances of ``u_core`` on ``VDD_SW``, 719 clamps on ``clamp_open``
 
-The early views, and the timing figures of every port with both sides judged, came after run 22.
-The model timing results above are from ``make handoff-check`` on release 1.1's final database
-of run 22, outside a sign-off run. Every other part gave the same results there as in run 22.
+The read-back of release 1.2's views in run 26 (``make signoff``) gave the same results: 1,866
+late and early figures of 654 ports within 5.0 ps of the flat timing at SS, TT and FF (-3.03 ps
+the largest, at the APB outputs), 135,632 instances in the GDS, and the UPF as above.
 
 Estimates
 ---------
@@ -542,15 +542,14 @@ rests on them.
 What was signed off
 -------------------
 
-Both releases are signed off. Release 1.0: one ``make signoff`` from a clean checkout of commit
-9cc611f (run 16) gave SIGNOFF PASS in all three modes at SS, TT and FF, and the release bars of
-sign-off passed on the same database. Release 1.1: ``make signoff`` at commit 2b8f84a (run 21)
-gave SIGNOFF PASS on release 1.1's configuration and on release 1.0's again, and the release
-bars passed on release 1.1's database. One ``make signoff`` from an empty build folder at commit
-b8488f3 (run 22) rebuilt both databases byte for byte, gave SIGNOFF PASS on both
-configurations, and the release bars passed again. The hand-off views in ``handoff/`` come from
-that database. The table gives release 1.1's figures; release 1.0's are equal
-where not stated.
+Releases 1.0 and 1.1 are signed off (runs 16, 21 and 22), and release 1.2 has SIGNOFF PASS on
+its own configuration. Release 1.2: ``make signoff`` from a clean checkout of commit 39e29b6
+(run 26) rebuilt releases 1.0 and 1.1 byte for byte and built release 1.2, and ``signoff run``
+on release 1.2's configuration at commit 24f88a5 on those builds (run 27) gave SIGNOFF PASS in
+all three modes at SS, TT and FF, and the release bars of sign-off passed on the same database. The three releases have not yet passed together in one ``make
+signoff``: release 1.1's ``rtl`` check failed in run 26 and passed when run again alone on the
+same build. The hand-off views in ``handoff/`` come from release 1.2's final database. The table
+gives release 1.2's figures; releases 1.0's and 1.1's are equal where not stated.
 
 .. list-table::
    :header-rows: 1
@@ -562,26 +561,27 @@ where not stated.
    * - function, logic, crossings, placement, routing, DRC, LVS, power, clocks, constraints,
        committed views equal to the built ones
      - pass (30 checks, ``frozen`` and the ECO's goals among them)
-     - runs 21 and 22
+     - run 27
    * - setup at SS, all modes
      - pass, +14.5 ps
-     - runs 21 and 22
+     - run 27
    * - hold at SS, TT and FF, all modes
      - pass, +3.0 ps at FF
-     - runs 21 and 22
+     - run 27
    * - slew and capacitance
      - pass, worst slew 267 ps against 320 ps
-     - runs 21 and 22
+     - run 27
    * - static IR at the workload's power
      - pass, worst 2.02% (``VDD_SW``) against 2.4%
-     - runs 21 and 22
+     - run 27
    * - scan shift, four-state reset and isolation simulations, SLVT share, utilization, clock
-       report, the ECO's wire checks
+       report, the ECOs' wire checks, the router's full check
      - pass
-     - runs 21 and 22
+     - run 26
    * - read-back of the views
-     - pass but the UPF, which OpenROAD's ``read_upf`` cannot read; its plain reading passes
-     - runs 21 and 22
+     - pass, early and late figures of every port, but the UPF, which OpenROAD's ``read_upf``
+       cannot read; its plain reading passes
+     - run 26
    * - a chip-level placement and route of the abstract, DRC with SRAM layouts
      - not run; the kit has no SRAM layout
      -

@@ -273,6 +273,28 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,083
      - 55.1%
+   * - 26
+     - three releases, ``make signoff`` on a clean clone of 39e29b6 from an empty build folder
+     - releases 1.0 and 1.1 byte-identical to run 22, release 1.2 to run 25; release 1.0 SIGNOFF
+       PASS, release 1.1 fails ``rtl`` only (passes alone), release 1.2 stopped (first bench);
+       own checks pass but the UPF read-back
+     - +14.5
+     - 0
+     - +3.0
+     -
+     - 0
+     - 59,083
+     - 55.1%
+   * - 27
+     - release 1.2, ``signoff run --record`` at commit 24f88a5 on copies of run 26's builds
+     - SIGNOFF PASS (30 checks); ``--release`` passed (31)
+     - +14.5
+     - 0
+     - +3.0
+     -
+     - 0
+     - 59,083
+     - 55.1%
 
 Records:
 
@@ -317,7 +339,9 @@ Records:
   tile margins), and the check in two tilings.
 * `25-eco-release-1.2.rst`: release 1.2's ECO developed stage by stage, the cone copy for two
   blocks and for flops that lose their reset, and its routing under the corrected check.
+* `26-signoff-three-releases.rst`: runs 26 and 27, the three releases built in one ``make
+  signoff``, release 1.1's ``rtl`` under load, and release 1.2 signed off.
 
-`signoff.csv` holds signoff's main figures of both releases from run 21, written again unchanged
-by run 22 (by `signoff run --record`, the rows named after each configuration), which its
-`record` check compares later runs against.
+`signoff.csv` holds signoff's main figures of releases 1.0 and 1.1 from run 21, written again unchanged
+by runs 22 and 26 (by `signoff run --record`, the rows named after each configuration), and
+those of release 1.2 from run 27, which its `record` check compares later runs against.

@@ -9,7 +9,7 @@ to its tag and compares read data with PRBS-31. It is one flat ASAP7 block with 
 and two supplies: the always-on VDD (APB registers, script and error-log SRAMs, power sequencer)
 and the switched VDD_SW (the engine), which a board switch cuts between test runs.
 
-![Routed lex_engine, release 1.1, run 21](doc/images/route.png)
+![Routed lex_engine, release 1.2, run 25](doc/images/route.png)
 
 The specification is `doc/plan.rst` (architecture, pipeline, floorplan, budgets) with
 `doc/interface.rst` (ports, frames, link protocol, registers, power and resets), the protocol model
@@ -18,44 +18,53 @@ notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-Two releases stand at the head of main. **Release 1.0** is the block as first signed off (run 16,
-commit 9cc611f). **Release 1.1** is an ECO on release 1.0's final database that fixes review
+Three releases stand at the head of main. **Release 1.0** is the block as first signed off (run
+16, commit 9cc611f). **Release 1.1** is an ECO on release 1.0's final database that fixes review
 finding R1b, a counter snapshot cut by a reset that left zeros in `COUNT` with
-`IRQ_STATUS.snap_error` clear (`doc/interface.rst`, Snapshot handshake and Release 1.0 erratum;
-`doc/design_review.rst`). Release 1.0's RTL and build scripts are unchanged, so `make` still
-rebuilds its database. The ECO is a set of scripts on that database, with its RTL and bench
-changes as patches in `eco/` that make applies to a copy, and it has a sign-off configuration of
-its own (`signoff/lex_engine_eco.toml`) with the same locked limits, a `[frozen]` table and its
-own targets.
+`IRQ_STATUS.snap_error` clear (`doc/interface.rst`, Snapshot handshake and Release 1.0 erratum).
+**Release 1.2** is an ECO on release 1.1's final database that fixes design review S16, `iso_ack`
+high in the first two pclk cycles of `presetn` while the clamps may be open, and the other faults
+of its class (`doc/design_review.rst`, Review of the reset class and Reading of the release 1.2
+change; `doc/interface.rst`, Resets and its Release 1.0 and 1.1 errata). Release 1.0's RTL and
+build scripts and release 1.1's patches are unchanged, so `make` still rebuilds both earlier
+databases. Each ECO is a set of scripts on the earlier release's final database, with its RTL and
+bench changes as patches that make applies to a copy (`eco/*.patch` for release 1.1, then
+`eco/1.2/*.patch` for release 1.2), and has a sign-off configuration of its own
+(`signoff/lex_engine_eco.toml`, `signoff/lex_engine_1.2.toml`) with the same locked limits, a
+`[frozen]` table and its own targets.
 
 | release | commit | run | sign-off | what it is |
 |---|---|---|---|---|
+| 1.2 | 24f88a5 | run 27 on run 26's build (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (30 checks), `--release` passed (31) | release 1.1 with the S16 fix and its class, by ECO; not yet signed off in one `make signoff` with the other two |
 | 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte |
-| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21 and 22, byte for byte |
+| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26, byte for byte |
 
-In run 22, `make signoff` on a clean clone of commit b8488f3 with an empty build folder
-rebuilt both releases and gave **SIGNOFF PASS on both configurations**: release 1.0's (29 checks
-passed) and release 1.1's (30 passed, `frozen`, `equiv` against the ECO's netlist, `rtl` against
-the patched RTL and the ECO's goals among them). Both final databases came out byte-identical
-to run 21's, in which release 1.1 was first signed off and released, and the hand-off views
-equal the committed ones. The project's own checks passed on release 1.1's final netlist and
-database, except the read-back of the UPF, which the only installed UPF reader cannot read (a
-`tool:` row in `signoff/pending`), so `make signoff` as a whole ended with an error, as it did
-for release 1.0. `signoff run --release` on release 1.1's configuration and run 22's build then
-passed the release bars (31 checks, the figures compared with `runs/signoff.csv`), as it had on
-run 21's. So release 1.1's database, GDS and the hand-off views in `handoff/` are **release
-1.1**. No git tag was made. Release 1.0's and release 1.1's RTL and build scripts are unchanged
-since b8488f3. Commit 077158d added bench cases to release 1.1's bench (`eco/tb.patch`) and the
-target `make eco-misses`. One of the new runs, `test=presetn_power`, fails on both releases: it
-found a fault, `iso_ack` high in the first two pclk cycles of `presetn` (design review S16, an
-erratum in the interface's Resets section), which is open. That run is kept out of the bench
-that signoff judges and runs as a listed miss in `make eco-misses`. The bench that signoff
-judges, gate simulation, mutants and coverage of release 1.1 were run again at that commit
-(run 23, `runs/23-bench-cases.rst`).
+In run 26, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 39e29b6 with an empty
+build folder built all three releases for the first time. Release 1.0's and release 1.1's
+final databases came out byte-identical to run 22's and `runs/signoff.csv` unchanged for both,
+and release 1.2's came out byte-identical to run 25's, from whose database the committed views
+in `handoff/` were made. Release 1.0 gave **SIGNOFF PASS** (29 checks). Release 1.1 passed 29
+checks and failed `rtl`, with 328 registers unmatched, on the same netlist and RTL on which it
+passed in run 22; run alone on run 26's build it passed (a pending row, cause not established,
+see the record). Release 1.2's configuration could not pass there, since that commit still had
+the first bench of release 1.2 and release 1.1's views, and its run was stopped. In run 27,
+`signoff run signoff/lex_engine_1.2.toml --record` on a clean clone of commit 24f88a5 (the bench
+of record) with a copy of run 26's builds gave **SIGNOFF PASS on release 1.2** (30 checks:
+`frozen`, `equiv` against the ECO's netlist, `rtl` against the patched RTL, the ECO's goals,
+bench, gate simulation, coverage and mutants among them), and `signoff run --release` on the
+same configuration and builds then passed the release bars (31 checks, the figures compared with
+`runs/signoff.csv`). The project's own checks passed on release 1.2's final netlist and database in run 26, except
+the read-back of the UPF (the `tool:` row), and release 1.1's RTL fails the 53 listed cases of
+release 1.2's bench (`make r12-erratum`). So release 1.2 has SIGNOFF PASS at commit 24f88a5,
+but the three releases are not yet signed off in one `make signoff`: that needs one run in which
+release 1.1's `rtl` passes too. The commits after 24f88a5 change documents, the pending list,
+`runs/signoff.csv`, the picture and the printing of `make r12-erratum` (commit ecf3396) only.
+
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
 finding R1 of the review of the built design, with its reason in the commit and in
-`doc/design_review.rst`. Release 1.1 changes the RTL only through `eco/rtl.patch`. The outline is
+`doc/design_review.rst`. Release 1.1 changes the RTL only through `eco/rtl.patch`, and release 1.2 through
+`eco/1.2/rtl.patch` after it. The outline is
 frozen in the floorplan settings: die 221.184 x 138.24 um, core 219.024 x 136.08 um.
 
 Closed:
@@ -81,7 +90,23 @@ Closed:
   test (S5, S8, S10), reads of `STATUS` back to back, and the `presetn` power-down (S13, S14):
   554 judged cases in 12 runs pass on release 1.1 with gate simulation, coverage and mutants (50
   caught, none surviving), and 116 fail on release 1.0 (run 23). One more run fails on both
-  releases and stands open (S16, below).
+  releases (S16), which release 1.2 fixes.
+- The release 1.2 ECO (runs 25 and 26): the reset class audited in both clock domains (twelve
+  rows, seven faults), the specification amended and read by a reader who had no part in the
+  change (nine findings, two serious, fixed before the layout), and the patch copied into
+  release 1.1's database by register name: 46 cells added and 32 removed in `u_csr` and `u_pwr`,
+  the 22 synchronizer flops that lose their reset kept with their reset pin tied off, two new
+  flops on scan chain 23, 372 nets routed in one round with every other wire held, no repair.
+- The router's full check and the router agree (run 24, `runs/24-router-check.rst`). The 325
+  markers on release 1.0's routed database and the four added on release 1.1 came from the
+  checker's tiles, which load a via but not the wire to its stacked neighbour where their 2 um
+  margin cuts between them. The held route's check runs in two tilings half a tile apart and
+  keeps the markers both find: 0 on release 1.0, 1.1 and 1.2. Release 1.1's routing rounds keep
+  the single tiling they were routed with and rebuild byte for byte.
+- The hand-off Liberty views give each output its earliest arrival as well as its latest, in an
+  early view per corner (`handoff/lex_engine_<corner>_early.lib`), and the read-back judges
+  setup and hold of every port against the flat timing within 5 ps.
+- CI runs in three parts side by side and takes about 10 minutes (below).
 - Timing, slew and IR pass in every mode and corner in both releases (see the table below).
 - The project's own checks on the newest release's final netlist and database, each seen to
   fail on a damaged input (`TESTS_FAULT=1`, `HANDOFF_FAULT=1`): scan shift, four-state reset and
@@ -90,54 +115,61 @@ Closed:
 
 Open:
 
-- Design review S16, found by the bench after release 1.1: `iso_ack` rises for the first two
-  pclk cycles of `presetn` while the clamps may still be open, in both releases (the pclk
-  synchronizers of `pwr_good` and `iso_req` are reset at once by the pin and the sequencer's
-  synchronous reset follows two edges later). A board that has raised `iso_req` and cuts
-  `VDD_SW` on `iso_ack` could cut it with the clamps open. The fix is an RTL change in the
-  sequencer and needs a further ECO; until then the erratum tells the board to ignore `iso_ack`
-  while `presetn` is low. `make eco-misses` runs the failing case (`test=presetn_power`, two
-  checks fail) and fails, so `make signoff` fails on it too.
+- The three releases are not yet signed off in one `make signoff`. In run 26 the `rtl` check of
+  release 1.1 failed (328 registers unmatched) on the netlist and RTL on which it passed in run 22,
+  and it passed again when run alone on run 26's build; the machine was carrying four signoff runs and a bench at
+  the time, and the cause is not established (`signoff/pending`). Release 1.2 was signed off by
+  a `signoff run` of its own on run 26's builds (run 27), since run 26's commit had the first
+  bench of release 1.2. The next run of record is one `make signoff` from a clean checkout of the
+  head, on a machine with nothing else running.
 - The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
   8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
-  it `make signoff` end with an error). Tried again in runs 21 and 22 (OpenROAD 26Q2). A plain reading of the file
+  it `make signoff` end with an error). Tried again in runs 21, 22 and 26 (OpenROAD 26Q2). A plain reading of the file
   against the final database stands in and passes.
-- `VDD_SW` drops 2.02% at the workload's power, 0.02 points over the 2.0% that the grid was
-  designed for (signoff's limit of 2.4% is met; 2.52% at 1.25 times the power, against 3%).
+- `VDD_SW` drops 2.02% at the workload's power in releases 1.1 and 1.2, 0.02 points over the
+  2.0% that the grid was designed for (signoff's limit of 2.4% is met; 2.52% at 1.25 times the power, against 3%).
 - The global-route estimate with the project's wire RC, fitted on run 09, misses its own bounds
   on run 15's routed database (`make rc-correlation`: total wire capacitance 9.8% over the
   extraction, bound 3%). The repair margins absorbed it.
-- The router's full check (`drt::check_drc`) finds four markers on the ECO's database that
-  release 1.0's does not have, each on one rerouted net alone, of the types and layers of the 266
-  such markers that it finds on release 1.0's routed database (mostly at stacked vias). The
-  router itself ends with none, and signoff's `drc` passes on the GDS. Their cause is not known.
-- The ECO's signoff netlist (`files.synth`) is release 1.0's synthesis with `u_csr` resynthesized
-  from the patched RTL, not a synthesis of the whole patched RTL: the latter remaps the untouched
-  blocks' CRC trees into equal gates that `equiv` left undecided (128 registers, run 20). The
-  `rtl` check compares the final netlist with the patched RTL itself.
+- The ECOs' signoff netlists (`files.synth`) are the earlier release's with the patched blocks
+  resynthesized (`u_csr` for release 1.1, `u_csr` and `u_pwr` for release 1.2), not a synthesis
+  of the whole patched RTL: the latter remaps the untouched blocks' CRC trees into equal gates
+  that `equiv` left undecided (128 registers, run 20). The `rtl` check compares each final
+  netlist with its patched RTL itself.
 - The release 1.1 bench sees `snap_busy` at every second pclk edge at most, since an APB read
   takes a setup and an access cycle. Reads back to back at even and odd edges and the `irq` pin
   place its fall and the set of `snap_error` to the edge, but no single snapshot is seen at every
-  edge, and each cut still takes one point in its pclk cycle. The `presetn` case in mid-traffic
-  (`test=clocks`) asks `iso_ack` to rise and fall again, which the S16 pulse alone satisfies, so
-  it does not show that the ordered power-down raised it.
+  edge, and each cut still takes one point in its pclk cycle. In release 1.1's bench the
+  `presetn` case in mid-traffic (`test=clocks`) is satisfied by the S16 pulse alone; release
+  1.2's bench judges `iso_ack` at every pclk edge against the TX pins.
+- Weaknesses of release 1.2's bench: the bench sees the clamps only through the TX pins and
+  through `STATUS.domain_on`, read at every second edge from about R + 2, so the one link cycle
+  between link idle and a closure is not resolved; stopped-clock rows are judged at chosen
+  offsets, not in every cycle; the settle and power-up boundary cases P+14 to P+17 accept either
+  outcome; the short `pwr_good` pulse cases accept `iso_ack` high by P+26, looser than the third
+  edge after the closure; the snapshot-timeout case depends on a search that places the
+  acknowledge, and reports when it cannot; `IRQ_STATUS.forced` is not judged with
+  `IRQ_ENABLE.forced` set at edges 1 and 2. Checks that pass on both releases and were not seen
+  to fail on a damaged copy: the R + 9 bounds, the checks of `iso_req` in a power-up, the
+  clamps-opening case at E+0, the forced-off case with `clk_link` running, and the snapshot
+  cases at W+63 and W+65. Each other new check was seen to fail on release 1.1 or on a damaged
+  scratch copy of the sequencer.
 - Weaknesses of the own checks: the reset simulation applies each reset alone from the known
   state that the previous step left, and clamp switching with skew is not simulated.
 
 ## Targets and results
 
-Figures are signoff's for release 1.1, from run 22 (`runs/22-signoff-clean.rst`: `make signoff`
-at commit b8488f3 from an empty build folder), unless another source is named; run 21 gave the
-same figures on the same databases. Release 1.0's figures are in `runs/16-signoff.rst` and,
-beside release 1.1's, in the run 21 record. `runs/README.rst` has the
-table of runs.
+Figures are signoff's for release 1.2, from run 27 (`runs/26-signoff-three-releases.rst`:
+`signoff run` at commit 24f88a5 on run 26's builds), unless another source is named. Release
+1.1's are in the run 22 record and beside release 1.2's in the run 26 record, release 1.0's in
+`runs/16-signoff.rst`. `runs/README.rst` has the table of runs.
 
-| target | limit | measured (release 1.1) | where |
+| target | limit | measured (release 1.2) | where |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, all modes | slack at least 0 | +14.5 ps (`func`, `domain_off`), +3,906 ps (`scan_shift`); release 1.0's +14.5 ps kept | signoff `slack` |
-| hold, SS, TT and FF, all modes | slack at least 0 | +3.0 ps at FF (+26.5 ps at SS) | signoff `slack` |
-| clocks: PHY port registers from their mean, clock-pin slew at TT | 50 ps; 60 ps | 24.1 ps worst; 44.8 ps | signoff `clocks` |
-| slew, capacitance | Liberty limits (320 ps; 23.04 fF) | 267 ps worst at SS; 14.1 fF; no pin over | signoff `electrical` |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, all modes | slack at least 0 | +14.5 ps (`func`, `domain_off`), +3,901 ps (`scan_shift`); release 1.1's +14.5 ps kept | signoff `slack` |
+| hold, SS, TT and FF, all modes | slack at least 0 | +3.0 ps at FF (+12.5 ps at TT, +26.5 ps at SS), as release 1.1 | signoff `slack` |
+| clocks: PHY port registers from their mean, clock-pin slew at TT | 50 ps; 60 ps | 24.6 ps worst; 44.8 ps | signoff `clocks` |
+| slew, capacitance | Liberty limits (320 ps; 23.04 fF) | 267 ps worst at SS; 18.8 fF at FF; no pin over | signoff `electrical` |
 | throughput (`bench_tx_rate_pct`, `bench_rx_rate_pct`) | at least 99.9 | 100, 100 | signoff `goals` |
 | NAK on the TX pins after a CRC error | within 12 cycles | 7 cycles worst | bench monitor, signoff `bench` (run 22) |
 | tag verdict | within 8 cycles | a closed tag is used again 12 to 13 cycles after its completion's beat 0, limit 15 (8 for the verdict and 7 for the issue path) | bench, signoff `bench` (run 22) |
@@ -145,28 +177,32 @@ table of runs.
 | static IR at 1.25 times the workload's power | 3% each net | 1.54%, 2.52%, 2.37% (drop scaled with the current) | from signoff `ir` |
 | power in the workload's window | reported | 93.8 mW (71.9 mW SRAMs, an estimate) | signoff `power` |
 | die area, aspect | at most 30,900 um2; 1.58 to 1.62 | 30,576 um2; 1.60 | signoff `goals` |
-| ECO: cells added, cells removed, nets rerouted | at most 70, 43 and 600, set from the synthesized patch (`signoff/lex_engine_eco.toml`) | 63, 43, 455 | signoff `frozen`, `goals` |
-| ECO: ports, pins, pin order, outline, placement, clock tree of release 1.0 | unchanged but the 43 swept gates and 3 new registers | pass | signoff `frozen` |
-| ECO: untouched wires | as in release 1.0 | 0 nets changed (437 routed, 43 removed) | `make eco-patch-wires`, `make eco-wires` |
-| SLVT share of cells | at most 32% | 1.81% (985 of 54,277 cells, taps and fill not counted) | `make slvt-share` |
-| utilization of the core | 53%, allowed 52% to 60% | 53.40% placed, 55.10% final (cells, taps and macros) | `make util-check` |
+| ECO: cells added, cells removed, nets rerouted | at most 53, 32 and 500, set from the synthesized patch (`signoff/lex_engine_1.2.toml`) | 46, 32, 381 | signoff `frozen`, `goals` |
+| ECO: ports, pins, pin order, outline, placement, clock tree of release 1.1 | unchanged but the 32 swept cells and 2 new registers | pass | signoff `frozen` |
+| ECO: untouched wires | as in release 1.1 | 0 nets changed (372 routed, 32 removed) | `make r12-patch-wires`, `make eco-wires` |
+| router's full check of the final database | no marker | 0 (in two tilings, run 26) | `make eco-full-check` |
+| mutants, coverage | signoff's bars | 30 of 30 and 20 of 20 control mutants caught (1 equivalent); 98.6% of lines, 98.4% of branches | signoff `mutants`, `coverage` |
+| SLVT share of cells | at most 32% | 1.81% (985 of 54,291 cells, taps and fill not counted) | `make slvt-share` (run 26) |
+| utilization of the core | 53%, allowed 52% to 60% | 53.40% placed, 55.10% final (cells, taps and macros) | `make util-check` (run 26) |
 | DRC, LVS | no class beyond a stock block's; pins on their nets | pass (the kit has no LVS deck: metal traced to pins) | signoff `drc`, `lvs` |
-| cells | about 48,000 planned | 50,381 at synthesis (release 1.0; the signoff netlist of release 1.1 has 50,435); 54,277 placed without taps (59,069 with the 4,792 taps) | signoff `size`, flow |
+| cells | about 48,000 planned | 50,381 at synthesis (release 1.0; the signoff netlist of release 1.2 has 50,402); 54,291 placed without taps (59,083 with the 4,792 taps) | signoff `size`, flow |
 
-The project's own checks on release 1.1's final netlist and database, in run 22:
+The project's own checks on release 1.2's final netlist and database, in run 26:
 
 | check | what it judges | result |
 |---|---|---|
-| `make scan-sim` | a shift through all 24 chains, every flop in order, outputs through the clamps and the `scan_en` gate | pass (631 shift cycles at 10 ns) |
+| `make scan-sim` | a shift through all 24 chains, every flop in order, outputs through the clamps and the `scan_en` gate | pass (633 shift cycles at 10 ns; chain 23 now 593 flops) |
 | `make xreset-sim` | four-state: no control output unknown after both resets from an unknown start, then through `presetn` alone and `link_rst_n` alone, each cutting a start frame | pass |
-| `make iso-sim` | four-state: every `VDD_SW` net unknown through an ordered power-down, a sudden one and each power-up, every `VDD_SW` flop unknown at power-up; no unknown at an always-on flop or an output, link idle on the TX pins through the off time | pass (43,867 `VDD_SW` nets forced, 1,584 always-on flops and 285 outputs watched) |
+| `make iso-sim` | four-state: every `VDD_SW` net unknown through an ordered power-down, a sudden one and each power-up, every `VDD_SW` flop unknown at power-up; no unknown at an always-on flop or an output, link idle on the TX pins through the off time | pass (43,867 `VDD_SW` nets forced, 1,586 always-on flops and 285 outputs watched) |
 | `make slvt-share` | SLVT at most 32% of cells | pass, 1.81% |
 | `make util-check` | utilization of the core from cells, taps and macros, 52% to 60% | pass, 53.40% placed, 55.10% final |
-| `make clock-report` | skew by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | pass: always-on `clk_link` flops 25.9 ps at SS, engine branch 41.4 ps, slew 44.8 ps |
-| `make eco-wires`, `make eco-patch-wires` | wires of the nets that release 1.0's ECO round, the patch's routing rounds and release 1.1's repair round did not route are as they were | pass (0, 437 and 0 nets rerouted, no other wire changed) |
-| `make handoff-check` | each hand-off view of release 1.1 read back in the tool that takes it | fail on the UPF only (tool row, tried again); Liberty port timing within 5.0 ps of the flat timing at SS, TT and FF, every other view passes |
-| `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 47 snapshot cases fail on release 1.0 (run 22); 109 and 7 more in `test=clocks` with the bench of commit 077158d (run 23) |
-| `make eco-misses` | the bench runs listed as misses, on release 1.1's patched copy | fail, as listed: `test=presetn_power`, two `iso_ack` checks (design review S16; run 23) |
+| `make clock-report` | skew by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | pass: always-on `clk_link` flops 26.4 ps at SS, engine branch 41.4 ps, PHY port registers within 23.3 ps of their mean, slew 44.8 ps |
+| `make eco-wires`, `make eco-patch-wires`, `make r12-patch-wires` | wires of the nets that release 1.0's ECO round, the two ECOs' routing rounds and their repair rounds did not route are as they were | pass (0, 437, 0, 372 and 0 nets rerouted, no other wire changed) |
+| `make eco-full-check` | the router's full check of release 1.2's final database in two tilings | pass, 0 markers (315 and 767 in the single tilings) |
+| `make handoff-check` | each hand-off view of release 1.2 read back in the tool that takes it | fail on the UPF only (tool row, tried again); Liberty port timing within 5.0 ps of the flat timing for the late and early figure of every port (1,866 figures of 654 ports) at SS, TT and FF, every other view passes |
+| `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 109 snapshot cases fail on release 1.0 |
+| `make r12-erratum` | release 1.1's RTL under release 1.2's bench must fail each listed case that tests the fix | pass: 53 of 53 fail on release 1.1 (commit 99df181; run 26 ran the first bench's list, 44 of 44) |
+| `make eco-misses` | the bench runs listed as misses of the newest release | none listed on release 1.2 |
 
 ## Building and testing
 
@@ -174,17 +210,20 @@ The test command, run by CI on every landing, is
 
     make ci
 
-It runs the reference model's self-test, the specification through docutils, `signoff run
-signoff/lex_engine.toml --only lock,design,bench,mutants,coverage` (the self-checking bench on the
-RTL, its mutants and its coverage), the bench of release 1.1's patched copy (`signoff run
-signoff/lex_engine_eco.toml --only lock,design,bench`), the flow through synthesis, scan, floorplan, power grid and
-placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply), the floorplan check against the floorplan and scan
-targets, `signoff run --early` on the placed database, and the project's own scan, reset,
-isolation and SLVT checks on the placed netlist. A clean run took 28 minutes on this machine
-(clean clone of commit 7f5a33e, 1,663 s; 32 minutes at commit 077158d beside other signoff and
-simulation runs), against 18 minutes before release 1.1's bench was added (commit 92f7a71) and
-24 minutes before its cases of run 23 (commit f511cfd).
+It runs three parts side by side, each a make of its own at pinned thread counts that add up to
+the machine's 15 cores, prints their logs in order once all have ended, and fails if any part
+failed: release 1.0's function (the reference model's self-test, the documents through docutils,
+and `signoff run signoff/lex_engine.toml --only lock,design,bench,mutants,coverage`, the
+self-checking bench on the RTL, its mutants and its coverage); the benches of the patched copies
+of releases 1.1 and 1.2 (`signoff run ... --only lock,design,bench` on each,
+`ci_patched` in the Makefile lists them); and the flow through synthesis, scan, floorplan, power
+grid and placement (which fails on an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an unconnected supply), followed side by side by the floorplan check against
+the floorplan and scan targets, `signoff run --early` on the placed database and the project's
+own scan, reset, isolation and SLVT checks on the placed netlist. A clean run took 14 minutes on this machine (clean clone of commit
+82b2e7f, 845 s, beside three other signoff and bench runs), against 28 minutes when its parts
+ran one after another (commit 7f5a33e) and 10 minutes with the parts side by side before release
+1.2's bench joined them (commit 4182469, 611 s, also beside other work).
 
 The whole sign-off is
 
@@ -192,15 +231,17 @@ The whole sign-off is
 
 It rebuilds release 1.0 from a clean checkout to GDS (synthesis, floorplan, placement, clock
 tree, global and detailed route, the ECO round, fill, GDS), then release 1.1 on its final
-database (the patched copy and its synthesis, the cone copy, the routing rounds, extraction, the
-repair round, fill, GDS), builds the hand-off views of both (release 1.0's into
-`build/handoff-1.0/`, release 1.1's into `build/handoff/`), runs `signoff run` on both
-configurations side by side, then the project's own checks on release 1.1's final netlist and
-database, the clock report, the ECO's wire checks, the read-back of the hand-off views,
-`make eco-erratum` and `make eco-misses`, and fails at the end if any part failed. `SIGNOFF_FLAGS=--record` makes the
-runs write `runs/signoff.csv`. From an empty build folder the whole of it took 2 h 55 min on
-this machine (run 22): 69 minutes for release 1.0's stages, 42 for release 1.1's (most of it in
-the routing rounds), 12 for the views, 36 for the two signoff runs and 19 for the own checks.
+database and release 1.2 on release 1.1's (for each, the patched copy and its synthesis, the cone
+copy, the routing rounds, extraction, the repair round, fill, GDS), builds the hand-off views of
+all three (into `build/handoff-1.0/`, `build/handoff-1.1/` and, for release 1.2,
+`build/handoff/`), runs `signoff run` on the three configurations side by side, then the project's
+own checks on release 1.2's final netlist and database, the clock report, the ECOs' wire checks,
+the router's full check of release 1.2's final database, the read-back of the hand-off views,
+`make eco-erratum`, `make r12-erratum` and `make eco-misses`, and fails at the end if any part
+failed. `SIGNOFF_FLAGS=--record` makes the runs write `runs/signoff.csv`. From an empty build folder
+the whole of it took 3 h 22 min on this machine (run 26): 57 minutes for release 1.0's stages, 31
+for release 1.1's, 21 for release 1.2's, 14 for the views, 42 for the signoff runs and 37 for the
+own checks.
 
 Other targets:
 
@@ -215,8 +256,12 @@ Other targets:
 | `make eco-patch`, `make eco-round`, `make eco-final` | release 1.1 on release 1.0's final database: the cone copy and routing rounds, extraction and the repair round, fill and the GDS, in `build/eco/lex_engine` |
 | `make eco-patch-wires` | fails if the ECO's routing rounds changed the wires of a net that they did not route |
 | `make eco-erratum` | release 1.0's RTL under release 1.1's bench; fails unless the counter snapshot cases fail there |
-| `make eco-misses` | the bench runs that fail on release 1.1 and stand as open items (`test=presetn_power`, design review S16), through signoff's bench on the patched copy; fails while any of them fails |
-| `make handoff`, `make handoff-check`, `make handoff-update` | the hand-off views into `build/handoff/` (`LEX_BUILD=build/eco/lex_engine` for release 1.1, the default for release 1.0; `HANDOFF_OUT` moves them), their read-back (`HANDOFF_FAULT=1` on a damaged copy), and the copy of the text views into `handoff/`. The committed views are release 1.1's; release 1.0's are rebuilt by `make handoff HANDOFF_OUT=build/handoff-1.0`, and their LEF, bump map and pin order equal release 1.1's |
+| `make r12-src`, `make r12-bench`, `make r12-synth`, `make r12-netlist` | release 1.2's patched copy in `build/release-1.2/src` (release 1.1's patches, then `eco/1.2/*.patch`), its bench through signoff, its synthesis, and its signoff netlist (release 1.1's, with `u_csr` and `u_pwr` resynthesized) |
+| `make r12-patch`, `make r12-round`, `make r12-final`, `make r12-patch-wires` | release 1.2 on release 1.1's final database with release 1.1's ECO scripts, in `build/release-1.2/lex_engine`, and the check that its routing rounds held every other wire |
+| `make r12-erratum` | release 1.1's RTL under release 1.2's bench; fails unless each of the 53 listed cases that test the fix fails there |
+| `make eco-full-check` | the router's full check of one database (`LEX_CHECK_ODB`) in two tilings, as the held route runs it; fails on any marker |
+| `make eco-misses` | the bench runs listed as misses of the newest release, through signoff's bench on its patched copy; none is listed on release 1.2 |
+| `make handoff`, `make handoff-check`, `make handoff-update` | the hand-off views into `build/handoff/` (`LEX_BUILD=build/eco/lex_engine` for release 1.1, `LEX_BUILD=build/release-1.2/lex_engine` for release 1.2, the default for release 1.0; `HANDOFF_OUT` moves them), their read-back (`HANDOFF_FAULT=1` on a damaged copy, `HANDOFF_FAULT=early` with one early arc removed), and the copy of the text views into `handoff/`. The committed views are release 1.2's, a late and an early Liberty view per corner among them; release 1.0's and 1.1's are rebuilt by `make handoff HANDOFF_OUT=build/handoff-1.0` and `make handoff LEX_BUILD=build/eco/lex_engine HANDOFF_OUT=build/handoff-1.1`, and their LEF, bump map and pin order equal release 1.2's |
 | `make port-slack` | worst setup and hold slack of each port interface on the hand-off views at SS and FF |
 | `make clock-report` | skew, insertion delay and clock-pin slew by domain and branch (`LEX_CLOCK_STAGE` picks the database) |
 | `make ir-estimate` | static IR estimate at placement (or on `LEX_IR_ODB`) with the workload's activity from `make ir-activity`, per net and per bump; fails over 2.4% |
@@ -230,7 +275,7 @@ Other targets:
 
 Each flow stage keeps a key, a hash of its inputs, and runs again only when the key changes.
 `build/` is a folder of its own (a link to a cache folder on the development machines); CI and a
-release start from an empty one. The picture above is release 1.1's final database from run 21,
+release start from an empty one. The picture above is release 1.2's final database from run 25 (byte for byte run 26's),
 drawn by OpenROAD's `save_image` without the supply nets.
 
 ## Tools
@@ -250,10 +295,10 @@ needs Debian's `rumur` and a C compiler.
 | `tests/cases/` | vectors generated by the reference model |
 | `constraints/` | the SDC by mode (`func`, `domain_off`, `scan_shift`) |
 | `flow/` | the Tcl flow: `flow/lib/` shared, `flow/lex_engine/` per-block setup, floorplan, grid, placement, clock, ECO and hand-off files, lane map and bump map |
-| `handoff/` | the hand-off views that integration takes from the repository (LEF, Liberty, bump map, pin order), generated by `make handoff-update` |
+| `handoff/` | the hand-off views that integration takes from the repository (LEF, late and early Liberty per corner, bump map, pin order), generated by `make handoff-update` |
 | `tests/` | the project's own checks: scan shift, four-state reset and isolation, SLVT share, utilization, hand-off read-back |
 | `upf/` | the UPF of the two supplies |
-| `signoff/` | the sign-off configurations of release 1.0 (`lex_engine.toml`) and 1.1 (`lex_engine_eco.toml`), their shared part, the locked limits and the pending list |
-| `eco/` | release 1.1: the RTL and bench patches, the cone copy, the routing rounds and the held-wire route, and its make file |
+| `signoff/` | the sign-off configurations of release 1.0 (`lex_engine.toml`), 1.1 (`lex_engine_eco.toml`) and 1.2 (`lex_engine_1.2.toml`), their shared part, the locked limits, the small configurations of the erratum and miss targets, and the pending list |
+| `eco/` | release 1.1: the RTL and bench patches, the cone copy, the routing rounds and the held-wire route, and its make file; `eco/1.2/`: release 1.2's RTL and bench patches and make files, which use the same scripts |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | the specification and the review |
