@@ -73,7 +73,7 @@ Closed:
   Murphi models pass, run outside CI).
 - The full-size RTL (four threads, 50,381 cells at synthesis) and its self-checking bench of 12
   runs, written from the specification, passing through signoff on the RTL and on the
-  synthesized and final netlists (`gatesim`); mutants and coverage pass, in both releases.
+  synthesized and final netlists (`gatesim`); mutants and coverage pass, in every release.
 - The flow from RTL to GDS: synthesis, scan swap and stitching (24 chains), the floorplan with
   the `VDD_SW` fence and the always-on L, the power grid to M9, placement, the clock tree, global
   route without overflow, detailed route with no marker, the ECO round, fill, the GDS and the
@@ -106,12 +106,17 @@ Closed:
 - The hand-off Liberty views give each output its earliest arrival as well as its latest, in an
   early view per corner (`handoff/lex_engine_<corner>_early.lib`), and the read-back judges
   setup and hold of every port against the flat timing within 5 ps.
-- CI runs in three parts side by side and takes about 10 minutes (below).
-- Timing, slew and IR pass in every mode and corner in both releases (see the table below).
+- CI runs in three parts side by side and takes 10 to 14 minutes (below).
+- Timing, slew and IR pass in every mode and corner in all three releases (see the table below).
+- The release 1.2 bench: `test=presetn_power` joined the judged runs (merged into
+  `test=clocks`, since the locked limits allow 12 runs), and `presetn` at its minimum length in
+  each step of the power handshake with `clk_link` running and stopped, each fault of the class
+  audit and each finding of the reading has cases; 53 of them fail on release 1.1 (`make
+  r12-erratum`), all pass on release 1.2's RTL and final netlist, with 30 of 30 mutants caught.
 - The project's own checks on the newest release's final netlist and database, each seen to
   fail on a damaged input (`TESTS_FAULT=1`, `HANDOFF_FAULT=1`): scan shift, four-state reset and
-  isolation, SLVT share, utilization, the clock report, the ECO's wire checks, and the
-  read-back of the hand-off views.
+  isolation, SLVT share, utilization, the clock report, the ECOs' wire checks, and the
+  read-back of the hand-off views (`HANDOFF_FAULT=early` too).
 
 Open:
 
