@@ -48,6 +48,10 @@ early: place
 # Every part runs, and the target fails at the end if any part failed; the failures that
 # are known stand in signoff/pending.
 # SIGNOFF_FLAGS=--record makes the runs write runs/signoff.csv, for the run of record.
+# Releases 1.0 and 1.2 are signed off side by side and release 1.1 after them, so that at most
+# ten checks run at once on the 15 cores: with three runs and more beside them (a load of about
+# 15), release 1.1's rtl check failed on inputs that pass it alone (record of runs 26 and 27,
+# section Release 1.1's rtl check).
 R12_FINAL_CHECKS = LEX_BUILD=$(r12_layout) TESTS_NETLIST=$(r12_layout)/final.v TESTS_ODB=$(r12_layout)/final.odb \
   TESTS_STITCH_LOG=$(r12_layout)/patch.log TESTS_BUILD=build/scripts-1.2
 signoff: final eco-final r12-final
@@ -56,11 +60,11 @@ signoff: final eco-final r12-final
 	$(MAKE) handoff LEX_BUILD=$(eco_layout) HANDOFF_OUT=build/handoff-1.1 || status=1; \
 	$(MAKE) handoff LEX_BUILD=$(r12_layout) || status=1; \
 	signoff run $(CONFIG) --out build/signoff/full -j 5 $(SIGNOFF_FLAGS) > build/signoff/full.out 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) --out build/signoff/eco -j 5 $(SIGNOFF_FLAGS) > build/signoff/eco.out 2>&1 & eco=$$!; \
 	signoff run $(R12_CONFIG) --out build/signoff/release-1.2 -j 5 $(SIGNOFF_FLAGS) > build/signoff/release-1.2.out 2>&1 & r12=$$!; \
 	wait $$release || status=1; cat build/signoff/full.out; \
-	wait $$eco || status=1; cat build/signoff/eco.out; \
 	wait $$r12 || status=1; cat build/signoff/release-1.2.out; \
+	signoff run $(ECO_CONFIG) --out build/signoff/eco -j 5 $(SIGNOFF_FLAGS) > build/signoff/eco.out 2>&1 || status=1; \
+	cat build/signoff/eco.out; \
 	$(MAKE) scan-sim $(R12_FINAL_CHECKS) || status=1; \
 	$(MAKE) xreset-sim $(R12_FINAL_CHECKS) || status=1; \
 	$(MAKE) iso-sim $(R12_FINAL_CHECKS) || status=1; \

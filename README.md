@@ -239,14 +239,17 @@ tree, global and detailed route, the ECO round, fill, GDS), then release 1.1 on 
 database and release 1.2 on release 1.1's (for each, the patched copy and its synthesis, the cone
 copy, the routing rounds, extraction, the repair round, fill, GDS), builds the hand-off views of
 all three (into `build/handoff-1.0/`, `build/handoff-1.1/` and, for release 1.2,
-`build/handoff/`), runs `signoff run` on the three configurations side by side, then the project's
+`build/handoff/`), runs `signoff run` on releases 1.0 and 1.2 side by side and on release 1.1 after them (so that
+at most ten checks run at once: release 1.1's `rtl` check failed under a load of about 15 in run
+26), then the project's
 own checks on release 1.2's final netlist and database, the clock report, the ECOs' wire checks,
 the router's full check of release 1.2's final database, the read-back of the hand-off views,
 `make eco-erratum`, `make r12-erratum` and `make eco-misses`, and fails at the end if any part
 failed. `SIGNOFF_FLAGS=--record` makes the runs write `runs/signoff.csv`. From an empty build folder
 the whole of it took 3 h 22 min on this machine (run 26): 57 minutes for release 1.0's stages, 31
 for release 1.1's, 21 for release 1.2's, 14 for the views, 42 for the signoff runs and 37 for the
-own checks.
+own checks, with the three signoff runs side by side; the sign-off of release 1.1 after the other
+two adds about 40 minutes.
 
 Other targets:
 
