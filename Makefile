@@ -157,5 +157,6 @@ include tests/tests.mk
 include eco/eco.mk
 include eco/1.2/eco.mk
 -include eco/1.2/bench.mk
+-include eco/1.2/faults.mk
 
 .PHONY: help model-test vectors model bench mutants early ci ci-function ci-patched ci-flow signoff
