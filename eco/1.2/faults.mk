@@ -31,7 +31,7 @@ r12-faults: r12-src
 	  cases=eco/1.2/faults/$$fault.cases; log=$$out/bench/run.test=$$run.log; \
 	  rm -rf $$copy $$out && mkdir -p $$copy; \
 	  if ! { test -f $$cases && cp -r $(r12_src)/rtl $(r12_src)/tb $$copy/ && \
-	         patch -d $$copy -p1 --no-backup-if-mismatch < eco/1.2/faults/$$fault.patch > $$copy/patch.log && \
+	         patch -d $$copy -p1 --fuzz=0 --no-backup-if-mismatch < eco/1.2/faults/$$fault.patch > $$copy/patch.log && \
 	         python3 eco/design_json.py design.json $$copy/design.json $$copy $$run; }; then \
 	    echo "r12-faults: $$fault: the copy was not made, see $$copy"; status=1; continue; \
 	  fi; \
