@@ -295,6 +295,16 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,083
      - 55.1%
+   * - 29
+     - release 1.2's bench on six damaged copies of its RTL, ``make r12-faults`` at 074912a
+     - every listed case fails (26 of 26); six bench checks seen to fail for the first time
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -341,6 +351,9 @@ Records:
   blocks and for flops that lose their reset, and its routing under the corrected check.
 * `26-signoff-three-releases.rst`: runs 26 and 27, the three releases built in one ``make
   signoff``, release 1.1's ``rtl`` under load, and release 1.2 signed off.
+
+* `29-r12-faults.rst`: the checks of release 1.2's bench that pass on release 1.1, seen to fail
+  on six damaged copies of release 1.2 (``make r12-faults``).
 
 `signoff.csv` holds signoff's main figures of releases 1.0 and 1.1 from run 21, written again unchanged
 by runs 22 and 26 (by `signoff run --record`, the rows named after each configuration), and

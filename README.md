@@ -118,6 +118,11 @@ Closed:
   isolation, SLVT share, utilization, the clock report, the ECOs' wire checks, and the
   read-back of the hand-off views (`HANDOFF_FAULT=early` too).
 
+- The checks of release 1.2's bench that pass on release 1.1 too (the R + 9 bounds, `iso_req`
+  in a power-up, the clamps opening at E+0, the forced-off case with `clk_link` running, the
+  snapshot at W+63 and W+65) were seen to fail on six damaged copies of release 1.2's RTL (run 29,
+  `make r12-faults`, `runs/29-r12-faults.rst`). Each other new check was seen to fail on release
+  1.1 or on a damaged scratch copy of the sequencer.
 Open:
 
 - The three releases are not yet signed off in one `make signoff`. In run 26 the `rtl` check of
@@ -154,11 +159,11 @@ Open:
   outcome; the short `pwr_good` pulse cases accept `iso_ack` high by P+26, looser than the third
   edge after the closure; the snapshot-timeout case depends on a search that places the
   acknowledge, and reports when it cannot; `IRQ_STATUS.forced` is not judged with
-  `IRQ_ENABLE.forced` set at edges 1 and 2. Checks that pass on both releases and were not seen
-  to fail on a damaged copy: the R + 9 bounds, the checks of `iso_req` in a power-up, the
-  clamps-opening case at E+0, the forced-off case with `clk_link` running, and the snapshot
-  cases at W+63 and W+65. Each other new check was seen to fail on release 1.1 or on a damaged
-  scratch copy of the sequencer.
+  `IRQ_ENABLE.forced` set at edges 1 and 2. The power-up cases at P+21 to P+23 take their path
+  from `iso_ack` itself, so they pass a copy that holds `iso_ack` high through a short opening of
+  the clamps (seen in run 29). The R + 9 bound cannot tell a power-down asked for at R + 4 from
+  one at edge 3, and both meet it; on release 1.2 the mid-traffic case reads `domain_on` 0 first
+  at R+8, one edge inside it.
 - Weaknesses of the own checks: the reset simulation applies each reset alone from the known
   state that the previous step left, and clamp switching with skew is not simulated.
 
@@ -267,6 +272,7 @@ Other targets:
 | `make r12-src`, `make r12-bench`, `make r12-synth`, `make r12-netlist` | release 1.2's patched copy in `build/release-1.2/src` (release 1.1's patches, then `eco/1.2/*.patch`), its bench through signoff, its synthesis, and its signoff netlist (release 1.1's, with `u_csr` and `u_pwr` resynthesized) |
 | `make r12-patch`, `make r12-round`, `make r12-final`, `make r12-patch-wires` | release 1.2 on release 1.1's final database with release 1.1's ECO scripts, in `build/release-1.2/lex_engine`, and the check that its routing rounds held every other wire |
 | `make r12-erratum` | release 1.1's RTL under release 1.2's bench; fails unless each of the 53 listed cases that test the fix fails there |
+| `make r12-faults` | release 1.2's bench on six damaged copies of its RTL (`eco/1.2/faults/`); fails unless each listed case fails with its text |
 | `make eco-full-check` | the router's full check of one database (`LEX_CHECK_ODB`) in two tilings, as the held route runs it; fails on any marker |
 | `make eco-misses` | the bench runs listed as misses of the newest release, through signoff's bench on its patched copy; none is listed on release 1.2 |
 | `make handoff`, `make handoff-check`, `make handoff-update` | the hand-off views into `build/handoff/` (`LEX_BUILD=build/eco/lex_engine` for release 1.1, `LEX_BUILD=build/release-1.2/lex_engine` for release 1.2, the default for release 1.0; `HANDOFF_OUT` moves them), their read-back (`HANDOFF_FAULT=1` on a damaged copy, `HANDOFF_FAULT=early` with one early arc removed), and the copy of the text views into `handoff/`. The committed views are release 1.2's, a late and an early Liberty view per corner among them; release 1.0's and 1.1's are rebuilt by `make handoff HANDOFF_OUT=build/handoff-1.0` and `make handoff LEX_BUILD=build/eco/lex_engine HANDOFF_OUT=build/handoff-1.1`, and their LEF, bump map and pin order equal release 1.2's |
