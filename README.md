@@ -117,12 +117,12 @@ Closed:
   fail on a damaged input (`TESTS_FAULT=1`, `HANDOFF_FAULT=1`): scan shift, four-state reset and
   isolation, SLVT share, utilization, the clock report, the ECOs' wire checks, and the
   read-back of the hand-off views (`HANDOFF_FAULT=early` too).
-
 - The checks of release 1.2's bench that pass on release 1.1 too (the R + 9 bounds, `iso_req`
   in a power-up, the clamps opening at E+0, the forced-off case with `clk_link` running, the
   snapshot at W+63 and W+65) were seen to fail on six damaged copies of release 1.2's RTL (run 29,
   `make r12-faults`, `runs/29-r12-faults.rst`). Each other new check was seen to fail on release
   1.1 or on a damaged scratch copy of the sequencer.
+
 Open:
 
 - The three releases are not yet signed off in one `make signoff`. In run 26 the `rtl` check of
