@@ -2,7 +2,9 @@
 # first included file
 include = ["signoff/lex_engine.limits.toml", "signoff/lex_engine.common.toml"]
 design = "design.json"
-patience = 4
+# Beside the other checks, the rtl check's first reading of the RTL takes 34 to 36 minutes, the
+# edge of its time-out at a patience of 4 (runs 26 and 28), and alone about 7
+patience = 8
 
 [files]
 synth = "build/lex_engine/synth.v"

@@ -2,7 +2,9 @@
 # final database of release 1.0. The limits are the same locked ones as release 1.0's.
 include = ["signoff/lex_engine.limits.toml", "signoff/lex_engine.common.toml"]
 design = "build/eco/src/design.json"
-patience = 4
+# Beside the other checks, the rtl check's first reading of the RTL takes 34 to 36 minutes, the
+# edge of its time-out at a patience of 4 (runs 26 and 28), and alone about 7
+patience = 8
 
 # The synthesized netlist is release 1.0's with u_csr resynthesized from the patched RTL
 # (make eco-netlist); the rtl check compares the final netlist with the patched RTL itself
