@@ -2,8 +2,9 @@
 # final database of release 1.0. The limits are the same locked ones as release 1.0's.
 include = ["signoff/lex_engine.limits.toml", "signoff/lex_engine.common.toml"]
 design = "build/eco/src/design.json"
-# Beside the other checks, the rtl check's first reading of the RTL takes 34 to 36 minutes, the
-# edge of its time-out at a patience of 4 (runs 26 and 28), and alone about 7
+# Beside the other checks, the rtl check's proof on its first reading of the RTL took up to 34
+# minutes where it passed. Where it ran 35 to 36 minutes at a patience of 4, the check went on to
+# a second reading and failed (runs 26 and 28), which points to its time-out
 patience = 8
 
 # The synthesized netlist is release 1.0's with u_csr resynthesized from the patched RTL
