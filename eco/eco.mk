@@ -101,7 +101,7 @@ eco-erratum:
 	  > $(eco_erratum)/signoff.out 2>&1 || true
 	@log=build/signoff/erratum/bench/run.test=reset_edges.log; \
 	  test -f $$log || { echo "eco-erratum: no bench log $$log"; exit 1; }; \
-	  grep "^FAIL counter snapshot" $$log | head -8; \
+	  awk '/^FAIL counter snapshot/ && shown++ < 8' $$log; \
 	  count=$$(grep -c "^FAIL counter snapshot" $$log || true); \
 	  if [ "$$count" -eq 0 ]; then echo "eco-erratum: the snapshot cases pass on release 1.0"; exit 1; fi; \
 	  echo "eco-erratum: $$count counter snapshot cases fail on release 1.0, as the erratum says"
