@@ -2,10 +2,7 @@
 # first included file
 include = ["signoff/lex_engine.limits.toml", "signoff/lex_engine.common.toml"]
 design = "design.json"
-# Beside the other checks, the rtl check's proof on its first reading of the RTL took up to 34
-# minutes where it passed. Where it ran 35 to 36 minutes at a patience of 4, the check went on to
-# a second reading and failed (runs 26 and 28), which points to its time-out
-patience = 8
+patience = 4
 
 [files]
 synth = "build/lex_engine/synth.v"

@@ -2,10 +2,7 @@
 # class on the final database of release 1.1. The limits are the same locked ones.
 include = ["signoff/lex_engine.limits.toml", "signoff/lex_engine.common.toml"]
 design = "build/release-1.2/src/design.json"
-# Beside the other checks, the rtl check's proof on its first reading of the RTL took up to 34
-# minutes where it passed. Where it ran 35 to 36 minutes at a patience of 4, the check went on to
-# a second reading and failed (runs 26 and 28), which points to its time-out
-patience = 8
+patience = 4
 
 # The synthesized netlist is release 1.1's with u_csr and u_pwr resynthesized from the
 # patched RTL (make r12-netlist); the rtl check compares the final netlist with the patched

@@ -2,10 +2,7 @@
 # final database of release 1.0. The limits are the same locked ones as release 1.0's.
 include = ["signoff/lex_engine.limits.toml", "signoff/lex_engine.common.toml"]
 design = "build/eco/src/design.json"
-# Beside the other checks, the rtl check's proof on its first reading of the RTL took up to 34
-# minutes where it passed. Where it ran 35 to 36 minutes at a patience of 4, the check went on to
-# a second reading and failed (runs 26 and 28), which points to its time-out
-patience = 8
+patience = 4
 
 # The synthesized netlist is release 1.0's with u_csr resynthesized from the patched RTL
 # (make eco-netlist); the rtl check compares the final netlist with the patched RTL itself
