@@ -49,9 +49,9 @@ early: place
 # are known stand in signoff/pending.
 # SIGNOFF_FLAGS=--record makes the runs write runs/signoff.csv, for the run of record.
 # Releases 1.0 and 1.2 are signed off side by side and release 1.1 after them, so that at most
-# ten checks run at once on the 15 cores: with three runs and more beside them (a load of about
-# 15), release 1.1's rtl check failed on inputs that pass it alone (record of runs 26 and 27,
-# section Release 1.1's rtl check).
+# ten checks run at once on the 15 cores. The rtl check of an ECO release passes alone, and has
+# failed inside whole runs both with this order and with three runs side by side (record of runs
+# 28 and 30, section The rtl check).
 R12_FINAL_CHECKS = LEX_BUILD=$(r12_layout) TESTS_NETLIST=$(r12_layout)/final.v TESTS_ODB=$(r12_layout)/final.odb \
   TESTS_STITCH_LOG=$(r12_layout)/patch.log TESTS_BUILD=build/scripts-1.2
 signoff: final eco-final r12-final

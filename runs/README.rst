@@ -295,9 +295,32 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,083
      - 55.1%
+   * - 28
+     - three releases, ``make signoff`` on a clean clone of 71da504 from an empty build folder
+     - DEF and netlists identical to run 26; release 1.0 SIGNOFF PASS, releases 1.1 and 1.2 fail
+       ``rtl`` only; own checks pass but the UPF read-back and the SIGPIPE of ``eco-erratum``
+     - +14.5
+     - 0
+     - +3.0
+     -
+     - 0
+     - 59,083
+     - 55.1%
    * - 29
      - release 1.2's bench on six damaged copies of its RTL, ``make r12-faults`` at 074912a
      - every listed case fails (26 of 26); six bench checks seen to fail for the first time
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 30
+     - ``rtl`` of releases 1.1 and 1.2 on run 28's builds: whole runs with patience 8, then the
+       check alone
+     - release 1.2 fails in a whole run with patience 8 (stopped), passes alone in 478 s;
+       release 1.1 passes alone in 464 s
      -
      -
      -
@@ -352,6 +375,8 @@ Records:
 * `26-signoff-three-releases.rst`: runs 26 and 27, the three releases built in one ``make
   signoff``, release 1.1's ``rtl`` under load, and release 1.2 signed off.
 
+* `28-signoff-one-piece.rst`: runs 28 and 30, one ``make signoff`` of the three releases, and
+  the ``rtl`` check of the ECO releases, which fails in whole runs and passes alone.
 * `29-r12-faults.rst`: the checks of release 1.2's bench that pass on release 1.1, seen to fail
   on six damaged copies of release 1.2 (``make r12-faults``).
 

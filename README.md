@@ -35,30 +35,28 @@ bench changes as patches that make applies to a copy (`eco/*.patch` for release 
 
 | release | commit | run | sign-off | what it is |
 |---|---|---|---|---|
-| 1.2 | 24f88a5 | run 27 on run 26's build (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (30 checks), `--release` passed (31) | release 1.1 with the S16 fix and its class, by ECO; not yet signed off in one `make signoff` with the other two |
-| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte |
-| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26, byte for byte |
+| 1.2 | 24f88a5 | run 27 on run 26's build (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (30 checks), `--release` passed (31) | release 1.1 with the S16 fix and its class, by ECO; not yet signed off in one `make signoff` with the other two (`rtl` failed in run 28) |
+| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte; `rtl` failed in runs 26 and 28 and passed alone |
+| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26 byte for byte, and in run 28 with identical DEF and netlist |
 
-In run 26, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 39e29b6 with an empty
-build folder built all three releases for the first time. Release 1.0's and release 1.1's
-final databases came out byte-identical to run 22's and `runs/signoff.csv` unchanged for both,
-and release 1.2's came out byte-identical to run 25's, from whose database the committed views
-in `handoff/` were made. Release 1.0 gave **SIGNOFF PASS** (29 checks). Release 1.1 passed 29
-checks and failed `rtl`, with 328 registers unmatched, on the same netlist and RTL on which it
-passed in run 22; run alone on run 26's build it passed (a pending row, cause not established,
-see the record). Release 1.2's configuration could not pass there, since that commit still had
-the first bench of release 1.2 and release 1.1's views, and its run was stopped. In run 27,
-`signoff run signoff/lex_engine_1.2.toml --record` on a clean clone of commit 24f88a5 (the bench
-of record) with a copy of run 26's builds gave **SIGNOFF PASS on release 1.2** (30 checks:
-`frozen`, `equiv` against the ECO's netlist, `rtl` against the patched RTL, the ECO's goals,
-bench, gate simulation, coverage and mutants among them), and `signoff run --release` on the
-same configuration and builds then passed the release bars (31 checks, the figures compared with
-`runs/signoff.csv`). The project's own checks passed on release 1.2's final netlist and database in run 26, except
-the read-back of the UPF (the `tool:` row), and release 1.1's RTL fails the 53 listed cases of
-release 1.2's bench (`make r12-erratum`). So release 1.2 has SIGNOFF PASS at commit 24f88a5,
-but the three releases are not yet signed off in one `make signoff`: that needs one run in which
-release 1.1's `rtl` passes too. The commits after 24f88a5 change documents, the pending list,
-`runs/signoff.csv`, the picture and the printing of `make r12-erratum` (commit ecf3396) only.
+In run 28, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 71da504 with an empty
+build folder rebuilt all three releases (netlists and DEF identical to run 26's, `runs/signoff.csv`
+written again unchanged) and gave release 1.0 **SIGNOFF PASS** (29 checks). Releases 1.1 and 1.2
+each passed 29 checks and failed `rtl`, with 328 registers unmatched, on inputs that pass the
+check when it runs alone (run 30) and that passed it in runs 22 and 27 (see Open below). The
+project's own checks passed on release 1.2's final netlist and database, except the read-back of
+the UPF (the `tool:` row) and the printing of `make eco-erratum`, which found its 109 cases
+failing on release 1.0 and then took SIGPIPE (fixed in commit 99bb133). Release 1.2's
+**SIGNOFF PASS** stands from run 27: `signoff run signoff/lex_engine_1.2.toml --record` on a clean
+clone of commit 24f88a5 with a copy of run 26's builds gave 30 checks passed (`frozen`, `equiv`
+against the ECO's netlist, `rtl` against the patched RTL, the ECO's goals, bench, gate
+simulation, coverage and mutants among them), and `signoff run --release` then passed the release
+bars (31 checks). So each release has SIGNOFF PASS at its commit, but the three are not yet
+signed off in one `make signoff`. The commits after 24f88a5 change documents, records, the
+pending list, the picture, the order of the signoff runs in `make signoff`, the printing of the
+two erratum targets and the new target `make r12-faults` (run 29). They change no input of a
+layout stage, and of the signoff checks only `runs/signoff.csv`, into which run 27 wrote release
+1.2's figures.
 
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
@@ -125,13 +123,16 @@ Closed:
 
 Open:
 
-- The three releases are not yet signed off in one `make signoff`. In run 26 the `rtl` check of
-  release 1.1 failed (328 registers unmatched) on the netlist and RTL on which it passed in run 22,
-  and it passed again when run alone on run 26's build; the machine was carrying four signoff runs and a bench at
-  the time, and the cause is not established (`signoff/pending`). Release 1.2 was signed off by
-  a `signoff run` of its own on run 26's builds (run 27), since run 26's commit had the first
-  bench of release 1.2. The next run of record is one `make signoff` from a clean checkout of the
-  head, on a machine with nothing else running.
+- The three releases are not yet signed off in one `make signoff`. In run 28, one `make signoff`
+  from a clean clone of commit 71da504 and an empty build folder on an otherwise quiet machine
+  rebuilt all three releases (netlists and DEF identical to run 26's) and gave release 1.0
+  SIGNOFF PASS, but releases 1.1 and 1.2 each failed `rtl` alone, with the same 328 registers
+  unmatched as release 1.1 in run 26, on inputs that pass it in a run of the check alone and
+  that passed in runs 22 and 27. Each time, the check left its first reading of the RTL for an
+  optimised second one after 34 to 36 minutes beside the other checks and failed there. With
+  `patience = 8` release 1.2 failed the same way after 50 minutes (run 30), so the setting went
+  back to 4. The cause is not established (`signoff/pending`, record of runs 28 and 30). Release
+  1.2's SIGNOFF PASS stands from run 27 on run 26's builds.
 - The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
   8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
   it `make signoff` end with an error). Tried again in runs 21, 22 and 26 (OpenROAD 26Q2). A plain reading of the file
@@ -244,17 +245,15 @@ tree, global and detailed route, the ECO round, fill, GDS), then release 1.1 on 
 database and release 1.2 on release 1.1's (for each, the patched copy and its synthesis, the cone
 copy, the routing rounds, extraction, the repair round, fill, GDS), builds the hand-off views of
 all three (into `build/handoff-1.0/`, `build/handoff-1.1/` and, for release 1.2,
-`build/handoff/`), runs `signoff run` on releases 1.0 and 1.2 side by side and on release 1.1 after them (so that
-at most ten checks run at once: release 1.1's `rtl` check failed under a load of about 15 in run
-26), then the project's
+`build/handoff/`), runs `signoff run` on releases 1.0 and 1.2 side by side and on release 1.1 after them (at most
+ten checks at once), then the project's
 own checks on release 1.2's final netlist and database, the clock report, the ECOs' wire checks,
 the router's full check of release 1.2's final database, the read-back of the hand-off views,
 `make eco-erratum`, `make r12-erratum` and `make eco-misses`, and fails at the end if any part
 failed. `SIGNOFF_FLAGS=--record` makes the runs write `runs/signoff.csv`. From an empty build folder
-the whole of it took 3 h 22 min on this machine (run 26): 57 minutes for release 1.0's stages, 31
-for release 1.1's, 21 for release 1.2's, 14 for the views, 42 for the signoff runs and 37 for the
-own checks, with the three signoff runs side by side; the sign-off of release 1.1 after the other
-two adds about 40 minutes.
+the whole of it took 4 h 41 min on this machine (run 28): 69 minutes for release 1.0's stages, 33
+for release 1.1's, 22 for release 1.2's, 15 for the views, 92 for the signoff runs and 50 for the
+own checks.
 
 Other targets:
 
