@@ -104,7 +104,7 @@ Closed:
 - The hand-off Liberty views give each output its earliest arrival as well as its latest, in an
   early view per corner (`handoff/lex_engine_<corner>_early.lib`), and the read-back judges
   setup and hold of every port against the flat timing within 5 ps.
-- CI runs in three parts side by side and takes 10 to 14 minutes (below).
+- CI runs in three parts side by side and takes 10 to 18 minutes (below).
 - Timing, slew and IR pass in every mode and corner in all three releases (see the table below).
 - The release 1.2 bench: `test=presetn_power` joined the judged runs (merged into
   `test=clocks`, since the locked limits allow 12 runs), and `presetn` at its minimum length in
@@ -234,7 +234,9 @@ the floorplan and scan targets, `signoff run --early` on the placed database and
 own scan, reset, isolation and SLVT checks on the placed netlist. A clean run took 14 minutes on this machine (clean clone of commit
 82b2e7f, 845 s, beside three other signoff and bench runs), against 28 minutes when its parts
 ran one after another (commit 7f5a33e) and 10 minutes with the parts side by side before release
-1.2's bench joined them (commit 4182469, 611 s, also beside other work).
+1.2's bench joined them (commit 4182469, 611 s, also beside other work). On a quiet machine a
+clean clone of commit 80843e4 took 18 minutes (the patched benches' part 1,065 s, the flow's 749 s
+and release 1.0's function checks 475 s).
 
 The whole sign-off is
 
