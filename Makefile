@@ -18,6 +18,7 @@ help:
 	@echo "make eco-final   release 1.1: the ECO on release 1.0's final database, to GDS"
 	@echo "make r12-final   release 1.2: the ECO on release 1.1's final database, to GDS"
 	@echo "make signoff     the whole flow, both ECOs and sign-off of the three releases"
+	@echo "make signoff-rtl-alone  the rtl check of the ECO releases, each in a run of its own"
 
 # Reference model and its vectors
 model-test:
@@ -48,10 +49,10 @@ early: place
 # Every part runs, and the target fails at the end if any part failed; the failures that
 # are known stand in signoff/pending.
 # SIGNOFF_FLAGS=--record makes the runs write runs/signoff.csv, for the run of record.
-# Releases 1.0 and 1.2 are signed off side by side and release 1.1 after them, so that at most
-# ten checks run at once on the 15 cores. The rtl check of an ECO release passes alone, and has
-# failed inside whole runs both with this order and with three runs side by side (record of runs
-# 28 and 30, section The rtl check).
+# The three configurations are signed off side by side, at 5 cores each, then the rtl check of
+# the ECO releases in runs of its own (the stand-in of signoff/pending), then the own checks.
+# Beside gatesim the rtl check of an ECO release takes a slow path that may outlast its
+# time-out, in any order of the runs (record of run 31); alone it passes.
 R12_FINAL_CHECKS = LEX_BUILD=$(r12_layout) TESTS_NETLIST=$(r12_layout)/final.v TESTS_ODB=$(r12_layout)/final.odb \
   TESTS_STITCH_LOG=$(r12_layout)/patch.log TESTS_BUILD=build/scripts-1.2
 signoff: final eco-final r12-final
@@ -60,11 +61,12 @@ signoff: final eco-final r12-final
 	$(MAKE) handoff LEX_BUILD=$(eco_layout) HANDOFF_OUT=build/handoff-1.1 || status=1; \
 	$(MAKE) handoff LEX_BUILD=$(r12_layout) || status=1; \
 	signoff run $(CONFIG) --out build/signoff/full -j 5 $(SIGNOFF_FLAGS) > build/signoff/full.out 2>&1 & release=$$!; \
+	signoff run $(ECO_CONFIG) --out build/signoff/eco -j 5 $(SIGNOFF_FLAGS) > build/signoff/eco.out 2>&1 & r11=$$!; \
 	signoff run $(R12_CONFIG) --out build/signoff/release-1.2 -j 5 $(SIGNOFF_FLAGS) > build/signoff/release-1.2.out 2>&1 & r12=$$!; \
 	wait $$release || status=1; cat build/signoff/full.out; \
+	wait $$r11 || status=1; cat build/signoff/eco.out; \
 	wait $$r12 || status=1; cat build/signoff/release-1.2.out; \
-	signoff run $(ECO_CONFIG) --out build/signoff/eco -j 5 $(SIGNOFF_FLAGS) > build/signoff/eco.out 2>&1 || status=1; \
-	cat build/signoff/eco.out; \
+	$(MAKE) signoff-rtl-alone || status=1; \
 	$(MAKE) scan-sim $(R12_FINAL_CHECKS) || status=1; \
 	$(MAKE) xreset-sim $(R12_FINAL_CHECKS) || status=1; \
 	$(MAKE) iso-sim $(R12_FINAL_CHECKS) || status=1; \
@@ -82,6 +84,24 @@ signoff: final eco-final r12-final
 	$(MAKE) eco-erratum || status=1; \
 	$(MAKE) r12-erratum || status=1; \
 	$(MAKE) eco-misses || status=1; \
+	exit $$status
+
+# Stand-in for the rtl check of the ECO releases (signoff/pending): the command's own rtl check,
+# each configuration in a run of its own with no other check beside it, on the builds that
+# make signoff has just judged. It passes only if the run prints the check's PASS line.
+signoff_rtl_alone := lex_engine_eco:eco-rtl lex_engine_1.2:release-1.2-rtl
+signoff-rtl-alone:
+	@mkdir -p build/signoff; status=0; pids=; \
+	for entry in $(signoff_rtl_alone); do \
+	  config=$${entry%%:*}; out=build/signoff/$${entry#*:}; \
+	  signoff run signoff/$$config.toml --only rtl --out $$out -j 1 > $$out.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	for entry in $(signoff_rtl_alone); do \
+	  out=build/signoff/$${entry#*:}.out; cat $$out; \
+	  if grep -q '^PASS  rtl ' $$out; then echo "rtl alone: $${entry%%:*} passes"; \
+	  else echo "rtl alone: $${entry%%:*} FAILS (no PASS line in $$out)"; status=1; fi; \
+	done; \
 	exit $$status
 
 # Landing checks
@@ -159,4 +179,4 @@ include eco/1.2/eco.mk
 -include eco/1.2/bench.mk
 -include eco/1.2/faults.mk
 
-.PHONY: help model-test vectors model bench mutants early ci ci-function ci-patched ci-flow signoff
+.PHONY: help model-test vectors model bench mutants early ci ci-function ci-patched ci-flow signoff signoff-rtl-alone
