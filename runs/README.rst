@@ -328,6 +328,19 @@ judges only the rules that stock blocks keep, passed).
      -
      -
      -
+   * - 31
+     - ``rtl`` of release 1.2 (and 1.0) on run 28's builds beside one other check or group at a
+       time
+     - slow path of small proofs in every run with ``gatesim`` beside ``rtl`` (31 to 35 min for
+       release 1.2, then PASS), fast path in every run without it (PASS in 8 to 10 min, also
+       under a load of 21)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -379,6 +392,8 @@ Records:
   the ``rtl`` check of the ECO releases, which fails in whole runs and passes alone.
 * `29-r12-faults.rst`: the checks of release 1.2's bench that pass on release 1.1, seen to fail
   on six damaged copies of release 1.2 (``make r12-faults``).
+* `31-rtl-check-path.rst`: the ``rtl`` check beside one other check at a time: its slow path
+  comes with ``gatesim`` in the same run, and is a race against its own time-out.
 
 `signoff.csv` holds signoff's main figures of releases 1.0 and 1.1 from run 21, written again unchanged
 by runs 22 and 26 (by `signoff run --record`, the rows named after each configuration), and
