@@ -131,11 +131,19 @@ Open:
   that passed in runs 22 and 27. Each time, the check left its first reading of the RTL for an
   optimised second one after 34 to 36 minutes beside the other checks and failed there. With
   `patience = 8` release 1.2 failed the same way after 50 minutes (run 30), so the setting went
-  back to 4. The cause is not established (`signoff/pending`, record of runs 28 and 30). Release
-  1.2's SIGNOFF PASS stands from run 27 on run 26's builds.
+  back to 4. Run 31 (`runs/31-rtl-check-path.rst`) ran the check on the same builds beside one
+  other check at a time: it took a slow path of many small proofs (31 to 35 minutes for release
+  1.2) in every run that held `gatesim`, and proved the first reading in about a minute in every
+  run without it, under a machine load of 21 too. On the slow path it passes or fails by a race
+  with its own time-out. A verdict that hangs on which other checks share the run is a fault of
+  the command, so both ECO releases' `rtl` items are `tool:` rows in `signoff/pending`, and
+  `make signoff-rtl-alone` (the command's own `rtl` check, each ECO configuration in a run of
+  its own) stands in; `make signoff` runs it. With those rows a whole run whose only failure is
+  `rtl` ends SIGNOFF OPEN, which is not a sign-off. Release 1.2's SIGNOFF PASS stands from run
+  27 on run 26's builds.
 - The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
   8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
-  it `make signoff` end with an error). Tried again in runs 21, 22 and 26 (OpenROAD 26Q2). A plain reading of the file
+  it `make signoff` end with an error). Tried again in runs 21, 22, 26 and 31 (OpenROAD 26Q2). A plain reading of the file
   against the final database stands in and passes.
 - `VDD_SW` drops 2.02% at the workload's power in releases 1.1 and 1.2, 0.02 points over the
   2.0% that the grid was designed for (signoff's limit of 2.4% is met; 2.52% at 1.25 times the power, against 3%).
@@ -213,6 +221,7 @@ The project's own checks on release 1.2's final netlist and database, in run 26:
 | `make handoff-check` | each hand-off view of release 1.2 read back in the tool that takes it | fail on the UPF only (tool row, tried again); Liberty port timing within 5.0 ps of the flat timing for the late and early figure of every port (1,866 figures of 654 ports) at SS, TT and FF, every other view passes |
 | `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 109 snapshot cases fail on release 1.0 |
 | `make r12-erratum` | release 1.1's RTL under release 1.2's bench must fail each listed case that tests the fix | pass: 53 of 53 fail on release 1.1 (commit 99df181; run 26 ran the first bench's list, 44 of 44) |
+| `make signoff-rtl-alone` | signoff's `rtl` check of releases 1.1 and 1.2, each configuration in a run of its own on the current builds (the stand-in of their `tool:` rows); fails unless each run prints the check's PASS line (seen to fail on run 28's output of release 1.1) |
 | `make eco-misses` | the bench runs listed as misses of the newest release | none listed on release 1.2 |
 
 ## Building and testing
@@ -247,15 +256,15 @@ tree, global and detailed route, the ECO round, fill, GDS), then release 1.1 on 
 database and release 1.2 on release 1.1's (for each, the patched copy and its synthesis, the cone
 copy, the routing rounds, extraction, the repair round, fill, GDS), builds the hand-off views of
 all three (into `build/handoff-1.0/`, `build/handoff-1.1/` and, for release 1.2,
-`build/handoff/`), runs `signoff run` on releases 1.0 and 1.2 side by side and on release 1.1 after them (at most
-ten checks at once), then the project's
-own checks on release 1.2's final netlist and database, the clock report, the ECOs' wire checks,
+`build/handoff/`), runs `signoff run` on the three releases side by side at 5 cores each, then
+`make signoff-rtl-alone` (the `rtl` check of each ECO release in a run of its own, the stand-in
+of its `tool:` row), then the project's own checks on release 1.2's final netlist and database, the clock report, the ECOs' wire checks,
 the router's full check of release 1.2's final database, the read-back of the hand-off views,
 `make eco-erratum`, `make r12-erratum` and `make eco-misses`, and fails at the end if any part
 failed. `SIGNOFF_FLAGS=--record` makes the runs write `runs/signoff.csv`. From an empty build folder
-the whole of it took 4 h 41 min on this machine (run 28): 69 minutes for release 1.0's stages, 33
-for release 1.1's, 22 for release 1.2's, 15 for the views, 92 for the signoff runs and 50 for the
-own checks.
+the whole of it took 4 h 41 min on this machine in run 28, which signed off releases 1.0 and
+1.2 side by side and release 1.1 after them: 69 minutes for release 1.0's stages, 33 for release
+1.1's, 22 for release 1.2's, 15 for the views, 92 for the signoff runs and 50 for the own checks.
 
 Other targets:
 
