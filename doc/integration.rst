@@ -450,6 +450,11 @@ view keeps the late transition tables. We write the early arcs into views of the
 second arcs with ``min_delay_flag`` beside the late ones, because OpenSTA ignores that attribute
 and times two arcs of one related pin and type both with the first one's tables.
 
+Each corner's views are written in an OpenROAD session of their own, with only that corner's
+Liberty and parasitics loaded: with several corners loaded, the fast view would take the slow
+corner's clock-to-output and hide hold misses at the chip. The read-back compares each corner's
+views with the flat timing of that corner alone, so it would show such a mix.
+
 The views carry no on-chip variation, so the chip applies its own derates to the block's arcs.
 The clock pins carry the insertion delay of the block's tree as clock tree path arcs, which count
 only with propagated clocks.
