@@ -341,6 +341,19 @@ judges only the rules that stock blocks keep, passed).
      -
      -
      -
+   * - 32
+     - three releases, ``make signoff`` on a clean clone of 30eabab from an empty build folder,
+       the signoff runs side by side
+     - DEF and netlists identical to run 28; releases 1.0 and 1.1 SIGNOFF PASS, release 1.2
+       SIGNOFF OPEN (``rtl`` on its tool row); ``rtl`` alone passes on releases 1.1 and 1.2; own checks pass but
+       the UPF read-back; 4 h 18 min
+     - +14.5
+     - 0
+     - +3.0
+     -
+     - 0
+     - 59,083
+     - 55.1%
 
 Records:
 
@@ -394,6 +407,8 @@ Records:
   on six damaged copies of release 1.2 (``make r12-faults``).
 * `31-rtl-check-path.rst`: the ``rtl`` check beside one other check at a time: its slow path
   comes with ``gatesim`` in the same run, and is a race against its own time-out.
+* `32-signoff-one-piece.rst`: one ``make signoff`` with the three releases signed off side by
+  side: releases 1.0 and 1.1 SIGNOFF PASS, release 1.2 SIGNOFF OPEN on its ``rtl`` tool row.
 
 `signoff.csv` holds signoff's main figures of releases 1.0 and 1.1 from run 21, written again unchanged
 by runs 22 and 26 (by `signoff run --record`, the rows named after each configuration), and

@@ -35,28 +35,33 @@ bench changes as patches that make applies to a copy (`eco/*.patch` for release 
 
 | release | commit | run | sign-off | what it is |
 |---|---|---|---|---|
-| 1.2 | 24f88a5 | run 27 on run 26's build (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (30 checks), `--release` passed (31) | release 1.1 with the S16 fix and its class, by ECO; not yet signed off in one `make signoff` with the other two (`rtl` failed in run 28) |
-| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte; `rtl` failed in runs 26 and 28 and passed alone |
-| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26 byte for byte, and in run 28 with identical DEF and netlist |
+| 1.2 | 24f88a5 | run 27 on run 26's build (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (30 checks), `--release` passed (31); SIGNOFF OPEN in run 32's one `make signoff` (`rtl`, a `tool:` row) | release 1.1 with the S16 fix and its class, by ECO; **not signed off in one `make signoff` with the other two** |
+| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte; `rtl` failed in runs 26 and 28 and passed alone; SIGNOFF PASS again in run 32's one `make signoff` |
+| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26 byte for byte, and in runs 28 and 32 with identical DEF and netlist; SIGNOFF PASS in run 32's one `make signoff` |
 
-In run 28, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 71da504 with an empty
-build folder rebuilt all three releases (netlists and DEF identical to run 26's, `runs/signoff.csv`
-written again unchanged) and gave release 1.0 **SIGNOFF PASS** (29 checks). Releases 1.1 and 1.2
-each passed 29 checks and failed `rtl`, with 328 registers unmatched, on inputs that pass the
-check when it runs alone (run 30) and that passed it in runs 22 and 27 (see Open below). The
-project's own checks passed on release 1.2's final netlist and database, except the read-back of
-the UPF (the `tool:` row) and the printing of `make eco-erratum`, which found its 109 cases
-failing on release 1.0 and then took SIGPIPE (fixed in commit 99bb133). Release 1.2's
-**SIGNOFF PASS** stands from run 27: `signoff run signoff/lex_engine_1.2.toml --record` on a clean
-clone of commit 24f88a5 with a copy of run 26's builds gave 30 checks passed (`frozen`, `equiv`
-against the ECO's netlist, `rtl` against the patched RTL, the ECO's goals, bench, gate
-simulation, coverage and mutants among them), and `signoff run --release` then passed the release
-bars (31 checks). So each release has SIGNOFF PASS at its commit, but the three are not yet
-signed off in one `make signoff`. The commits after 24f88a5 change documents, records, the
-pending list, the picture, the order of the signoff runs in `make signoff`, the printing of the
-two erratum targets and the new target `make r12-faults` (run 29). They change no input of a
-layout stage, and of the signoff checks only `runs/signoff.csv`, into which run 27 wrote release
-1.2's figures.
+**Release 1.2 is not signed off in one `make signoff` with the other two.** In run 32
+(`runs/32-signoff-one-piece.rst`), `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+commit 30eabab with an empty build folder rebuilt all three releases (netlists and DEF identical
+to runs 26 and 28, `runs/signoff.csv` written again unchanged) and gave release 1.0 **SIGNOFF
+PASS** (29 checks) and release 1.1 **SIGNOFF PASS** (30 checks), but release 1.2 **SIGNOFF
+OPEN**: 29 checks passed and `rtl` failed with 328 registers unmatched, on its `tool:` row. The
+`rtl` check takes a slow path whenever `gatesim` runs in the same signoff run and then passes or
+fails by a race with its own time-out (run 31; see Open below); in run 32 release 1.1 won that
+race after 34 minutes and release 1.2 lost it after 40. Run alone on the same build, by `make
+signoff-rtl-alone` inside the same `make signoff`, the `rtl` check passed on both ECO releases
+(release 1.2 in 408 s, release 1.1 in 423 s). The project's own checks passed on release 1.2's
+final netlist and database, except the read-back of the UPF (the `tool:` row), and `make
+eco-erratum` ran through this time. Release 1.2's
+**SIGNOFF PASS** stands from a run of its configuration alone, run 27: `signoff run
+signoff/lex_engine_1.2.toml --record` on a clean clone of commit 24f88a5 with a copy of run 26's
+builds gave 30 checks passed (`frozen`, `equiv` against the ECO's netlist, `rtl` against the
+patched RTL, the ECO's goals, bench, gate simulation, coverage and mutants among them), and
+`signoff run --release` then passed the release bars (31 checks). The commits after 24f88a5
+change documents, records, the pending list, the picture, the order of the signoff runs in `make
+signoff`, the printing of the two erratum targets and the targets `make r12-faults` (run 29) and
+`make signoff-rtl-alone`. They change no input of a layout stage, and of the signoff checks only
+`runs/signoff.csv`, into which run 27 wrote release 1.2's figures, and the pending list. The commits after
+30eabab, run 32's, change only documents, records and the wording of the pending list's rows.
 
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
@@ -139,8 +144,11 @@ Open:
   the command, so both ECO releases' `rtl` items are `tool:` rows in `signoff/pending`, and
   `make signoff-rtl-alone` (the command's own `rtl` check, each ECO configuration in a run of
   its own) stands in; `make signoff` runs it. With those rows a whole run whose only failure is
-  `rtl` ends SIGNOFF OPEN, which is not a sign-off. Release 1.2's SIGNOFF PASS stands from run
-  27 on run 26's builds.
+  `rtl` ends SIGNOFF OPEN, which is not a sign-off. In run 32, the fourth one-piece attempt and
+  the first with the three configurations side by side, release 1.1's `rtl` passed after 34
+  minutes on the slow path and release 1.2's failed after 40, so releases 1.0 and 1.1 have
+  SIGNOFF PASS from one `make signoff` and release 1.2 only SIGNOFF OPEN. Release 1.2's SIGNOFF
+  PASS stands from run 27, a run of its configuration alone on run 26's builds.
 - The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
   8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
   it `make signoff` end with an error). Tried again in runs 21, 22, 26 and 31 (OpenROAD 26Q2). A plain reading of the file
@@ -206,7 +214,8 @@ Figures are signoff's for release 1.2, from run 27 (`runs/26-signoff-three-relea
 | DRC, LVS | no class beyond a stock block's; pins on their nets | pass (the kit has no LVS deck: metal traced to pins) | signoff `drc`, `lvs` |
 | cells | about 48,000 planned | 50,381 at synthesis (release 1.0; the signoff netlist of release 1.2 has 50,402); 54,291 placed without taps (59,083 with the 4,792 taps) | signoff `size`, flow |
 
-The project's own checks on release 1.2's final netlist and database, in run 26:
+The project's own checks on release 1.2's final netlist and database, in run 32 (the same figures as in
+runs 26 and 28):
 
 | check | what it judges | result |
 |---|---|---|
@@ -220,7 +229,7 @@ The project's own checks on release 1.2's final netlist and database, in run 26:
 | `make eco-full-check` | the router's full check of release 1.2's final database in two tilings | pass, 0 markers (315 and 767 in the single tilings) |
 | `make handoff-check` | each hand-off view of release 1.2 read back in the tool that takes it | fail on the UPF only (tool row, tried again); Liberty port timing within 5.0 ps of the flat timing for the late and early figure of every port (1,866 figures of 654 ports) at SS, TT and FF, every other view passes |
 | `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 109 snapshot cases fail on release 1.0 |
-| `make r12-erratum` | release 1.1's RTL under release 1.2's bench must fail each listed case that tests the fix | pass: 53 of 53 fail on release 1.1 (commit 99df181; run 26 ran the first bench's list, 44 of 44) |
+| `make r12-erratum` | release 1.1's RTL under release 1.2's bench must fail each listed case that tests the fix | pass: 53 of 53 fail on release 1.1 (run 32; run 26 ran the first bench's list, 44 of 44) |
 | `make signoff-rtl-alone` | signoff's `rtl` check of releases 1.1 and 1.2, each configuration in a run of its own on the current builds (the stand-in of their `tool:` rows); fails unless each run prints the check's PASS line (seen to fail on run 28's output of release 1.1) |
 | `make eco-misses` | the bench runs listed as misses of the newest release | none listed on release 1.2 |
 
@@ -262,9 +271,10 @@ of its `tool:` row), then the project's own checks on release 1.2's final netlis
 the router's full check of release 1.2's final database, the read-back of the hand-off views,
 `make eco-erratum`, `make r12-erratum` and `make eco-misses`, and fails at the end if any part
 failed. `SIGNOFF_FLAGS=--record` makes the runs write `runs/signoff.csv`. From an empty build folder
-the whole of it took 4 h 41 min on this machine in run 28, which signed off releases 1.0 and
-1.2 side by side and release 1.1 after them: 69 minutes for release 1.0's stages, 33 for release
-1.1's, 22 for release 1.2's, 15 for the views, 92 for the signoff runs and 50 for the own checks.
+the whole of it took 4 h 18 min on this machine in run 32: 78 minutes for release 1.0's stages
+(a CI check ran beside them), 34 for release 1.1's, 21 for release 1.2's, 16 for the views, 54
+for the three signoff runs side by side, 7 for `make signoff-rtl-alone` and 48 for the
+own checks. Run 28, with the signoff runs partly one after another, took 4 h 41 min.
 
 Other targets:
 
