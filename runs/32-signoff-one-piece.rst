@@ -2,9 +2,10 @@ Run 32: one make signoff of three releases, signed off side by side
 ====================================================================
 
 Run 32 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 30eabab with an
-empty build folder, started at 20:40 on 2026-12-26 and ended at 00:58, 4 h 18 min in all. ``make`` ended
-with an error, from ``make handoff-check`` alone (the UPF read-back). For its first half hour a CI check of a
-clean clone ran beside it at ``nice 19``; after that the machine carried only this run. It is
+empty build folder, started at 20:40 on 2026-12-26 and ended at 00:58, 4 h 18 min in all.
+``make`` ended with an error, from ``make handoff-check`` alone (the UPF read-back). For its
+first 18 minutes a CI check of a clean clone ran beside it at ``nice 19``; after that the
+machine carried only this run. It is
 the first ``make signoff`` in which the three configurations are signed off side by side and
 the ``rtl`` items of the ECO releases are ``tool:`` rows (record of run 31), with ``make
 signoff-rtl-alone`` after the whole runs.
