@@ -393,7 +393,7 @@ The tag closes in the cycle of the check, so a duplicate of the same completion 
 next frame slot finds the tag closed and logs ``TAG``. Only accepted frames are checked: a frame
 with a CRC error, a refused frame or a dropped frame never closes a tag.
 
-Replay order is checked after each NAK that the engine sends. Let ``H`` be the highest sequence
+In host role, replay order is checked after each NAK that the engine sends. Let ``H`` be the highest sequence
 number received with a good CRC before the replay begins. Once the frame at ``E`` is accepted
 after the NAK, every good sequenced frame up to ``H`` must arrive in order. A good frame ahead of
 ``E`` while ``E`` is not past ``H`` logs ``ORDER`` (it is also a gap, with its own NAK).
@@ -402,7 +402,9 @@ Memory-module role
 ~~~~~~~~~~~~~~~~~~
 
 Each accepted read or write request enters a 256-entry completion queue, in order. A request
-that arrives at ``E`` with the queue full is refused with a NAK. The engine sends a completion
+that arrives at ``E`` with the queue full is refused with a NAK. Up to three completions are
+taken from the queue ahead of sending, so with the transmit window full a request at ``E`` is
+refused once 259 accepted requests wait for their completions. The engine sends a completion
 for each queued request, in order: a read completion carries the PRBS-31 payload of the
 request's seed; a write completion has a zero payload. A completion echoes the request's
 ``tag``, ``gen``, ``thread`` and ``seed``, and has ``addr`` 0. The payload of each accepted write
@@ -604,7 +606,7 @@ The counters count in the engine from the start of each run and saturate at 2^32
      - counts
    * - 0
      - ``TX_FRAMES``
-     - first sendings of sequenced frames
+     - first sendings of sequenced frames, dropped ones included
    * - 1
      - ``TX_REPLAYS``
      - resent sequenced frames
@@ -625,7 +627,8 @@ The counters count in the engine from the start of each run and saturate at 2^32
      - replay timer expiries
    * - 7
      - ``COMPLETIONS``
-     - host: completions that closed a tag; module: completions sent
+     - host: completions that closed a tag; module: completions at their first sending, dropped
+       ones included
    * - 8
      - ``ERRORS``
      - records handed to the log
@@ -750,8 +753,8 @@ SRAM windows
 ~~~~~~~~~~~~
 
 Each access to a window is one transfer to the always-on memory port, which takes a few
-``clk_link`` cycles and a handshake each way, so ``pready`` stays low for about eight pclk
-cycles.
+``clk_link`` cycles and a handshake each way, so each access takes four wait states with both
+clocks at their rated frequencies.
 
 * A read returns the addressed half of the 64-bit word.
 * A write to the low half (0x...0 and 0x...8) goes to a holding register and returns at once.
@@ -789,6 +792,9 @@ Where requests meet
        so a read never sees half a word
    * - APB read of the log and an engine record on the same word
      - the order is free: the read returns the old or the new record, whole
+   * - ``log_clear`` and an engine record
+     - the order is free: the record is cleared with the older ones, or kept as the first record
+       after the clear at word 0, and ``LOG_PTR`` counts the records kept
    * - tag allocation and a completion on one tag
      - a tag that closes in a cycle can be allocated again from the next cycle; its generation
        then moves on, so a late duplicate of the old completion logs ``TAG``
@@ -1005,5 +1011,6 @@ Test mode
 
 With ``test_mode`` high the reset synchronizers pass the reset pins straight through, every
 clock gate is enabled, and the clamps are held open while ``pwr_good`` is high (closed while it
-is low). Scan chains stay within one power domain and one clock. A chain inverts its data:
+is low). ``STATUS.domain_on`` and ``iso_ack`` still follow the power sequence, not the clamps.
+Scan chains stay within one power domain and one clock. A chain inverts its data:
 ``SDFHx1`` has only an inverted output.
