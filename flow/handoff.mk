@@ -27,10 +27,12 @@ handoff_run = @mkdir -p $(HANDOFF_OUT)/logs; \
 $(handoff_final):
 	@echo "handoff: no $@, run make final first"; exit 1
 
-# Netlists, abstract, pin order and bump map
-$(HANDOFF_OUT)/lex_engine.lef $(HANDOFF_OUT)/lex_engine.v $(HANDOFF_OUT)/lex_engine_pg.v \
+# Netlists, UPF, abstract, pin order and bump map
+# The UPF is upf/lex_engine.upf with the elements of PD_SW from the database.
+$(HANDOFF_OUT)/lex_engine.lef $(HANDOFF_OUT)/lex_engine.v $(HANDOFF_OUT)/lex_engine_pg.v $(HANDOFF_OUT)/lex_engine.upf \
 $(HANDOFF_OUT)/lex_engine_pins.csv $(HANDOFF_OUT)/lex_engine_bumps.csv &: \
-    $(LEX_BUILD)/final.odb $(handoff_tcl) $(lex_dir)/handoff_views.tcl $(lex_dir)/lane_map.csv $(lex_dir)/bumps.csv
+    $(LEX_BUILD)/final.odb $(handoff_tcl) $(lex_dir)/handoff_views.tcl $(lex_dir)/lane_map.csv $(lex_dir)/bumps.csv \
+    upf/lex_engine.upf
 	$(call handoff_run,$(handoff_env) $(handoff_openroad) $(lex_dir)/handoff_views.tcl,$(HANDOFF_OUT)/logs/views.log)
 
 # Liberty, one session for each corner, which writes the late view and the
@@ -54,10 +56,6 @@ $(HANDOFF_OUT)/lex_engine.spef.gz: $(LEX_BUILD)/final.spef
 	for corner in $(handoff_corners); do ln -f $@ $(HANDOFF_OUT)/lex_engine_$$corner.spef.gz; done
 
 $(HANDOFF_OUT)/lex_engine.gds: $(LEX_BUILD)/final.gds
-	@mkdir -p $(HANDOFF_OUT)
-	cp $< $@
-
-$(HANDOFF_OUT)/lex_engine.upf: upf/lex_engine.upf
 	@mkdir -p $(HANDOFF_OUT)
 	cp $< $@
 

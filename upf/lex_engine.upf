@@ -18,11 +18,16 @@ create_supply_set SS_AON -function {power VDD} -function {ground VSS}
 create_supply_set SS_SW -function {power VDD_SW} -function {ground VSS}
 
 # Power domains
-# PD_AON holds the registers, the memory port with the script and log SRAMs, the power
-# sequencer, the clamps and the clock gate of the engine (u_core_icg). The gate stays on VDD
-# so that it can hold the engine's clock low while VDD_SW is off.
+# PD_SW is the engine (u_core) in its fence: its cells, its five SRAMs, the clock tree below
+# its clock gate and the buffers that the flow placed in the fence. Synthesis flattens the
+# design, so the engine is no instance of the netlist. Its elements are the netlist's cells
+# whose power pin is on VDD_SW, by name, which make handoff writes from the final database
+# into the delivered copy of this file, after the command below. Every other cell is in
+# PD_AON: the registers, the memory port with the script and log SRAMs, the power sequencer,
+# the clamps and the clock gate of the engine (u_core_icg). The gate stays on VDD so that it
+# can hold the engine's clock low while VDD_SW is off.
 create_power_domain PD_AON -include_scope -supply {primary SS_AON}
-create_power_domain PD_SW -elements {u_core} -supply {primary SS_SW}
+create_power_domain PD_SW -supply {primary SS_SW}
 
 # Power switch
 # None in the block. The switch is on the board, driving the VDD_SW bumps, and pwr_good

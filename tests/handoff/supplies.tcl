@@ -54,10 +54,12 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $expected]} { fault "[dict size $expected] instances of the database are missing, first [lindex [dict keys $expected] 0]" }
 
-# Domains of the UPF
-# PD_SW is u_core; the always-on units, the clamps and the engine's clock
-# gate are in PD_AON. Cells that the flow added belong to the side of the
-# fence where they stand, which the database already gave.
+# Units of the plan on their supplies
+# The engine's cells (u_core) are on VDD_SW; the always-on units, the
+# clamps and the engine's clock gate on VDD. Cells that the flow added carry
+# no unit's name and take the supply of the side of the fence where they
+# stand, which the database already gave. The UPF's domains are read back
+# against every instance's supply in upf.tcl.
 dict for {name power} $supply_of {
   if {[string match u_core.* $name] && $power ne "VDD_SW"} { fault "$name: in PD_SW but on $power" }
   if {[regexp {^(u_csr|u_pwr|u_aomem|u_iso|u_core_icg)\.} $name] && $power ne "VDD"} { fault "$name: in PD_AON but on $power" }

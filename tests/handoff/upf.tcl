@@ -1,15 +1,21 @@
-# The hand-off UPF of lex_engine, read by OpenROAD on the final database
+# The hand-off UPF of lex_engine, read with the power-aware netlist that is
+# delivered with it
 # OpenROAD's read_upf is the only UPF reader installed, and it lacks most of
 # the file's commands, so the step fails. A plain reading of the file in a
-# safe interpreter then stands in: each command is recorded and its content
-# compared with the final database.
+# safe interpreter then stands in: each command is recorded, and its content
+# is compared with the power-aware netlist, linked in OpenROAD against the
+# kit's and the macros' LEF. Each instance of the netlist must be in the
+# domain whose primary supply has the net on its power pin, by the UPF's
+# element lists alone, and every element that the UPF names must be an
+# instance of the netlist.
 source [file dirname [info script]]/../../flow/lib/platform.tcl
 source [file dirname [info script]]/../../flow/lex_engine/setup.tcl
 source $project_dir/flow/lib/db.tcl
 
 set views [file normalize $::env(HANDOFF_OUT)]
 read_views
-read_db $build_dir/final.odb
+read_verilog $views/lex_engine_pg.v
+link_design lex_engine
 set block [ord::get_db_block]
 
 set channel [open $views/lex_engine.upf]
@@ -17,9 +23,15 @@ set text [read $channel]
 close $channel
 
 # Commands of the file that OpenROAD does not define
+# A command ends at the first line end where the text read so far is
+# complete, so the lines of an element list are no commands.
 set words {}
+set command ""
 foreach line [split $text "\n"] {
-  if {[regexp {^\s*([a-z_]+)} $line -> word] && $word ni $words} { lappend words $word }
+  append command $line "\n"
+  if {![info complete $command]} continue
+  if {[regexp {^\s*([a-z_]+)} $command -> word] && $word ni $words} { lappend words $word }
+  set command ""
 }
 set unknown {}
 foreach word $words {
@@ -61,66 +73,124 @@ proc entries {command} {
   return [lsearch -all -inline -index 0 $recorded $command]
 }
 
-# Supply ports against the block's supply pins
-set ports [lsort [lmap entry [entries create_supply_port] {lindex $entry 1}]]
-set pins {}
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} { lappend pins [$bterm getName] }
+# Power and ground net of every instance of the netlist
+set power_of {}
+set netlist_supplies {}
+foreach inst [$block getInsts] {
+  set power {}
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [expr {[$iterm getNet] eq "NULL" ? "none" : [[$iterm getNet] getName]}]
+    if {$type eq "POWER"} { lappend power $net }
+    if {$net ni $netlist_supplies} { lappend netlist_supplies $net }
+  }
+  # The database escapes the brackets of a name with a backslash, which the
+  # netlist and the UPF do not
+  dict set power_of [regsub -all {\\(.)} [$inst getName] {\1}] [lsort -unique $power]
 }
-if {$ports ne [lsort -unique $pins]} { lappend faults "supply ports {$ports}, the block's supply pins {[lsort -unique $pins]}" }
 
-# Domains: PD_SW is u_core on VDD_SW, the other units on VDD
-# Cells that the flow added (taps, tree and repair buffers) carry no unit's
-# name and take the supply of the side of the fence where they stand.
+# Supply ports against the netlist's supply ports
+set ports [lsort [lmap entry [entries create_supply_port] {lindex $entry 1}]]
+set supply_ports [lsort [lmap net $netlist_supplies {expr {[$block findBTerm $net] eq "NULL" ? "$net (no port)" : $net}}]]
+if {$ports ne $supply_ports} { lappend faults "supply ports {$ports}, the netlist's supplies {$supply_ports}" }
+
+# Domains, their elements and their primary supplies
 set domains [lsort [lmap entry [entries create_power_domain] {lindex $entry 1}]]
-if {$domains ne {PD_AON PD_SW}} { lappend faults "power domains {$domains}, PD_AON and PD_SW expected" }
-set switched [lsearch -inline -index 1 [entries create_power_domain] PD_SW]
-set elements [option $switched -elements]
+if {[lsort -unique $domains] ne {PD_AON PD_SW}} { lappend faults "power domains {[lsort -unique $domains]}, PD_AON and PD_SW expected" }
 set sets {}
 foreach entry [entries create_supply_set] {
-  dict set sets [lindex $entry 1] [lmap function [lsearch -all -inline -exact -not [lrange $entry 2 end] -function] {lindex $function 1}]
+  set functions {}
+  foreach index [lsearch -all -exact $entry -function] {
+    lassign [lindex $entry $index+1] function net
+    dict set functions $function $net
+  }
+  dict set sets [lindex $entry 1] $functions
 }
-set switched_supply [lindex [dict get $sets [lindex [option $switched -supply] 1]] 0]
-set on_switched 0
-foreach inst [$block getInsts] {
-  set power ""
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} { set power [[$iterm getNet] getName] }
+set domain_of {}
+set scope_domain ""
+set primary {}
+set named 0
+set missing {}
+foreach entry [entries create_power_domain] {
+  set domain [lindex $entry 1]
+  set supply [option $entry -supply]
+  if {$supply ne ""} {
+    lassign $supply handle set
+    if {$handle ne "primary" || ![dict exists $sets $set power]} {
+      lappend faults "$domain: supply {$supply}, a primary supply set with a power function expected"
+    } else {
+      dict set primary $domain [dict get $sets $set power]
+    }
   }
-  set inside 0
-  foreach element $elements {
-    if {[string match $element.* [$inst getName]]} { set inside 1 }
+  if {"-include_scope" in $entry} {
+    if {$scope_domain ne ""} { lappend faults "$domain and $scope_domain both include the scope" }
+    set scope_domain $domain
   }
-  if {$inside && $power ne $switched_supply} { lappend faults "[$inst getName]: in PD_SW ($elements) but on $power" }
-  if {!$inside && [string match u_*.* [$inst getName]] && $power eq $switched_supply} {
-    lappend faults "[$inst getName]: on $power outside PD_SW"
+  foreach element [option $entry -elements] {
+    incr named
+    if {[dict exists $domain_of $element]} {
+      lappend faults "$element: named in [dict get $domain_of $element] and $domain"
+    } elseif {![dict exists $power_of $element]} {
+      lappend missing $element
+    }
+    dict set domain_of $element $domain
   }
-  incr on_switched $inside
+}
+if {[llength $missing]} {
+  lappend faults "[llength $missing] elements are no instance of the netlist: [lrange $missing 0 9]"
+}
+
+# Each instance against its domain's primary supply
+set members {}
+set wrong {}
+dict for {name power} $power_of {
+  set domain [expr {[dict exists $domain_of $name] ? [dict get $domain_of $name] : $scope_domain}]
+  if {$domain eq ""} {
+    lappend wrong "$name: in no domain, on {$power}"
+    continue
+  }
+  dict incr members $domain
+  if {![dict exists $primary $domain]} continue
+  if {$power ne [dict get $primary $domain]} {
+    lappend wrong "$name: in $domain on [dict get $primary $domain] by the UPF, its power pin on {$power}"
+  }
+}
+if {[llength $wrong]} {
+  foreach line [lrange $wrong 0 9] { lappend faults $line }
+  lappend faults "[llength $wrong] instances of [dict size $power_of] are not in the domain of their power pin's supply"
 }
 
 # Isolation as built: AND2 clamps in the parent, enabled by clamp_open low
 set isolation [lsearch -inline -index 1 [entries set_isolation] ISO_SW_OUT]
 set signal [option $isolation -isolation_signal]
-if {[option $isolation -location] ne "parent" || [option $isolation -clamp_value] ne "0"
+if {[option $isolation -domain] ne "PD_SW" || [option $isolation -location] ne "parent" || [option $isolation -clamp_value] ne "0"
     || [option $isolation -isolation_sense] ne "low" || [$block findNet $signal] eq "NULL"} {
-  lappend faults "isolation {$isolation}: clamps to 0 in the parent on $signal low expected, with $signal in the database"
+  lappend faults "isolation {$isolation}: clamps of PD_SW to 0 in the parent on $signal low expected, with $signal in the netlist"
 }
 set clamps 0
 foreach inst [$block getInsts] {
-  if {[string match u_iso.u_clamp_* [$inst getName]] && [string match AND2* [[$inst getMaster] getName]]} { incr clamps }
+  if {[string match u_iso.u_clamp_* [$inst getName]] && [string match AND2* [[$inst getMaster] getName]]} {
+    incr clamps
+    set name [regsub -all {\\(.)} [$inst getName] {\1}]
+    if {[dict exists $domain_of $name] && [dict get $domain_of $name] ne $scope_domain} {
+      lappend faults "$name: a clamp in [dict get $domain_of $name], not in the parent"
+    }
+  }
 }
-if {$clamps == 0} { lappend faults "no AND2 clamp under u_iso in the database" }
+if {$clamps == 0} { lappend faults "no AND2 clamp under u_iso in the netlist" }
 
 # Power states: VDD_SW may be off with VDD on
 set states [lmap entry [entries add_pst_state] {option $entry -state}]
 if {{ON OFF GND} ni $states || {ON ON GND} ni $states} { lappend faults "power states {$states}: VDD_SW off and on with VDD on expected" }
 
+set membership [join [lmap domain [lsort [dict keys $members]] {expr {"$domain [dict get $members $domain] on [expr {[dict exists $primary $domain] ? [dict get $primary $domain] : "no supply"}]"}}] ", "]
 if {[llength $faults]} {
   foreach line $faults { puts "  $line" }
-  error "upf: stand-in reading finds [llength $faults] faults[expr {$read_error ne "" ? "; $read_error" : ""}]"
+  error "upf: stand-in reading finds [llength $faults] faults ($membership)[expr {$read_error ne "" ? "; $read_error" : ""}]"
 }
-utl::report "Check upf stand-in: [llength $recorded] commands read, domains $domains, PD_SW $elements with $on_switched instances on $switched_supply, $clamps clamps on $signal, states [llength $states]"
+utl::report "Check upf stand-in: [llength $recorded] commands read, [dict size $power_of] instances of lex_engine_pg.v each in the domain of its power pin's supply ($membership), $named elements named, $clamps clamps on $signal, states [llength $states]"
 if {$read_error ne ""} {
   error "upf: $read_error"
 }
-utl::report "Check upf: read, domains $domains"
+utl::report "Check upf: read, domains [lsort -unique $domains]"
