@@ -400,7 +400,15 @@ that they equal the ones just built.
        ``VSS``
    * - UPF
      - ``lex_engine.upf``
-     - supply ports, the switched domain ``PD_SW`` (``u_core``) and its isolation as built
+     - supply ports, the two domains, the isolation as built and the power states.
+       ``upf/lex_engine.upf`` with the elements of ``PD_SW`` written from the final database:
+       every cell of the netlists whose power pin is on ``VDD_SW`` (the engine's cells and
+       SRAMs, the clock tree below ``u_core_icg`` and the buffers in the fence), by its name in
+       the netlists without Verilog's escape (``u_core.ack_number[0]_reg`` for
+       ``\u_core.ack_number[0]_reg``). Every other cell is in ``PD_AON``, which includes the
+       scope. The fill, decap and tap cells of ``PD_SW`` stand in a second element list of their
+       own, since only ``lex_engine_pg.v`` holds them: a tool that reads the UPF with the plain
+       netlist finds those names absent
    * - LEF
      - ``handoff/lex_engine.lef``
      - the block's size, every signal pin on its layer and edge, the supply pins under the bumps,
