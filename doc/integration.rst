@@ -498,7 +498,7 @@ period), and a figure on one side only fails.
 
    * - part
      - how
-     - result (release 1.2, run 26)
+     - result (release 1.2, run 33)
    * - timing, flat
      - OpenSTA in OpenROAD on the plain netlist and SPEF at each corner, every loaded net
        annotated, every port at zero delay from each clock at the port, the two clocks
@@ -535,14 +535,19 @@ period), and a figure on one side only fails.
      - pass: 135,632 instances
    * - UPF
      - OpenROAD's ``read_upf``, the only UPF reader installed, then a plain reading of the file
-       that compares its supply ports, domains, isolation and power states with the final database
+       with the power-aware netlist linked in OpenROAD: each instance in the domain whose
+       primary supply is the net on its power pin, by the element lists alone, every element an
+       instance of the netlist, the supply ports against the netlist's supplies, the isolation
+       and the power states
      - fail: ``read_upf`` stops at ``upf_version`` and lacks 8 of the file's 11 commands (the
-       supply ports, nets and sets and the power states). The plain reading passes: 36,252
-       instances of ``u_core`` on ``VDD_SW``, 719 clamps on ``clamp_open``
+       supply ports, nets and sets and the power states). The plain reading passes: 102,643
+       instances in ``PD_SW`` on ``VDD_SW`` and 32,989 in ``PD_AON`` on ``VDD``, 719 clamps on
+       ``clamp_open``
 
-The read-back of release 1.2's views in run 26 (``make signoff``) gave the same results: 1,866
-late and early figures of 654 ports within 5.0 ps of the flat timing at SS, TT and FF (-3.03 ps
-the largest, at the APB outputs), 135,632 instances in the GDS, and the UPF as above.
+The stand-in reading of the UPF passes on release 1.1's and release 1.0's views of run 33 too
+(102,643 instances in ``PD_SW``, and 32,948 and 32,920 in ``PD_AON``). On release 1.2's views
+with the UPF that named ``u_core`` as the element of ``PD_SW``, it fails: ``u_core`` is no
+instance of the netlist, and 102,643 instances on ``VDD_SW`` are in ``PD_AON`` by that UPF.
 
 Estimates
 ---------
@@ -555,14 +560,14 @@ rests on them.
 What was signed off
 -------------------
 
-Releases 1.0 and 1.1 are signed off (runs 16, 21 and 22), and release 1.2 has SIGNOFF PASS on
-its own configuration. Release 1.2: ``make signoff`` from a clean checkout of commit 39e29b6
-(run 26) rebuilt releases 1.0 and 1.1 byte for byte and built release 1.2, and ``signoff run``
-on release 1.2's configuration at commit 24f88a5 on those builds (run 27) gave SIGNOFF PASS in
-all three modes at SS, TT and FF, and the release bars of sign-off passed on the same database. The three releases have not yet passed together in one ``make
-signoff``: release 1.1's ``rtl`` check failed in run 26 and passed when run again alone on the
-same build. The hand-off views in ``handoff/`` come from release 1.2's final database. The table
-gives release 1.2's figures; releases 1.0's and 1.1's are equal where not stated.
+The three releases are signed off. ``make signoff`` at commit b256627 (run 33), on layouts built
+from an empty build folder, gave releases 1.0 and 1.1 SIGNOFF PASS; in the same run release 1.2's
+bench was stopped by the machine's out-of-memory killer. ``signoff run`` on release 1.2's
+configuration alone on run 33's builds (run 34) gave SIGNOFF PASS in all three modes at SS, TT
+and FF, with its figures equal to those recorded in run 27, where the release bars of sign-off
+passed on the same database. The hand-off views in ``handoff/`` come from release 1.2's final
+database. The table gives release 1.2's figures; releases 1.0's and 1.1's are equal where not
+stated.
 
 .. list-table::
    :header-rows: 1
@@ -573,28 +578,29 @@ gives release 1.2's figures; releases 1.0's and 1.1's are equal where not stated
      - run
    * - function, logic, crossings, placement, routing, DRC, LVS, power, clocks, constraints,
        committed views equal to the built ones
-     - pass (30 checks, ``frozen`` and the ECO's goals among them)
-     - run 27
+     - pass (31 checks, ``frozen``, the ECO's goals and the record of run 27's figures among
+       them)
+     - run 34
    * - setup at SS, all modes
      - pass, +14.5 ps
-     - run 27
+     - run 34
    * - hold at SS, TT and FF, all modes
      - pass, +3.0 ps at FF
-     - run 27
+     - run 34
    * - slew and capacitance
      - pass, worst slew 267 ps against 320 ps
-     - run 27
+     - run 34
    * - static IR at the workload's power
      - pass, worst 2.02% (``VDD_SW``) against 2.4%
-     - run 27
+     - run 34
    * - scan shift, four-state reset and isolation simulations, SLVT share, utilization, clock
        report, the ECOs' wire checks, the router's full check
      - pass
-     - run 26
+     - run 33
    * - read-back of the views
-     - pass, early and late figures of every port, but the UPF, which OpenROAD's ``read_upf``
-       cannot read; its plain reading passes
-     - run 26
+     - pass, early and late figures of every port and the UPF's domains against the
+       power-aware netlist, but OpenROAD's ``read_upf`` cannot read the UPF
+     - run 33
    * - a chip-level placement and route of the abstract, DRC with SRAM layouts
      - not run; the kit has no SRAM layout
      -

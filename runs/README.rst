@@ -354,6 +354,29 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,083
      - 55.1%
+   * - 33
+     - three releases, ``make signoff`` at b256627 on layouts built from an empty build folder at
+       8a783d1 (unchanged inputs), the UPF's ``PD_SW`` from the final database
+     - releases 1.0 and 1.1 SIGNOFF PASS, release 1.2 SIGNOFF FAIL (``bench`` stopped by the
+       out-of-memory killer, then ``goals``); the new UPF read-back passes on every release and
+       fails on the old UPF; 1 h 26 min
+     - +14.5
+     - 0
+     - +3.0
+     -
+     - 0
+     - 59,083
+     - 55.1%
+   * - 34
+     - release 1.2's configuration alone on run 33's builds, ``-j 8``
+     - SIGNOFF PASS (31 checks, ``record`` compared)
+     - +14.5
+     - 0
+     - +3.0
+     -
+     - 0
+     - 59,083
+     - 55.1%
 
 Records:
 
@@ -409,6 +432,9 @@ Records:
   comes with ``gatesim`` in the same run, and is a race against its own time-out.
 * `32-signoff-one-piece.rst`: one ``make signoff`` with the three releases signed off side by
   side: releases 1.0 and 1.1 SIGNOFF PASS, release 1.2 SIGNOFF OPEN on its ``rtl`` tool row.
+* `33-upf-domains.rst`: runs 33 and 34, the UPF's ``PD_SW`` written from the final database and
+  its read-back against the power-aware netlist, ``make signoff`` with release 1.2's bench
+  stopped by the out-of-memory killer, and release 1.2 signed off in a run of its own.
 
 `signoff.csv` holds signoff's main figures of releases 1.0 and 1.1 from run 21, written again unchanged
 by runs 22 and 26 (by `signoff run --record`, the rows named after each configuration), and

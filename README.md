@@ -35,33 +35,26 @@ bench changes as patches that make applies to a copy (`eco/*.patch` for release 
 
 | release | commit | run | sign-off | what it is |
 |---|---|---|---|---|
-| 1.2 | 24f88a5 | run 27 on run 26's build (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (30 checks), `--release` passed (31); SIGNOFF OPEN in run 32's one `make signoff` (`rtl`, a `tool:` row) | release 1.1 with the S16 fix and its class, by ECO; **not signed off in one `make signoff` with the other two** |
-| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte; `rtl` failed in runs 26 and 28 and passed alone; SIGNOFF PASS again in run 32's one `make signoff` |
-| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26 byte for byte, and in runs 28 and 32 with identical DEF and netlist; SIGNOFF PASS in run 32's one `make signoff` |
+| 1.2 | b256627 | run 34 on run 33's builds (`runs/33-upf-domains.rst`); first run 27 at 24f88a5 (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (31 checks, `record` against run 27's figures), `--release` passed in run 27 (31); not PASS in a whole `make signoff`: FAIL in run 33 (`bench` stopped by the out-of-memory killer), OPEN in run 32 (`rtl`, a `tool:` row) | release 1.1 with the S16 fix and its class, by ECO; **not signed off in one `make signoff` with the other two** |
+| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte; `rtl` failed in runs 26 and 28 and passed alone; SIGNOFF PASS again in the one `make signoff` of runs 32 and 33 |
+| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26 byte for byte, and in runs 28 and 32 with identical DEF and netlist, and in run 33 with its recorded figures unchanged; SIGNOFF PASS in the one `make signoff` of runs 32 and 33 |
 
-**Release 1.2 is not signed off in one `make signoff` with the other two.** In run 32
-(`runs/32-signoff-one-piece.rst`), `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-commit 30eabab with an empty build folder rebuilt all three releases (netlists and DEF identical
-to runs 26 and 28, `runs/signoff.csv` written again unchanged) and gave release 1.0 **SIGNOFF
-PASS** (29 checks) and release 1.1 **SIGNOFF PASS** (30 checks), but release 1.2 **SIGNOFF
-OPEN**: 29 checks passed and `rtl` failed with 328 registers unmatched, on its `tool:` row. The
-`rtl` check takes a slow path whenever `gatesim` runs in the same signoff run and then passes or
-fails by a race with its own time-out (run 31; see Open below); in run 32 release 1.1 won that
-race after 34 minutes and release 1.2 lost it after 40. Run alone on the same build, by `make
-signoff-rtl-alone` inside the same `make signoff`, the `rtl` check passed on both ECO releases
-(release 1.2 in 408 s, release 1.1 in 423 s). The project's own checks passed on release 1.2's
-final netlist and database, except the read-back of the UPF (the `tool:` row), and `make
-eco-erratum` ran through this time. Release 1.2's
-**SIGNOFF PASS** stands from a run of its configuration alone, run 27: `signoff run
-signoff/lex_engine_1.2.toml --record` on a clean clone of commit 24f88a5 with a copy of run 26's
-builds gave 30 checks passed (`frozen`, `equiv` against the ECO's netlist, `rtl` against the
-patched RTL, the ECO's goals, bench, gate simulation, coverage and mutants among them), and
-`signoff run --release` then passed the release bars (31 checks). The commits after 24f88a5
-change documents, records, the pending list, the picture, the order of the signoff runs in `make
-signoff`, the printing of the two erratum targets and the targets `make r12-faults` (run 29) and
-`make signoff-rtl-alone`. They change no input of a layout stage, and of the signoff checks only
-`runs/signoff.csv`, into which run 27 wrote release 1.2's figures, and the pending list. The commits after
-30eabab, run 32's, change only documents, records and the wording of the pending list's rows.
+**Release 1.2 is not signed off in one `make signoff` with the other two.** The newest whole
+run, run 33 (`runs/33-upf-domains.rst`), was `make signoff SIGNOFF_FLAGS=--record` at commit
+b256627 on layouts built from an empty build folder at commit 8a783d1 in the same clone (no
+input of a layout stage differs between the two commits). It gave release 1.0 **SIGNOFF PASS**
+(29 checks) and release 1.1 **SIGNOFF PASS** (30 checks), but release 1.2 **SIGNOFF FAIL**: the
+kernel's out-of-memory killer stopped the Verilator build of its bench while the three signoff
+runs side by side held the machine's 47 GiB, and `goals` then had no throughput figures; its
+other 28 checks passed, `rtl` and `gatesim` among them. In run 32 release 1.2 ended SIGNOFF OPEN
+on its `rtl` tool row (see Open). Release 1.2's **SIGNOFF PASS** comes from a run of its
+configuration alone: run 34, `signoff run signoff/lex_engine_1.2.toml` at commit b256627 on run
+33's builds, passed 31 checks, among them `record`, which compared 20 figures with those that
+run 27 recorded and passed; in run 27 `signoff run --release` passed the release bars (31
+checks) on run 26's build of the release. In run 33 `make signoff-rtl-alone` passed and the project's own checks passed on
+release 1.2's final netlist and database, except OpenROAD's `read_upf` (the `tool:` row); the
+read-back of the hand-off UPF against the power-aware netlist passed. The commits after b256627
+change documents, records and the pending list.
 
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
@@ -125,6 +118,14 @@ Closed:
   snapshot at W+63 and W+65) were seen to fail on six damaged copies of release 1.2's RTL (run 29,
   `make r12-faults`, `runs/29-r12-faults.rst`). Each other new check was seen to fail on release
   1.1 or on a damaged scratch copy of the sequencer.
+- The hand-off UPF puts every instance of the delivered netlists in the domain of its power
+  pin's supply: `make handoff` writes `PD_SW`'s elements from the final database, every cell
+  whose power pin is on `VDD_SW` by its netlist name (102,643 in each release: 36,252 of the
+  engine's cells, 7,031 clock tree and repair cells that the flow added in the fence, and 59,360
+  fill, decap and tap cells), and the read-back links the power-aware netlist and checks every
+  instance's domain by the UPF against the net on its power pin, with no exemption by name. It
+  passes on the views of all three releases and fails on release 1.2's views with a UPF whose
+  `PD_SW` is `u_core` (run 33).
 
 Open:
 
@@ -148,11 +149,21 @@ Open:
   the first with the three configurations side by side, release 1.1's `rtl` passed after 34
   minutes on the slow path and release 1.2's failed after 40, so releases 1.0 and 1.1 have
   SIGNOFF PASS from one `make signoff` and release 1.2 only SIGNOFF OPEN. Release 1.2's SIGNOFF
-  PASS stands from run 27, a run of its configuration alone on run 26's builds.
+  PASS stands from run 27, a run of its configuration alone on run 26's builds. In run 33 every
+  `rtl` check passed, beside `gatesim` too, and release 1.2 failed `bench` instead (next item);
+  its SIGNOFF PASS comes from run 34, a run of its configuration alone on run 33's builds.
+- `make signoff` runs the three signoff configurations side by side at 5 cores each, and that can
+  need more memory than the machine's 47 GiB: in run 33 the kernel's out-of-memory killer stopped
+  the Verilator build of release 1.2's bench (6.7 GB resident), so release 1.2 failed `bench` and
+  `goals` in that run. Release 1.2 alone at 8 cores peaked at 31.6 GB in use (run 34, beside the
+  own checks). `make signoff` is unchanged.
 - The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
   8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
-  it `make signoff` end with an error). Tried again in runs 21, 22, 26 and 31 (OpenROAD 26Q2). A plain reading of the file
-  against the final database stands in and passes.
+  it `make signoff` end with an error). Tried again in runs 21, 22, 26, 31 and 33 (OpenROAD
+  26Q2). A plain reading of the file with the power-aware netlist stands in and passes (above).
+- The UPF's second element list names the 59,360 fill, decap and tap cells on `VDD_SW`, which
+  only the power-aware netlist holds, so a tool that reads the UPF with the plain netlist finds
+  those names absent (`doc/integration.rst`, Hand-off views).
 - `VDD_SW` drops 2.02% at the workload's power in releases 1.1 and 1.2, 0.02 points over the
   2.0% that the grid was designed for (signoff's limit of 2.4% is met; 2.52% at 1.25 times the power, against 3%).
 - The global-route estimate with the project's wire RC, fitted on run 09, misses its own bounds
@@ -186,8 +197,8 @@ Open:
 
 ## Targets and results
 
-Figures are signoff's for release 1.2, from run 27 (`runs/26-signoff-three-releases.rst`:
-`signoff run` at commit 24f88a5 on run 26's builds), unless another source is named. Release
+Figures are signoff's for release 1.2, from run 34 (`runs/33-upf-domains.rst`: `signoff run` at
+commit b256627 on run 33's builds; run 27 gave the same), unless another source is named. Release
 1.1's are in the run 22 record and beside release 1.2's in the run 26 record, release 1.0's in
 `runs/16-signoff.rst`. `runs/README.rst` has the table of runs.
 
@@ -207,15 +218,15 @@ Figures are signoff's for release 1.2, from run 27 (`runs/26-signoff-three-relea
 | ECO: cells added, cells removed, nets rerouted | at most 53, 32 and 500, set from the synthesized patch (`signoff/lex_engine_1.2.toml`) | 46, 32, 381 | signoff `frozen`, `goals` |
 | ECO: ports, pins, pin order, outline, placement, clock tree of release 1.1 | unchanged but the 32 swept cells and 2 new registers | pass | signoff `frozen` |
 | ECO: untouched wires | as in release 1.1 | 0 nets changed (372 routed, 32 removed) | `make r12-patch-wires`, `make eco-wires` |
-| router's full check of the final database | no marker | 0 (in two tilings, run 26) | `make eco-full-check` |
+| router's full check of the final database | no marker | 0 (in two tilings, run 33) | `make eco-full-check` |
 | mutants, coverage | signoff's bars | 30 of 30 and 20 of 20 control mutants caught (1 equivalent); 98.6% of lines, 98.4% of branches | signoff `mutants`, `coverage` |
-| SLVT share of cells | at most 32% | 1.81% (985 of 54,291 cells, taps and fill not counted) | `make slvt-share` (run 26) |
-| utilization of the core | 53%, allowed 52% to 60% | 53.40% placed, 55.10% final (cells, taps and macros) | `make util-check` (run 26) |
+| SLVT share of cells | at most 32% | 1.81% (985 of 54,291 cells, taps and fill not counted) | `make slvt-share` (run 33) |
+| utilization of the core | 53%, allowed 52% to 60% | 53.40% placed, 55.10% final (cells, taps and macros) | `make util-check` (run 33) |
 | DRC, LVS | no class beyond a stock block's; pins on their nets | pass (the kit has no LVS deck: metal traced to pins) | signoff `drc`, `lvs` |
 | cells | about 48,000 planned | 50,381 at synthesis (release 1.0; the signoff netlist of release 1.2 has 50,402); 54,291 placed without taps (59,083 with the 4,792 taps) | signoff `size`, flow |
 
-The project's own checks on release 1.2's final netlist and database, in run 32 (the same figures as in
-runs 26 and 28):
+The project's own checks on release 1.2's final netlist and database, in run 33 (the same figures as in
+runs 26, 28 and 32):
 
 | check | what it judges | result |
 |---|---|---|
@@ -227,7 +238,7 @@ runs 26 and 28):
 | `make clock-report` | skew by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | pass: always-on `clk_link` flops 26.4 ps at SS, engine branch 41.4 ps, PHY port registers within 23.3 ps of their mean, slew 44.8 ps |
 | `make eco-wires`, `make eco-patch-wires`, `make r12-patch-wires` | wires of the nets that release 1.0's ECO round, the two ECOs' routing rounds and their repair rounds did not route are as they were | pass (0, 437, 0, 372 and 0 nets rerouted, no other wire changed) |
 | `make eco-full-check` | the router's full check of release 1.2's final database in two tilings | pass, 0 markers (315 and 767 in the single tilings) |
-| `make handoff-check` | each hand-off view of release 1.2 read back in the tool that takes it | fail on the UPF only (tool row, tried again); Liberty port timing within 5.0 ps of the flat timing for the late and early figure of every port (1,866 figures of 654 ports) at SS, TT and FF, every other view passes |
+| `make handoff-check` | each hand-off view of release 1.2 read back in the tool that takes it | fail on `read_upf` only (tool row, tried again); the UPF's stand-in reading puts each of the power-aware netlist's 135,632 instances in the domain of its power pin's supply (102,643 in `PD_SW`, 32,989 in `PD_AON`); Liberty port timing within 5.0 ps of the flat timing for the late and early figure of every port (1,866 figures of 654 ports) at SS, TT and FF, every other view passes |
 | `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 109 snapshot cases fail on release 1.0 |
 | `make r12-erratum` | release 1.1's RTL under release 1.2's bench must fail each listed case that tests the fix | pass: 53 of 53 fail on release 1.1 (run 32; run 26 ran the first bench's list, 44 of 44) |
 | `make signoff-rtl-alone` | signoff's `rtl` check of releases 1.1 and 1.2, each configuration in a run of its own on the current builds (the stand-in of their `tool:` rows); fails unless each run prints the check's PASS line (seen to fail on run 28's output of release 1.1) |
@@ -274,7 +285,10 @@ failed. `SIGNOFF_FLAGS=--record` makes the runs write `runs/signoff.csv`. From a
 the whole of it took 4 h 18 min on this machine in run 32: 78 minutes for release 1.0's stages
 (a CI check ran beside them), 34 for release 1.1's, 21 for release 1.2's, 16 for the views, 54
 for the three signoff runs side by side, 7 for `make signoff-rtl-alone` and 48 for the
-own checks. Run 28, with the signoff runs partly one after another, took 4 h 41 min.
+own checks. Run 28, with the signoff runs partly one after another, took 4 h 41 min. On the
+machine of run 33 the layout stages of the three releases took 50, 24 and 20 minutes, and `make
+signoff` on those builds 1 h 26 min (views 11 minutes, signoff runs 39, `make signoff-rtl-alone`
+6, own checks 30). The three signoff runs side by side can exceed the machine's memory (Open).
 
 Other targets:
 
@@ -331,7 +345,7 @@ needs Debian's `rumur` and a C compiler.
 | `flow/` | the Tcl flow: `flow/lib/` shared, `flow/lex_engine/` per-block setup, floorplan, grid, placement, clock, ECO and hand-off files, lane map and bump map |
 | `handoff/` | the hand-off views that integration takes from the repository (LEF, late and early Liberty per corner, bump map, pin order), generated by `make handoff-update` |
 | `tests/` | the project's own checks: scan shift, four-state reset and isolation, SLVT share, utilization, hand-off read-back |
-| `upf/` | the UPF of the two supplies |
+| `upf/` | the power intent of the two supplies, which `make handoff` completes with `PD_SW`'s elements from the final database |
 | `signoff/` | the sign-off configurations of release 1.0 (`lex_engine.toml`), 1.1 (`lex_engine_eco.toml`) and 1.2 (`lex_engine_1.2.toml`), their shared part, the locked limits, the small configurations of the erratum and miss targets, and the pending list |
 | `eco/` | release 1.1: the RTL and bench patches, the cone copy, the routing rounds and the held-wire route, and its make file; `eco/1.2/`: release 1.2's RTL and bench patches and make files, which use the same scripts |
 | `runs/` | the table of runs and a record of each run that decided something |
