@@ -68,6 +68,11 @@ release's views: release 1.2 102,643 instances in ``PD_SW`` and 32,989 in ``PD_A
 in ``PD_AON``, release 1.0 102,643 and 32,920, each instance on its domain's supply, 719
 clamps on ``clamp_open``. ``read_upf`` still stops at ``upf_version`` (the ``tool:`` row).
 
+``make handoff-check HANDOFF_FAULT=1`` on release 1.2's views, after run 34, failed in each of
+its 15 parts. The UPF's part found both of its damages: the one cell whose power pin the
+damaged power-aware netlist moves to ``VDD`` (``u_core.u_tx.ack_expected[0]_reg``, in ``PD_SW``
+by the UPF), and the isolation sense turned high.
+
 Run 33: make signoff
 --------------------
 
