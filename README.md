@@ -121,7 +121,7 @@ Closed:
 - The hand-off UPF puts every instance of the delivered netlists in the domain of its power
   pin's supply: `make handoff` writes `PD_SW`'s elements from the final database, every cell
   whose power pin is on `VDD_SW` by its netlist name (102,643 in each release: 36,252 of the
-  engine's cells, 7,031 clock tree and repair cells that the flow added in the fence, and 59,360
+  engine's cells, 7,031 clock tree, hold and repair cells that the flow added in the fence, and 59,360
   fill, decap and tap cells), and the read-back links the power-aware netlist and checks every
   instance's domain by the UPF against the net on its power pin, with no exemption by name. It
   passes on the views of all three releases and fails on release 1.2's views with a UPF whose
