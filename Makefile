@@ -44,46 +44,54 @@ early: place
 
 # The whole sign-off: release 1.0 from a clean checkout to GDS, the ECOs of release 1.1 on its
 # final database and of release 1.2 on release 1.1's, the hand-off views of all three, the
-# command on the three configurations in every mode, and the project's own checks on the newest
-# release's final netlist and database and the read-back of its views.
+# command on the three configurations in every mode, the project's own checks on the newest
+# release's final netlist and database, and the read-back of the views of all three.
 # Every part runs, and the target fails at the end if any part failed; the failures that
 # are known stand in signoff/pending.
 # SIGNOFF_FLAGS=--record makes the runs write runs/signoff.csv, for the run of record.
-# The three configurations are signed off side by side, at 5 cores each, then the rtl check of
-# the ECO releases in runs of its own (the stand-in of signoff/pending), then the own checks.
+# The three configurations are signed off one after another, at 8 cores each, since side by
+# side they can need more memory than the machine's 47 GiB (one run at 8 cores beside the own
+# checks peaked at 31.6 GB). The own checks run beside them on the newest release's builds,
+# one at a time, their log printed once the three runs have ended. Then the rtl check of the
+# ECO releases runs in runs of its own (the stand-in of signoff/pending).
 # Beside gatesim the rtl check of an ECO release takes a slow path that may outlast its
 # time-out, in any order of the runs (record of run 31); alone it passes.
 R12_FINAL_CHECKS = LEX_BUILD=$(r12_layout) TESTS_NETLIST=$(r12_layout)/final.v TESTS_ODB=$(r12_layout)/final.odb \
   TESTS_STITCH_LOG=$(r12_layout)/patch.log TESTS_BUILD=build/scripts-1.2
+signoff_runs := $(CONFIG):full $(ECO_CONFIG):eco $(R12_CONFIG):release-1.2
 signoff: final eco-final r12-final
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) handoff HANDOFF_OUT=build/handoff-1.0 || status=1; \
 	$(MAKE) handoff LEX_BUILD=$(eco_layout) HANDOFF_OUT=build/handoff-1.1 || status=1; \
 	$(MAKE) handoff LEX_BUILD=$(r12_layout) || status=1; \
-	signoff run $(CONFIG) --out build/signoff/full -j 5 $(SIGNOFF_FLAGS) > build/signoff/full.out 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) --out build/signoff/eco -j 5 $(SIGNOFF_FLAGS) > build/signoff/eco.out 2>&1 & r11=$$!; \
-	signoff run $(R12_CONFIG) --out build/signoff/release-1.2 -j 5 $(SIGNOFF_FLAGS) > build/signoff/release-1.2.out 2>&1 & r12=$$!; \
-	wait $$release || status=1; cat build/signoff/full.out; \
-	wait $$r11 || status=1; cat build/signoff/eco.out; \
-	wait $$r12 || status=1; cat build/signoff/release-1.2.out; \
+	( checks=0; \
+	  $(MAKE) scan-sim $(R12_FINAL_CHECKS) || checks=1; \
+	  $(MAKE) xreset-sim $(R12_FINAL_CHECKS) || checks=1; \
+	  $(MAKE) iso-sim $(R12_FINAL_CHECKS) || checks=1; \
+	  $(MAKE) slvt-share $(R12_FINAL_CHECKS) || checks=1; \
+	  $(MAKE) util-check TESTS_ODB=$(LEX_BUILD)/place.odb || checks=1; \
+	  $(MAKE) util-check $(R12_FINAL_CHECKS) || checks=1; \
+	  $(MAKE) clock-report LEX_BUILD=$(r12_layout) || checks=1; \
+	  $(MAKE) eco-wires || checks=1; \
+	  $(MAKE) eco-patch-wires || checks=1; \
+	  $(MAKE) eco-wires LEX_BUILD=$(eco_layout) || checks=1; \
+	  $(MAKE) r12-patch-wires || checks=1; \
+	  $(MAKE) eco-wires LEX_BUILD=$(r12_layout) || checks=1; \
+	  $(MAKE) eco-full-check LEX_CHECK_ODB=$(r12_layout)/final.odb LEX_CHECK_REPORT=$(R12_BUILD)/full_check/final.rpt || checks=1; \
+	  $(MAKE) handoff-check LEX_BUILD=$(r12_layout) || checks=1; \
+	  $(MAKE) handoff-check LEX_BUILD=$(eco_layout) HANDOFF_OUT=build/handoff-1.1 || checks=1; \
+	  $(MAKE) handoff-check HANDOFF_OUT=build/handoff-1.0 || checks=1; \
+	  $(MAKE) eco-erratum || checks=1; \
+	  $(MAKE) r12-erratum || checks=1; \
+	  $(MAKE) eco-misses || checks=1; \
+	  exit $$checks ) > build/signoff/own-checks.out 2>&1 & checks=$$!; \
+	for entry in $(signoff_runs); do \
+	  config=$${entry%%:*}; out=build/signoff/$${entry#*:}; \
+	  signoff run $$config --out $$out -j 8 $(SIGNOFF_FLAGS) > $$out.out 2>&1 || status=1; \
+	  cat $$out.out; \
+	done; \
+	wait $$checks || status=1; cat build/signoff/own-checks.out; \
 	$(MAKE) signoff-rtl-alone || status=1; \
-	$(MAKE) scan-sim $(R12_FINAL_CHECKS) || status=1; \
-	$(MAKE) xreset-sim $(R12_FINAL_CHECKS) || status=1; \
-	$(MAKE) iso-sim $(R12_FINAL_CHECKS) || status=1; \
-	$(MAKE) slvt-share $(R12_FINAL_CHECKS) || status=1; \
-	$(MAKE) util-check TESTS_ODB=$(LEX_BUILD)/place.odb || status=1; \
-	$(MAKE) util-check $(R12_FINAL_CHECKS) || status=1; \
-	$(MAKE) clock-report LEX_BUILD=$(r12_layout) || status=1; \
-	$(MAKE) eco-wires || status=1; \
-	$(MAKE) eco-patch-wires || status=1; \
-	$(MAKE) eco-wires LEX_BUILD=$(eco_layout) || status=1; \
-	$(MAKE) r12-patch-wires || status=1; \
-	$(MAKE) eco-wires LEX_BUILD=$(r12_layout) || status=1; \
-	$(MAKE) eco-full-check LEX_CHECK_ODB=$(r12_layout)/final.odb LEX_CHECK_REPORT=$(R12_BUILD)/full_check/final.rpt || status=1; \
-	$(MAKE) handoff-check LEX_BUILD=$(r12_layout) || status=1; \
-	$(MAKE) eco-erratum || status=1; \
-	$(MAKE) r12-erratum || status=1; \
-	$(MAKE) eco-misses || status=1; \
 	exit $$status
 
 # Stand-in for the rtl check of the ECO releases (signoff/pending): the command's own rtl check,

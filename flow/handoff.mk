@@ -28,8 +28,11 @@ $(handoff_final):
 	@echo "handoff: no $@, run make final first"; exit 1
 
 # Netlists, UPF, abstract, pin order and bump map
-# The UPF is upf/lex_engine.upf with the elements of PD_SW from the database.
-$(HANDOFF_OUT)/lex_engine.lef $(HANDOFF_OUT)/lex_engine.v $(HANDOFF_OUT)/lex_engine_pg.v $(HANDOFF_OUT)/lex_engine.upf \
+# Each netlist has its UPF: upf/lex_engine.upf with the elements of PD_SW from
+# the database that are instances of that netlist (lex_engine.upf for
+# lex_engine.v, lex_engine_pg.upf for lex_engine_pg.v).
+$(HANDOFF_OUT)/lex_engine.lef $(HANDOFF_OUT)/lex_engine.v $(HANDOFF_OUT)/lex_engine_pg.v \
+$(HANDOFF_OUT)/lex_engine.upf $(HANDOFF_OUT)/lex_engine_pg.upf \
 $(HANDOFF_OUT)/lex_engine_pins.csv $(HANDOFF_OUT)/lex_engine_bumps.csv &: \
     $(LEX_BUILD)/final.odb $(handoff_tcl) $(lex_dir)/handoff_views.tcl $(lex_dir)/lane_map.csv $(lex_dir)/bumps.csv \
     upf/lex_engine.upf
@@ -61,7 +64,7 @@ $(HANDOFF_OUT)/lex_engine.gds: $(LEX_BUILD)/final.gds
 
 handoff: $(addprefix $(HANDOFF_OUT)/,lex_engine.lef lex_engine.v lex_engine_pg.v lex_engine_pins.csv lex_engine_bumps.csv \
     $(handoff_libs) $(foreach mode,$(handoff_modes),lex_engine_$(mode).sdc) \
-    lex_engine.spef.gz lex_engine.gds lex_engine.upf)
+    lex_engine.spef.gz lex_engine.gds lex_engine.upf lex_engine_pg.upf)
 	@echo "handoff: views of $(LEX_BUILD)/final.odb in $(HANDOFF_OUT)"
 
 handoff-update: handoff
@@ -98,7 +101,9 @@ handoff-check: handoff
 	  $(call handoff_step,sdc_$$mode,$(handoff_check_env) HANDOFF_MODE=$$mode $(handoff_openroad) tests/handoff/constraints.tcl); \
 	done; \
 	$(call handoff_step,gds,$(handoff_check_env) $(PYTHON_EXE) tests/handoff/gds.py); \
-	$(call handoff_step,upf,$(handoff_check_env) $(handoff_openroad) tests/handoff/upf.tcl); \
+	rm -f $(handoff_results)/upf_pg_power.dict; \
+	$(call handoff_step,upf_pg,$(handoff_check_env) HANDOFF_NETLIST=pg $(handoff_openroad) tests/handoff/upf.tcl); \
+	$(call handoff_step,upf_plain,$(handoff_check_env) HANDOFF_NETLIST=plain $(handoff_openroad) tests/handoff/upf.tcl); \
 	exit $$status
 
 # Worst slack of each port interface in func at SS and FF, for the integration notes

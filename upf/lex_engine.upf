@@ -22,7 +22,8 @@ create_supply_set SS_SW -function {power VDD_SW} -function {ground VSS}
 # its clock gate and the buffers that the flow placed in the fence. Synthesis flattens the
 # design, so the engine is no instance of the netlist. Its elements are the netlist's cells
 # whose power pin is on VDD_SW, by name, which make handoff writes from the final database
-# into the delivered copy of this file, after the command below. Every other cell is in
+# into the delivered copies of this file, after the command below: one for each delivered
+# netlist, naming only that netlist's instances. Every other cell is in
 # PD_AON: the registers, the memory port with the script and log SRAMs, the power sequencer,
 # the clamps and the clock gate of the engine (u_core_icg). The gate stays on VDD so that it
 # can hold the engine's clock low while VDD_SW is off.

@@ -80,7 +80,8 @@ edit("lex_engine_pg.v", lambda text: re.subn(r"(\\u_iso\.u_clamp_tx\.g_bit\[5\]\
 edit("lex_engine.v", lambda text: re.subn(r"^ fakeregfile_128x64 \\u_core\.u_chk\.u_sb1\.u_macro .*?\);\n", "", text, count=1, flags=re.M | re.S))
 
 # Power intent
-edit("lex_engine.upf", lambda text: re.subn(r"-isolation_sense low", "-isolation_sense high", text, count=1))
+for upf in ("lex_engine.upf", "lex_engine_pg.upf"):
+    edit(upf, lambda text: re.subn(r"-isolation_sense low", "-isolation_sense high", text, count=1))
 
 # Constraints
 for mode in ("func", "domain_off", "scan_shift"):

@@ -1,24 +1,90 @@
-# The hand-off UPF of lex_engine, read with the power-aware netlist that is
-# delivered with it
+# A hand-off UPF of lex_engine, read with the netlist that it is delivered
+# for: HANDOFF_NETLIST=pg reads lex_engine_pg.upf with the power-aware
+# netlist lex_engine_pg.v, HANDOFF_NETLIST=plain lex_engine.upf with the
+# plain netlist lex_engine.v.
 # OpenROAD's read_upf is the only UPF reader installed, and it lacks most of
 # the file's commands, so the step fails. A plain reading of the file in a
 # safe interpreter then stands in: each command is recorded, and its content
-# is compared with the power-aware netlist, linked in OpenROAD against the
-# kit's and the macros' LEF. Each instance of the netlist must be in the
-# domain whose primary supply has the net on its power pin, by the UPF's
-# element lists alone, and every element that the UPF names must be an
-# instance of the netlist.
+# is compared with the netlist, linked in OpenROAD against the kit's and the
+# macros' LEF. Each instance of the netlist must be in the domain whose
+# primary supply has the net on its power pin, by the UPF's element lists
+# alone, and every element that the UPF names must be an instance of the
+# netlist. The plain netlist has no supply pins: its instances take the
+# power and ground nets of the instance of the same name in the power-aware
+# netlist, which the pg reading writes to upf_pg_power.dict in
+# HANDOFF_RESULTS, so the pg reading runs first.
 source [file dirname [info script]]/../../flow/lib/platform.tcl
 source [file dirname [info script]]/../../flow/lex_engine/setup.tcl
 source $project_dir/flow/lib/db.tcl
 
 set views [file normalize $::env(HANDOFF_OUT)]
+set results [file normalize $::env(HANDOFF_RESULTS)]
+set side $::env(HANDOFF_NETLIST)
+switch -- $side {
+  pg { set netlist lex_engine_pg.v; set upf lex_engine_pg.upf }
+  plain { set netlist lex_engine.v; set upf lex_engine.upf }
+  default { error "upf: HANDOFF_NETLIST is {$side}, pg or plain expected" }
+}
 read_views
-read_verilog $views/lex_engine_pg.v
+read_verilog $views/$netlist
 link_design lex_engine
 set block [ord::get_db_block]
 
-set channel [open $views/lex_engine.upf]
+# Power and ground net of every instance of the power-aware netlist, and its
+# supply ports
+proc supplies_of_block {block} {
+  set power_of {}
+  set supplies {}
+  foreach inst [$block getInsts] {
+    set power {}
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [expr {[$iterm getNet] eq "NULL" ? "none" : [[$iterm getNet] getName]}]
+      if {$type eq "POWER"} { lappend power $net }
+      if {$net ni $supplies} { lappend supplies $net }
+    }
+    # The database escapes the brackets of a name with a backslash, which the
+    # netlist and the UPF do not
+    dict set power_of [regsub -all {\\(.)} [$inst getName] {\1}] [lsort -unique $power]
+  }
+  set ports [lsort [lmap net $supplies {expr {[$block findBTerm $net] eq "NULL" ? "$net (no port)" : $net}}]]
+  return [dict create power_of $power_of supply_ports $ports]
+}
+set table $results/upf_pg_power.dict
+if {$side eq "pg"} {
+  set supplies [supplies_of_block $block]
+  set channel [open $table w]
+  puts $channel $supplies
+  close $channel
+  set power_of [dict get $supplies power_of]
+} else {
+  # The plain netlist's instances, each with the power net of its namesake
+  # in the power-aware netlist
+  if {![file exists $table]} {
+    error "upf: no $table: the reading of lex_engine_pg.v did not run or stopped before writing it"
+  }
+  set channel [open $table]
+  set supplies [read $channel]
+  close $channel
+  if {[catch {dict size $supplies}] || ![dict exists $supplies power_of] || ![dict exists $supplies supply_ports]} {
+    error "upf: $table is not the table that the reading of lex_engine_pg.v writes"
+  }
+  set pg_power [dict get $supplies power_of]
+  set power_of {}
+  set unmatched {}
+  foreach inst [$block getInsts] {
+    set name [regsub -all {\\(.)} [$inst getName] {\1}]
+    if {[dict exists $pg_power $name]} {
+      dict set power_of $name [dict get $pg_power $name]
+    } else {
+      lappend unmatched $name
+    }
+  }
+}
+
+# The UPF
+set channel [open $views/$upf]
 set text [read $channel]
 close $channel
 
@@ -38,7 +104,7 @@ foreach word $words {
   if {[info commands $word] eq ""} { lappend unknown $word }
 }
 set read_error ""
-if {[catch {read_upf -file $views/lex_engine.upf} message]} {
+if {[catch {read_upf -file $views/$upf} message]} {
   set read_error "read_upf stops: $message; of the file's [llength $words] commands OpenROAD lacks [llength $unknown]: $unknown"
   puts "upf: $read_error"
 }
@@ -73,26 +139,13 @@ proc entries {command} {
   return [lsearch -all -inline -index 0 $recorded $command]
 }
 
-# Power and ground net of every instance of the netlist
-set power_of {}
-set netlist_supplies {}
-foreach inst [$block getInsts] {
-  set power {}
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [expr {[$iterm getNet] eq "NULL" ? "none" : [[$iterm getNet] getName]}]
-    if {$type eq "POWER"} { lappend power $net }
-    if {$net ni $netlist_supplies} { lappend netlist_supplies $net }
-  }
-  # The database escapes the brackets of a name with a backslash, which the
-  # netlist and the UPF do not
-  dict set power_of [regsub -all {\\(.)} [$inst getName] {\1}] [lsort -unique $power]
+set supply_ports [dict get $supplies supply_ports]
+if {$side eq "plain" && [llength $unmatched]} {
+  lappend faults "[llength $unmatched] instances of lex_engine.v are no instance of lex_engine_pg.v: [lrange $unmatched 0 9]"
 }
 
-# Supply ports against the netlist's supply ports
+# Supply ports against the power-aware netlist's supply ports
 set ports [lsort [lmap entry [entries create_supply_port] {lindex $entry 1}]]
-set supply_ports [lsort [lmap net $netlist_supplies {expr {[$block findBTerm $net] eq "NULL" ? "$net (no port)" : $net}}]]
 if {$ports ne $supply_ports} { lappend faults "supply ports {$ports}, the netlist's supplies {$supply_ports}" }
 
 # Domains, their elements and their primary supplies
@@ -187,10 +240,10 @@ if {{ON OFF GND} ni $states || {ON ON GND} ni $states} { lappend faults "power s
 set membership [join [lmap domain [lsort [dict keys $members]] {expr {"$domain [dict get $members $domain] on [expr {[dict exists $primary $domain] ? [dict get $primary $domain] : "no supply"}]"}}] ", "]
 if {[llength $faults]} {
   foreach line $faults { puts "  $line" }
-  error "upf: stand-in reading finds [llength $faults] faults ($membership)[expr {$read_error ne "" ? "; $read_error" : ""}]"
+  error "upf: stand-in reading of $upf with $netlist finds [llength $faults] faults ($membership)[expr {$read_error ne "" ? "; $read_error" : ""}]"
 }
-utl::report "Check upf stand-in: [llength $recorded] commands read, [dict size $power_of] instances of lex_engine_pg.v each in the domain of its power pin's supply ($membership), $named elements named, $clamps clamps on $signal, states [llength $states]"
+utl::report "Check upf stand-in ($upf with $netlist): [llength $recorded] commands read, [dict size $power_of] instances of $netlist each in the domain of its power pin's supply ($membership), $named elements named, $clamps clamps on $signal, states [llength $states]"
 if {$read_error ne ""} {
   error "upf: $read_error"
 }
-utl::report "Check upf: read, domains [lsort -unique $domains]"
+utl::report "Check upf ($upf with $netlist): read, domains [lsort -unique $domains]"
