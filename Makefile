@@ -58,7 +58,7 @@ early: place
 # time-out, in any order of the runs (record of run 31); alone it passes.
 R12_FINAL_CHECKS = LEX_BUILD=$(r12_layout) TESTS_NETLIST=$(r12_layout)/final.v TESTS_ODB=$(r12_layout)/final.odb \
   TESTS_STITCH_LOG=$(r12_layout)/patch.log TESTS_BUILD=build/scripts-1.2
-signoff_runs := $(CONFIG):full $(ECO_CONFIG):eco $(R12_CONFIG):release-1.2
+signoff_runs = $(CONFIG):full $(ECO_CONFIG):eco $(R12_CONFIG):release-1.2
 signoff: final eco-final r12-final
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) handoff HANDOFF_OUT=build/handoff-1.0 || status=1; \
