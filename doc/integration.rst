@@ -399,16 +399,17 @@ that they equal the ones just built.
        Liberty view) and with every cell's ``VDD`` and ``VSS`` pins on ``VDD``, ``VDD_SW`` and
        ``VSS``
    * - UPF
-     - ``lex_engine.upf``
-     - supply ports, the two domains, the isolation as built and the power states.
-       ``upf/lex_engine.upf`` with the elements of ``PD_SW`` written from the final database:
-       every cell of the netlists whose power pin is on ``VDD_SW`` (the engine's cells and
-       SRAMs, the clock tree below ``u_core_icg`` and the buffers in the fence), by its name in
-       the netlists without Verilog's escape (``u_core.ack_number[0]_reg`` for
-       ``\u_core.ack_number[0]_reg``). Every other cell is in ``PD_AON``, which includes the
-       scope. The fill, decap and tap cells of ``PD_SW`` stand in a second element list of their
-       own, since only ``lex_engine_pg.v`` holds them: a tool that reads the UPF with the plain
-       netlist finds those names absent
+     - ``lex_engine.upf`` for ``lex_engine.v``, ``lex_engine_pg.upf`` for ``lex_engine_pg.v``
+     - supply ports, the two domains, the isolation as built and the power states:
+       ``upf/lex_engine.upf`` with the elements of ``PD_SW`` written from the final database,
+       every cell whose power pin is on ``VDD_SW`` (the engine's cells and SRAMs, the clock tree
+       below ``u_core_icg`` and the buffers in the fence), by its name in the netlists without
+       Verilog's escape (``u_core.ack_number[0]_reg`` for ``\u_core.ack_number[0]_reg``). Every
+       other cell is in ``PD_AON``, which includes the scope. Each netlist has a UPF of its own
+       that names only its instances: ``lex_engine.upf`` names the 43,283 cells of
+       ``lex_engine.v`` on ``VDD_SW``, and ``lex_engine_pg.upf`` names those and, in a second
+       element list, the 59,360 fill, decap and tap cells on ``VDD_SW`` that only
+       ``lex_engine_pg.v`` holds. Read each netlist with its own UPF
    * - LEF
      - ``handoff/lex_engine.lef``
      - the block's size, every signal pin on its layer and edge, the supply pins under the bumps,
@@ -498,7 +499,7 @@ period), and a figure on one side only fails.
 
    * - part
      - how
-     - result (release 1.2, run 33)
+     - result (release 1.2, run 35)
    * - timing, flat
      - OpenSTA in OpenROAD on the plain netlist and SPEF at each corner, every loaded net
        annotated, every port at zero delay from each clock at the port, the two clocks
@@ -534,20 +535,25 @@ period), and a figure on one side only fails.
      - KLayout: one top cell inside the die, the netlist's instances, only the SRAM macros empty
      - pass: 135,632 instances
    * - UPF
-     - OpenROAD's ``read_upf``, the only UPF reader installed, then a plain reading of the file
-       with the power-aware netlist linked in OpenROAD: each instance in the domain whose
-       primary supply is the net on its power pin, by the element lists alone, every element an
-       instance of the netlist, the supply ports against the netlist's supplies, the isolation
-       and the power states
+     - OpenROAD's ``read_upf``, the only UPF reader installed, then a plain reading of each UPF
+       with its netlist linked in OpenROAD: ``lex_engine_pg.upf`` with ``lex_engine_pg.v``, and
+       ``lex_engine.upf`` with ``lex_engine.v``, whose instances take the power net of the
+       instance of the same name in ``lex_engine_pg.v``. Each instance must be in the domain
+       whose primary supply is the net on its power pin, by the element lists alone, and every
+       element an instance of that netlist; the supply ports are compared with the power-aware
+       netlist's supplies, and the isolation and the power states are read
      - fail: ``read_upf`` stops at ``upf_version`` and lacks 8 of the file's 11 commands (the
-       supply ports, nets and sets and the power states). The plain reading passes: 102,643
-       instances in ``PD_SW`` on ``VDD_SW`` and 32,989 in ``PD_AON`` on ``VDD``, 719 clamps on
+       supply ports, nets and sets and the power states). The plain readings pass: with
+       ``lex_engine_pg.v``, 102,643 instances in ``PD_SW`` on ``VDD_SW`` and 32,989 in
+       ``PD_AON`` on ``VDD``; with ``lex_engine.v``, 43,283 and 11,017; 719 clamps on
        ``clamp_open``
 
-The stand-in reading of the UPF passes on release 1.1's and release 1.0's views of run 33 too
-(102,643 instances in ``PD_SW``, and 32,948 and 32,920 in ``PD_AON``). On release 1.2's views
-with the UPF that named ``u_core`` as the element of ``PD_SW``, it fails: ``u_core`` is no
-instance of the netlist, and 102,643 instances on ``VDD_SW`` are in ``PD_AON`` by that UPF.
+The plain readings of the UPF pass on release 1.1's and release 1.0's views of run 35 too (in
+``PD_SW`` the same cells, and in ``PD_AON`` 32,948 and 32,920 instances of ``lex_engine_pg.v``,
+and 11,003 and 10,983 of ``lex_engine.v``). A reading fails where its UPF names an element that
+its netlist does not hold, or leaves an instance outside the domain of its power pin's supply:
+``lex_engine.v`` read with a UPF that also lists the fill, decap and tap cells fails with 59,360
+elements that are no instance of the netlist.
 
 Estimates
 ---------
@@ -560,14 +566,18 @@ rests on them.
 What was signed off
 -------------------
 
-The three releases are signed off. ``make signoff`` at commit b256627 (run 33), on layouts built
-from an empty build folder, gave releases 1.0 and 1.1 SIGNOFF PASS; in the same run release 1.2's
-bench was stopped by the machine's out-of-memory killer. ``signoff run`` on release 1.2's
-configuration alone on run 33's builds (run 34) gave SIGNOFF PASS in all three modes at SS, TT
-and FF, with its figures equal to those recorded in run 27, where the release bars of sign-off
-passed on the same database. The hand-off views in ``handoff/`` come from release 1.2's final
-database. The table gives release 1.2's figures; releases 1.0's and 1.1's are equal where not
-stated.
+One ``make signoff`` at commit 771d53e (run 35) gave SIGNOFF PASS to all three releases, each
+configuration in all three modes at SS, TT and FF: release 1.0 with 30 checks, releases 1.1 and
+1.2 with 31, each with ``record`` comparing its figures with those recorded in run 21 (releases
+1.0 and 1.1) or run 27 (release 1.2).
+The layouts were built from an empty build folder at commit 8a783d1, whose layout inputs are
+those of 771d53e. In the same run the project's own checks passed on release 1.2's final netlist
+and database, and the read-back of every release's views passed, but for one part: OpenROAD's
+``read_upf``, the only UPF reader installed, cannot read the UPF. So ``make signoff`` ended with
+an error, and **the UPF views are not signed off by a UPF reader**; the plain reading of each UPF
+with its netlist stands in and passes. The hand-off views in ``handoff/`` come from release 1.2's
+final database. The table gives release 1.2's figures; releases 1.0's and 1.1's are equal where
+not stated.
 
 .. list-table::
    :header-rows: 1
@@ -580,27 +590,29 @@ stated.
        committed views equal to the built ones
      - pass (31 checks, ``frozen``, the ECO's goals and the record of run 27's figures among
        them)
-     - run 34
+     - run 35
    * - setup at SS, all modes
      - pass, +14.5 ps
-     - run 34
+     - run 35
    * - hold at SS, TT and FF, all modes
      - pass, +3.0 ps at FF
-     - run 34
+     - run 35
    * - slew and capacitance
      - pass, worst slew 267 ps against 320 ps
-     - run 34
+     - run 35
    * - static IR at the workload's power
      - pass, worst 2.02% (``VDD_SW``) against 2.4%
-     - run 34
+     - run 35
    * - scan shift, four-state reset and isolation simulations, SLVT share, utilization, clock
        report, the ECOs' wire checks, the router's full check
      - pass
-     - run 33
-   * - read-back of the views
-     - pass, early and late figures of every port and the UPF's domains against the
-       power-aware netlist, but OpenROAD's ``read_upf`` cannot read the UPF
-     - run 33
+     - run 35
+   * - read-back of the views of each release
+     - pass, early and late figures of every port and each UPF's domains against its netlist
+     - run 35
+   * - the UPF read by a UPF reader
+     - **not signed off**: OpenROAD's ``read_upf`` stops at ``upf_version``
+     - run 35
    * - a chip-level placement and route of the abstract, DRC with SRAM layouts
      - not run; the kit has no SRAM layout
      -

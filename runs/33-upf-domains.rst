@@ -69,7 +69,7 @@ in ``PD_AON``, release 1.0 102,643 and 32,920, each instance on its domain's sup
 clamps on ``clamp_open``. ``read_upf`` still stops at ``upf_version`` (the ``tool:`` row).
 
 ``make handoff-check HANDOFF_FAULT=1`` on release 1.2's views, after run 34, failed in each of
-its 15 parts. The UPF's part found both of its damages: the one cell whose power pin the
+its 14 parts. The UPF's part found both of its damages: the one cell whose power pin the
 damaged power-aware netlist moves to ``VDD`` (``u_core.u_tx.ack_expected[0]_reg``, in ``PD_SW``
 by the UPF), and the isolation sense turned high.
 

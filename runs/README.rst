@@ -377,6 +377,19 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,083
      - 55.1%
+   * - 35
+     - three releases, ``make signoff`` at 771d53e on run 33's layouts, the three configurations one
+       after another at 8 cores, a UPF for each delivered netlist
+     - releases 1.0, 1.1 and 1.2 SIGNOFF PASS (30, 31, 31 checks, ``record`` compared); ``rtl``
+       alone passes; own checks and the read-back of every release's views pass but
+       ``read_upf``; 1 h 05 min, memory peak 38.6 GB
+     - +14.5
+     - 0
+     - +3.0
+     -
+     - 0
+     - 59,083
+     - 55.1%
 
 Records:
 
@@ -435,6 +448,9 @@ Records:
 * `33-upf-domains.rst`: runs 33 and 34, the UPF's ``PD_SW`` written from the final database and
   its read-back against the power-aware netlist, ``make signoff`` with release 1.2's bench
   stopped by the out-of-memory killer, and release 1.2 signed off in a run of its own.
+* `35-upf-each-netlist.rst`: a UPF for each delivered netlist and its read-back, failing on run
+  33's views for the plain netlist, and the three releases signed off in one ``make signoff``
+  with the configurations one after another.
 
 `signoff.csv` holds signoff's main figures of releases 1.0 and 1.1 from run 21, written again unchanged
 by runs 22 and 26 (by `signoff run --record`, the rows named after each configuration), and

@@ -35,27 +35,21 @@ bench changes as patches that make applies to a copy (`eco/*.patch` for release 
 
 | release | commit | run | sign-off | what it is |
 |---|---|---|---|---|
-| 1.2 | b256627 | run 34 on run 33's builds (`runs/33-upf-domains.rst`); first run 27 at 24f88a5 (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (31 checks, `record` against run 27's figures), `--release` passed in run 27 (31); not PASS in a whole `make signoff`: FAIL in run 33 (`bench` stopped by the out-of-memory killer), OPEN in run 32 (`rtl`, a `tool:` row) | release 1.1 with the S16 fix and its class, by ECO; **not signed off in one `make signoff` with the other two** |
-| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte; `rtl` failed in runs 26 and 28 and passed alone; SIGNOFF PASS again in the one `make signoff` of runs 32 and 33 |
-| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26 byte for byte, and in runs 28 and 32 with identical DEF and netlist, and in run 33 with its recorded figures unchanged; SIGNOFF PASS in the one `make signoff` of runs 32 and 33 |
+| 1.2 | 771d53e | run 35 (`runs/35-upf-each-netlist.rst`), one `make signoff` with the other two on layouts built from an empty build folder (run 33); first run 27 at 24f88a5 (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (31 checks, `record` against run 27's figures), `--release` passed in run 27 (31) | release 1.1 with the S16 fix and its class, by ECO; not PASS in the whole runs 32 (`rtl`, a `tool:` row) and 33 (`bench` stopped by the out-of-memory killer) |
+| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte; `rtl` failed in runs 26 and 28 and passed alone; SIGNOFF PASS again in the one `make signoff` of runs 32, 33 and 35 |
+| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26 byte for byte, and in runs 28 and 32 with identical DEF and netlist, and in run 33 with its recorded figures unchanged; SIGNOFF PASS in the one `make signoff` of runs 32, 33 and 35 |
 
-**Release 1.2 is not signed off in one `make signoff` with the other two.** The newest whole
-run, run 33 (`runs/33-upf-domains.rst`), was `make signoff SIGNOFF_FLAGS=--record` at commit
-b256627 on layouts built from an empty build folder at commit 8a783d1 in the same clone (no
-input of a layout stage differs between the two commits). It gave release 1.0 **SIGNOFF PASS**
-(29 checks) and release 1.1 **SIGNOFF PASS** (30 checks), but release 1.2 **SIGNOFF FAIL**: the
-kernel's out-of-memory killer stopped the Verilator build of its bench while the three signoff
-runs side by side held the machine's 47 GiB, and `goals` then had no throughput figures; its
-other 28 checks passed, `rtl` and `gatesim` among them. In run 32 release 1.2 ended SIGNOFF OPEN
-on its `rtl` tool row (see Open). Release 1.2's **SIGNOFF PASS** comes from a run of its
-configuration alone: run 34, `signoff run signoff/lex_engine_1.2.toml` at commit b256627 on run
-33's builds, passed 31 checks, among them `record`, which compared 20 figures with those that
-run 27 recorded and passed; in run 27 `signoff run --release` passed the release bars (31
-checks) on run 26's build of the release. In run 33 `make signoff-rtl-alone` passed and the project's own checks passed on
-release 1.2's final netlist and database, except OpenROAD's `read_upf` (the `tool:` row); the
-read-back of the hand-off UPF against the power-aware netlist passed. The commits after b256627
-change documents, records and the pending list.
-
+**The three releases are signed off in one `make signoff`** (run 35,
+`runs/35-upf-each-netlist.rst`): `make signoff` at commit 771d53e, on the layouts that run 33 built
+from an empty build folder at commit 8a783d1 in the same clone (no input of a layout stage differs
+between the two commits), gave release 1.0 **SIGNOFF PASS** (30 checks), release 1.1 **SIGNOFF
+PASS** (31) and release 1.2 **SIGNOFF PASS** (31), each with `record` comparing its figures with
+`runs/signoff.csv`. `make signoff-rtl-alone` passed, and the project's own checks passed on
+release 1.2's final netlist and database, with the read-back of every release's views, except
+OpenROAD's `read_upf`, which cannot read the UPF (a `tool:` row): `make signoff` therefore ended
+with an error, and **the UPF views are not signed off by a UPF reader**. The plain reading of each
+UPF with its netlist stands in and passes. The commits after 771d53e change documents, records
+and the pending list.
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
 finding R1 of the review of the built design, with its reason in the commit and in
@@ -118,52 +112,36 @@ Closed:
   snapshot at W+63 and W+65) were seen to fail on six damaged copies of release 1.2's RTL (run 29,
   `make r12-faults`, `runs/29-r12-faults.rst`). Each other new check was seen to fail on release
   1.1 or on a damaged scratch copy of the sequencer.
-- The hand-off UPF puts every instance of the delivered netlists in the domain of its power
-  pin's supply: `make handoff` writes `PD_SW`'s elements from the final database, every cell
-  whose power pin is on `VDD_SW` by its netlist name (102,643 in each release: 36,252 of the
-  engine's cells, 7,031 clock tree, hold and repair cells that the flow added in the fence, and 59,360
-  fill, decap and tap cells), and the read-back links the power-aware netlist and checks every
-  instance's domain by the UPF against the net on its power pin, with no exemption by name. It
-  passes on the views of all three releases and fails on release 1.2's views with a UPF whose
-  `PD_SW` is `u_core` (run 33).
+- The hand-off UPF puts every instance of each delivered netlist in the domain of its power
+  pin's supply, with a UPF for each netlist: `make handoff` writes `PD_SW`'s elements from the
+  final database, every cell whose power pin is on `VDD_SW` by its netlist name, into
+  `lex_engine.upf` for `lex_engine.v` (43,283 cells in each release: 36,252 of the engine's cells
+  and 7,031 clock tree, hold and repair cells that the flow added in the fence) and into
+  `lex_engine_pg.upf` for `lex_engine_pg.v` (those and the 59,360 fill, decap and tap cells that
+  only it holds). The read-back checks each pair: every element an instance of that netlist,
+  and every instance's domain by the UPF against the net on its power pin (for the plain
+  netlist, the net of its namesake in the power-aware one), with no exemption by name. It passes
+  on the views of all three releases and fails on release 1.2's views of run 33 for the plain
+  netlist, where one UPF also named the fill, decap and tap cells (run 35).
+- `make signoff` runs the three signoff configurations one after another at 8 cores, with the
+  own checks beside them, and fits the machine's memory (run 35: peak 38.6 GB of 47 GiB).
 
 Open:
 
-- The three releases are not yet signed off in one `make signoff`. In run 28, one `make signoff`
-  from a clean clone of commit 71da504 and an empty build folder on an otherwise quiet machine
-  rebuilt all three releases (netlists and DEF identical to run 26's) and gave release 1.0
-  SIGNOFF PASS, but releases 1.1 and 1.2 each failed `rtl` alone, with the same 328 registers
-  unmatched as release 1.1 in run 26, on inputs that pass it in a run of the check alone and
-  that passed in runs 22 and 27. Each time, the check left its first reading of the RTL for an
-  optimised second one after 34 to 36 minutes beside the other checks and failed there. With
-  `patience = 8` release 1.2 failed the same way after 50 minutes (run 30), so the setting went
-  back to 4. Run 31 (`runs/31-rtl-check-path.rst`) ran the check on the same builds beside one
-  other check at a time: it took a slow path of many small proofs (31 to 35 minutes for release
-  1.2) in every run that held `gatesim`, and proved the first reading in about a minute in every
-  run without it, under a machine load of 21 too. On the slow path it passes or fails by a race
-  with its own time-out. A verdict that hangs on which other checks share the run is a fault of
-  the command, so both ECO releases' `rtl` items are `tool:` rows in `signoff/pending`, and
-  `make signoff-rtl-alone` (the command's own `rtl` check, each ECO configuration in a run of
-  its own) stands in; `make signoff` runs it. With those rows a whole run whose only failure is
-  `rtl` ends SIGNOFF OPEN, which is not a sign-off. In run 32, the fourth one-piece attempt and
-  the first with the three configurations side by side, release 1.1's `rtl` passed after 34
-  minutes on the slow path and release 1.2's failed after 40, so releases 1.0 and 1.1 have
-  SIGNOFF PASS from one `make signoff` and release 1.2 only SIGNOFF OPEN. Release 1.2's SIGNOFF
-  PASS stands from run 27, a run of its configuration alone on run 26's builds. In run 33 every
-  `rtl` check passed, beside `gatesim` too, and release 1.2 failed `bench` instead (next item);
-  its SIGNOFF PASS comes from run 34, a run of its configuration alone on run 33's builds.
-- `make signoff` runs the three signoff configurations side by side at 5 cores each, and that can
-  need more memory than the machine's 47 GiB: in run 33 the kernel's out-of-memory killer stopped
-  the Verilator build of release 1.2's bench (6.7 GB resident), so release 1.2 failed `bench` and
-  `goals` in that run. Release 1.2 alone at 8 cores peaked at 31.6 GB in use (run 34, beside the
-  own checks). `make signoff` is unchanged.
-- The UPF does not read back in the only UPF reader installed, OpenROAD's `read_upf`, which lacks
-  8 of the file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check` and with
-  it `make signoff` end with an error). Tried again in runs 21, 22, 26, 31 and 33 (OpenROAD
-  26Q2). A plain reading of the file with the power-aware netlist stands in and passes (above).
-- The UPF's second element list names the 59,360 fill, decap and tap cells on `VDD_SW`, which
-  only the power-aware netlist holds, so a tool that reads the UPF with the plain netlist finds
-  those names absent (`doc/integration.rst`, Hand-off views).
+- The `rtl` check of the two ECO releases is a `tool:` row in `signoff/pending`: its verdict
+  on one netlist and RTL hangs on which other checks share its run. Beside `gatesim` it takes a
+  slow path of many small proofs and, where that outlasts its own time-out, fails on an
+  optimised second reading with 328 registers unmatched (releases 1.1 and 1.2 in run 28, release
+  1.2 in runs 30 and 32, release 1.1 in run 26), on inputs that pass it in a run of the check
+  alone; run 31 (`runs/31-rtl-check-path.rst`) traced the slow path to `gatesim` in the same run.
+  `make signoff-rtl-alone` (the command's own `rtl` check, each ECO configuration in a run of its
+  own) stands in, and `make signoff` runs it. In runs 33 and 35 every `rtl` check passed beside
+  `gatesim` (release 1.2 in 1,382 s in run 35), so the three releases have SIGNOFF PASS from one
+  `make signoff`; a later whole run may still end SIGNOFF OPEN on that row.
+- The UPF views do not read back in the only UPF reader installed, OpenROAD's `read_upf`, which
+  lacks 8 of each file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check`
+  and with it `make signoff` end with an error). Tried again in runs 21, 22, 26, 31, 33 and 35
+  (OpenROAD 26Q2). A plain reading of each UPF with its netlist stands in and passes (above).
 - `VDD_SW` drops 2.02% at the workload's power in releases 1.1 and 1.2, 0.02 points over the
   2.0% that the grid was designed for (signoff's limit of 2.4% is met; 2.52% at 1.25 times the power, against 3%).
 - The global-route estimate with the project's wire RC, fitted on run 09, misses its own bounds
@@ -197,8 +175,8 @@ Open:
 
 ## Targets and results
 
-Figures are signoff's for release 1.2, from run 34 (`runs/33-upf-domains.rst`: `signoff run` at
-commit b256627 on run 33's builds; run 27 gave the same), unless another source is named. Release
+Figures are signoff's for release 1.2, from run 35 (`runs/35-upf-each-netlist.rst`: `make signoff`
+at commit 771d53e on run 33's builds; runs 27 and 34 gave the same), unless another source is named. Release
 1.1's are in the run 22 record and beside release 1.2's in the run 26 record, release 1.0's in
 `runs/16-signoff.rst`. `runs/README.rst` has the table of runs.
 
@@ -218,15 +196,15 @@ commit b256627 on run 33's builds; run 27 gave the same), unless another source 
 | ECO: cells added, cells removed, nets rerouted | at most 53, 32 and 500, set from the synthesized patch (`signoff/lex_engine_1.2.toml`) | 46, 32, 381 | signoff `frozen`, `goals` |
 | ECO: ports, pins, pin order, outline, placement, clock tree of release 1.1 | unchanged but the 32 swept cells and 2 new registers | pass | signoff `frozen` |
 | ECO: untouched wires | as in release 1.1 | 0 nets changed (372 routed, 32 removed) | `make r12-patch-wires`, `make eco-wires` |
-| router's full check of the final database | no marker | 0 (in two tilings, run 33) | `make eco-full-check` |
+| router's full check of the final database | no marker | 0 (in two tilings, run 35) | `make eco-full-check` |
 | mutants, coverage | signoff's bars | 30 of 30 and 20 of 20 control mutants caught (1 equivalent); 98.6% of lines, 98.4% of branches | signoff `mutants`, `coverage` |
-| SLVT share of cells | at most 32% | 1.81% (985 of 54,291 cells, taps and fill not counted) | `make slvt-share` (run 33) |
-| utilization of the core | 53%, allowed 52% to 60% | 53.40% placed, 55.10% final (cells, taps and macros) | `make util-check` (run 33) |
+| SLVT share of cells | at most 32% | 1.81% (985 of 54,291 cells, taps and fill not counted) | `make slvt-share` (run 35) |
+| utilization of the core | 53%, allowed 52% to 60% | 53.40% placed, 55.10% final (cells, taps and macros) | `make util-check` (run 35) |
 | DRC, LVS | no class beyond a stock block's; pins on their nets | pass (the kit has no LVS deck: metal traced to pins) | signoff `drc`, `lvs` |
 | cells | about 48,000 planned | 50,381 at synthesis (release 1.0; the signoff netlist of release 1.2 has 50,402); 54,291 placed without taps (59,083 with the 4,792 taps) | signoff `size`, flow |
 
-The project's own checks on release 1.2's final netlist and database, in run 33 (the same figures as in
-runs 26, 28 and 32):
+The project's own checks on release 1.2's final netlist and database, in run 35 (the same figures as in
+runs 26, 28, 32 and 33):
 
 | check | what it judges | result |
 |---|---|---|
@@ -238,7 +216,7 @@ runs 26, 28 and 32):
 | `make clock-report` | skew by domain and branch (own bound 60 ps a branch), port registers, clock-pin slew at TT | pass: always-on `clk_link` flops 26.4 ps at SS, engine branch 41.4 ps, PHY port registers within 23.3 ps of their mean, slew 44.8 ps |
 | `make eco-wires`, `make eco-patch-wires`, `make r12-patch-wires` | wires of the nets that release 1.0's ECO round, the two ECOs' routing rounds and their repair rounds did not route are as they were | pass (0, 437, 0, 372 and 0 nets rerouted, no other wire changed) |
 | `make eco-full-check` | the router's full check of release 1.2's final database in two tilings | pass, 0 markers (315 and 767 in the single tilings) |
-| `make handoff-check` | each hand-off view of release 1.2 read back in the tool that takes it | fail on `read_upf` only (tool row, tried again); the UPF's stand-in reading puts each of the power-aware netlist's 135,632 instances in the domain of its power pin's supply (102,643 in `PD_SW`, 32,989 in `PD_AON`); Liberty port timing within 5.0 ps of the flat timing for the late and early figure of every port (1,866 figures of 654 ports) at SS, TT and FF, every other view passes |
+| `make handoff-check` | each hand-off view read back in the tool that takes it, on the views of each release | fail on `read_upf` only (tool row, tried again); the stand-in reading of each UPF puts each instance of its netlist in the domain of its power pin's supply, every element an instance of that netlist (release 1.2: `lex_engine_pg.v` 135,632 instances, 102,643 in `PD_SW` and 32,989 in `PD_AON`; `lex_engine.v` 54,300, 43,283 and 11,017); Liberty port timing within 5.0 ps of the flat timing for the late and early figure of every port (1,866 figures of 654 ports) at SS, TT and FF, every other view passes |
 | `make eco-erratum` | release 1.0's RTL under release 1.1's bench must fail the counter snapshot cases | pass: 109 snapshot cases fail on release 1.0 |
 | `make r12-erratum` | release 1.1's RTL under release 1.2's bench must fail each listed case that tests the fix | pass: 53 of 53 fail on release 1.1 (run 32; run 26 ran the first bench's list, 44 of 44) |
 | `make signoff-rtl-alone` | signoff's `rtl` check of releases 1.1 and 1.2, each configuration in a run of its own on the current builds (the stand-in of their `tool:` rows); fails unless each run prints the check's PASS line (seen to fail on run 28's output of release 1.1) |
@@ -276,19 +254,22 @@ tree, global and detailed route, the ECO round, fill, GDS), then release 1.1 on 
 database and release 1.2 on release 1.1's (for each, the patched copy and its synthesis, the cone
 copy, the routing rounds, extraction, the repair round, fill, GDS), builds the hand-off views of
 all three (into `build/handoff-1.0/`, `build/handoff-1.1/` and, for release 1.2,
-`build/handoff/`), runs `signoff run` on the three releases side by side at 5 cores each, then
-`make signoff-rtl-alone` (the `rtl` check of each ECO release in a run of its own, the stand-in
-of its `tool:` row), then the project's own checks on release 1.2's final netlist and database, the clock report, the ECOs' wire checks,
-the router's full check of release 1.2's final database, the read-back of the hand-off views,
-`make eco-erratum`, `make r12-erratum` and `make eco-misses`, and fails at the end if any part
+`build/handoff/`), runs `signoff run` on the three releases one after another at 8 cores each
+and, beside them, the project's own checks on release 1.2's final netlist and database, the
+clock report, the ECOs' wire checks, the router's full check of release 1.2's final database,
+the read-back of the hand-off views of all three releases, `make eco-erratum`, `make
+r12-erratum` and `make eco-misses`, then `make signoff-rtl-alone` (the `rtl` check of each ECO
+release in a run of its own, the stand-in of its `tool:` row), and fails at the end if any part
 failed. `SIGNOFF_FLAGS=--record` makes the runs write `runs/signoff.csv`. From an empty build folder
 the whole of it took 4 h 18 min on this machine in run 32: 78 minutes for release 1.0's stages
 (a CI check ran beside them), 34 for release 1.1's, 21 for release 1.2's, 16 for the views, 54
 for the three signoff runs side by side, 7 for `make signoff-rtl-alone` and 48 for the
 own checks. Run 28, with the signoff runs partly one after another, took 4 h 41 min. On the
-machine of run 33 the layout stages of the three releases took 50, 24 and 20 minutes, and `make
-signoff` on those builds 1 h 26 min (views 11 minutes, signoff runs 39, `make signoff-rtl-alone`
-6, own checks 30). The three signoff runs side by side can exceed the machine's memory (Open).
+machine of run 33 the layout stages of the three releases took 50, 24 and 20 minutes. In run 35
+`make signoff` on those builds, with the signoff runs one after another, took 1 h 05 min after
+the views (built in 9 minutes): 17, 19 and 23 minutes for the three signoff runs, with the own
+checks beside them (42 minutes), then 5 for `make signoff-rtl-alone`; memory in use peaked at
+38.6 GB. In run 33 the three signoff runs side by side needed more than the machine's 47 GiB.
 
 Other targets:
 
