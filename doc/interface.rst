@@ -880,11 +880,11 @@ They go on following their inputs, so the logic behind them sees true levels unt
 synchronous reset arrives, and a level that is already high when the reset ends is not taken
 as a new event. After the release ``IRQ_STATUS.done`` is set only by a rise of ``STATUS.done``,
 ``IRQ_STATUS.error`` only by an error event that the pclk side first sees after edge R + 3 (one
-seen earlier counts as taken, records committed during ``presetn`` included, and its records
-stay in the log), and ``IRQ_STATUS.forced`` not by a forced closure that the sequencer saw
-before the release. ``presetn`` also clears the history of ``STATUS.link_clock``, which reads 1
-once a toggle of ``clk_link`` is seen after the release, so a read decoded at edge R + 4 can
-return 0 with the clock running.
+seen earlier counts as taken, and its records stay in the log; a record committed during
+``presetn`` may still set it), and ``IRQ_STATUS.forced`` not by a forced closure that the
+sequencer saw before the release. ``presetn`` also clears the history of
+``STATUS.link_clock``, which reads 1 once a toggle of ``clk_link`` is seen after the release,
+so a read decoded at edge R + 4 can return 0 with the clock running.
 
 Each reset is asserted asynchronously and released synchronously. Inside, it is passed through
 two further flip-flops of its clock, so that every flip-flop with a synchronous reset sees it
