@@ -390,6 +390,19 @@ judges only the rules that stock blocks keep, passed).
      - 0
      - 59,083
      - 55.1%
+   * - 36
+     - three releases, ``make signoff`` at d0b56fb on run 33's layouts (an interface specification
+       sentence changed since run 35), the two ``tool:`` rows tried again
+     - releases 1.0, 1.1 and 1.2 SIGNOFF PASS (30, 31, 31 checks, ``record`` compared); ``rtl``
+       alone passes; own checks and the read-back of every release's views pass but
+       ``read_upf``; 1 h 10 min, memory peak 32.9 GB
+     - +14.5
+     - 0
+     - +3.0
+     -
+     - 0
+     - 59,083
+     - 55.1%
 
 Records:
 
@@ -451,6 +464,9 @@ Records:
 * `35-upf-each-netlist.rst`: a UPF for each delivered netlist and its read-back, failing on run
   33's views for the plain netlist, and the three releases signed off in one ``make signoff``
   with the configurations one after another.
+* `36-signoff-at-head.rst`: the three releases signed off in one ``make signoff`` at the head
+  of main after a change of the interface specification alone, and the two ``tool:`` rows
+  tried again.
 
 `signoff.csv` holds signoff's main figures of releases 1.0 and 1.1 from run 21, written again unchanged
 by runs 22 and 26 (by `signoff run --record`, the rows named after each configuration), and

@@ -35,12 +35,12 @@ bench changes as patches that make applies to a copy (`eco/*.patch` for release 
 
 | release | commit | run | sign-off | what it is |
 |---|---|---|---|---|
-| 1.2 | 771d53e | run 35 (`runs/35-upf-each-netlist.rst`), one `make signoff` with the other two on layouts built from an empty build folder (run 33); first run 27 at 24f88a5 (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (31 checks, `record` against run 27's figures), `--release` passed in run 27 (31) | release 1.1 with the S16 fix and its class, by ECO; not PASS in the whole runs 32 (`rtl`, a `tool:` row) and 33 (`bench` stopped by the out-of-memory killer) |
-| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte; `rtl` failed in runs 26 and 28 and passed alone; SIGNOFF PASS again in the one `make signoff` of runs 32, 33 and 35 |
-| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26 byte for byte, and in runs 28 and 32 with identical DEF and netlist, and in run 33 with its recorded figures unchanged; SIGNOFF PASS in the one `make signoff` of runs 32, 33 and 35 |
+| 1.2 | d0b56fb | run 36 (`runs/36-signoff-at-head.rst`), one `make signoff` with the other two on layouts built from an empty build folder (run 33); first run 27 at 24f88a5 (`runs/26-signoff-three-releases.rst`) | SIGNOFF PASS (31 checks, `record` against run 27's figures), `--release` passed in run 27 (31) | release 1.1 with the S16 fix and its class, by ECO; not PASS in the whole runs 32 (`rtl`, a `tool:` row) and 33 (`bench` stopped by the out-of-memory killer) |
+| 1.1 | b8488f3 | run 22 (`runs/22-signoff-clean.rst`), from an empty build folder | SIGNOFF PASS, `--release` passed | release 1.0 with the R1b fix, by ECO; first signed off and released in run 21 (commit 2b8f84a), whose database run 22 rebuilt byte for byte; `rtl` failed in runs 26 and 28 and passed alone; SIGNOFF PASS again in the one `make signoff` of runs 32, 33, 35 and 36 |
+| 1.0 | 9cc611f | run 16 (`runs/16-signoff.rst`) | SIGNOFF PASS, `--release` passed | the first sign-off; rebuilt at the head of main in runs 19, 21, 22 and 26 byte for byte, and in runs 28 and 32 with identical DEF and netlist, and in run 33 with its recorded figures unchanged; SIGNOFF PASS in the one `make signoff` of runs 32, 33, 35 and 36 |
 
-**The three releases are signed off in one `make signoff`** (run 35,
-`runs/35-upf-each-netlist.rst`): `make signoff` at commit 771d53e, on the layouts that run 33 built
+**The three releases are signed off in one `make signoff`** (run 36,
+`runs/36-signoff-at-head.rst`): `make signoff` at commit d0b56fb, on the layouts that run 33 built
 from an empty build folder at commit 8a783d1 in the same clone (no input of a layout stage differs
 between the two commits), gave release 1.0 **SIGNOFF PASS** (30 checks), release 1.1 **SIGNOFF
 PASS** (31) and release 1.2 **SIGNOFF PASS** (31), each with `record` comparing its figures with
@@ -48,8 +48,8 @@ PASS** (31) and release 1.2 **SIGNOFF PASS** (31), each with `record` comparing 
 release 1.2's final netlist and database, with the read-back of every release's views, except
 OpenROAD's `read_upf`, which cannot read the UPF (a `tool:` row): `make signoff` therefore ended
 with an error, and **the UPF views are not signed off by a UPF reader**. The plain reading of each
-UPF with its netlist stands in and passes. The commits after 771d53e change documents, records
-and the pending list.
+UPF with its netlist stands in and passes. Run 35 at commit 771d53e gave the same. The commits
+after d0b56fb change records, the README and the pending list.
 
 **RTL freeze** is declared at commit 1451fb6. One change followed it, at commit 894883e, for
 finding R1 of the review of the built design, with its reason in the commit and in
@@ -135,12 +135,12 @@ Open:
   1.2 in runs 30 and 32, release 1.1 in run 26), on inputs that pass it in a run of the check
   alone; run 31 (`runs/31-rtl-check-path.rst`) traced the slow path to `gatesim` in the same run.
   `make signoff-rtl-alone` (the command's own `rtl` check, each ECO configuration in a run of its
-  own) stands in, and `make signoff` runs it. In runs 33 and 35 every `rtl` check passed beside
-  `gatesim` (release 1.2 in 1,382 s in run 35), so the three releases have SIGNOFF PASS from one
+  own) stands in, and `make signoff` runs it. In runs 33, 35 and 36 every `rtl` check passed beside
+  `gatesim` (release 1.2 in 1,315 s in run 36), so the three releases have SIGNOFF PASS from one
   `make signoff`; a later whole run may still end SIGNOFF OPEN on that row.
 - The UPF views do not read back in the only UPF reader installed, OpenROAD's `read_upf`, which
   lacks 8 of each file's 11 commands (`signoff/pending`, a `tool:` row, so `make handoff-check`
-  and with it `make signoff` end with an error). Tried again in runs 21, 22, 26, 31, 33 and 35
+  and with it `make signoff` end with an error). Tried again in runs 21, 22, 26, 31, 33, 35 and 36
   (OpenROAD 26Q2). A plain reading of each UPF with its netlist stands in and passes (above).
 - `VDD_SW` drops 2.02% at the workload's power in releases 1.1 and 1.2, 0.02 points over the
   2.0% that the grid was designed for (signoff's limit of 2.4% is met; 2.52% at 1.25 times the power, against 3%).
@@ -176,7 +176,7 @@ Open:
 ## Targets and results
 
 Figures are signoff's for release 1.2, from run 35 (`runs/35-upf-each-netlist.rst`: `make signoff`
-at commit 771d53e on run 33's builds; runs 27 and 34 gave the same), unless another source is named. Release
+at commit 771d53e on run 33's builds; runs 27, 34 and 36 gave the same), unless another source is named. Release
 1.1's are in the run 22 record and beside release 1.2's in the run 26 record, release 1.0's in
 `runs/16-signoff.rst`. `runs/README.rst` has the table of runs.
 
@@ -204,7 +204,7 @@ at commit 771d53e on run 33's builds; runs 27 and 34 gave the same), unless anot
 | cells | about 48,000 planned | 50,381 at synthesis (release 1.0; the signoff netlist of release 1.2 has 50,402); 54,291 placed without taps (59,083 with the 4,792 taps) | signoff `size`, flow |
 
 The project's own checks on release 1.2's final netlist and database, in run 35 (the same figures as in
-runs 26, 28, 32 and 33):
+runs 26, 28, 32, 33 and 36):
 
 | check | what it judges | result |
 |---|---|---|
@@ -269,7 +269,9 @@ machine of run 33 the layout stages of the three releases took 50, 24 and 20 min
 `make signoff` on those builds, with the signoff runs one after another, took 1 h 05 min after
 the views (built in 9 minutes): 17, 19 and 23 minutes for the three signoff runs, with the own
 checks beside them (42 minutes), then 5 for `make signoff-rtl-alone`; memory in use peaked at
-38.6 GB. In run 33 the three signoff runs side by side needed more than the machine's 47 GiB.
+38.6 GB. Run 36 took 1 h 02 min after the views (8 minutes): 15, 20 and 22 minutes for the
+signoff runs, the own checks beside them 40, then 5; peak 32.9 GB. In run 33 the three signoff
+runs side by side needed more than the machine's 47 GiB.
 
 Other targets:
 
